@@ -1,0 +1,388 @@
+module reg_bank (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             access_start,
+  input  logic             access_write,
+  input  logic [7:0]       access_address,
+  input  logic [31:0]      access_wdata,
+  output logic             access_done,
+  output logic [31:0]      access_rdata,
+  output logic [31:0]      time_count,
+  output logic [1:0]       slot_phase,
+  output logic             slot_start,
+  output logic [1:0]       chain_enable,
+  output logic [1:0]       track_enable,
+  output logic [1:0]       lag_enable,
+  output logic [3:0]       lane_enable,
+  output logic [3:0][2:0]  lane_deskew,
+  output logic [1:0][31:0] start_position,
+  output logic [1:0][31:0] step,
+  output logic [1:0][31:0] frequency,
+  output logic [1:0][31:0] rate,
+  output logic [1:0]       steer_host_write,
+  output logic [1:0][3:0]  dump_log2,
+  output logic [1:0][9:0]  lag_base,
+  output logic [1:0][3:0]  sweeps_per_group,
+  output logic [1:0][23:0] kf_q_delay,
+  output logic [1:0][23:0] kf_q_rate,
+  output logic [1:0][23:0] kf_r_delay,
+  output logic [1:0][23:0] kf_q_freq,
+  output logic [1:0][23:0] kf_q_frate,
+  output logic [1:0][23:0] kf_r_freq,
+  output logic [1:0][23:0] kf_p0,
+  output logic [1:0][7:0]  lag_address,
+  output logic [1:0]       lag_read_request,
+  input  logic [1:0]       lag_read_valid,
+  input  logic [1:0][31:0] lag_read_data,
+  input  logic [3:0]       lane_in_reset,
+  input  logic [3:0]       lane_overflow_event,
+  input  logic [3:0][7:0]  lane_overflow_count,
+  input  logic [3:0][31:0] lane_mark_time,
+  input  logic [1:0]       aligned,
+  input  logic [1:0]       running,
+  input  logic [1:0]       slip_event,
+  input  logic [1:0]       overrun_event,
+  input  logic [1:0]       underrun_event,
+  input  logic [1:0]       steer_late_event,
+  input  logic [1:0]       group_done_event,
+  input  logic [1:0]       dump_event,
+  input  logic [1:0]       steer_write,
+  input  logic [1:0][31:0] position,
+  input  logic [1:0][31:0] active_step,
+  input  logic [1:0][31:0] active_frequency,
+  input  logic [1:0][31:0] active_rate,
+  input  logic [1:0][15:0] disc_delay,
+  input  logic [1:0][15:0] disc_phase,
+  input  logic [1:0][31:0] prompt_i,
+  input  logic [1:0][31:0] prompt_q,
+  input  logic [1:0][23:0] kf_rate_delay,
+  input  logic [1:0][23:0] kf_rate_freq,
+  input  logic [1:0][31:0] dump_count,
+  input  logic [1:0][9:0]  write_pointer,
+  input  logic [1:0][10:0] written_count,
+  input  logic [1:0][9:0]  window_delay,
+  input  logic [1:0][9:0]  tuser_address,
+  input  logic [1:0][7:0]  peak_lag,
+  input  logic [1:0][15:0] group_count,
+  input  logic [1:0][31:0] peak_power,
+  input  logic [1:0][15:0] slip_count
+);
+
+  localparam logic [1:0] ACCESS_IDLE = 2'd0;
+  localparam logic [1:0] ACCESS_EXECUTE = 2'd1;
+  localparam logic [1:0] ACCESS_LAG = 2'd2;
+
+  localparam logic [5:0] OFFSET_START_POS = 6'h00;
+  localparam logic [5:0] OFFSET_STEP = 6'h01;
+  localparam logic [5:0] OFFSET_FREQ = 6'h02;
+  localparam logic [5:0] OFFSET_RATE = 6'h03;
+  localparam logic [5:0] OFFSET_DUMP_CFG = 6'h04;
+  localparam logic [5:0] OFFSET_KF_Q_DELAY = 6'h05;
+  localparam logic [5:0] OFFSET_KF_Q_RATE = 6'h06;
+  localparam logic [5:0] OFFSET_KF_R_DELAY = 6'h07;
+  localparam logic [5:0] OFFSET_KF_Q_FREQ = 6'h08;
+  localparam logic [5:0] OFFSET_KF_Q_FRATE = 6'h09;
+  localparam logic [5:0] OFFSET_KF_R_FREQ = 6'h0A;
+  localparam logic [5:0] OFFSET_KF_P0 = 6'h0B;
+  localparam logic [5:0] OFFSET_LAG_ADDR = 6'h24;
+  localparam logic [5:0] OFFSET_LAG_DATA = 6'h25;
+
+  logic [1:0]       access_state;
+  logic             request_write;
+  logic [7:0]       request_address;
+  logic [31:0]      request_data;
+  logic             global_hit;
+  logic [6:0]       chain_address;
+  logic             chain_hit;
+  logic             chain_select;
+  logic [5:0]       offset;
+  logic             execute;
+  logic             write_strobe;
+  logic [1:0]       chain_write;
+  logic             lag_read;
+  logic             lag_chain;
+  logic [31:0]      read_value;
+  logic [31:0]      status_value;
+  logic [1:0][4:0]  chain_sticky;
+  logic [3:0]       overflow_seen;
+  logic [1:0][31:0] dump_time;
+  logic [1:0][31:0] steer_time;
+  logic [1:0][6:0]  chain_status;
+  logic             steer_offset;
+  logic             status_write;
+  logic [1:0][4:0]  chain_events;
+  logic [1:0][4:0]  chain_clear;
+  logic [3:0]       overflow_clear;
+  logic [15:0]      selected_disc_delay;
+  logic [15:0]      selected_disc_phase;
+  logic [23:0]      selected_rate_delay;
+  logic [23:0]      selected_rate_freq;
+
+  // time and slot phase
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      time_count <= 32'd0;
+      slot_phase <= 2'd0;
+      slot_start <= 1'b1;
+    end else begin
+      time_count <= time_count + 32'd1;
+      slot_phase <= (slot_phase == 2'd2) ? 2'd0 : slot_phase + 2'd1;
+      slot_start <= (slot_phase == 2'd2);
+    end
+  end
+
+  // access capture
+  // The request fields come from ring-domain holding registers and are
+  // sampled once here, qualified by access_start.
+  always_ff @(posedge core_clk) begin
+    if (access_start) begin
+      request_write <= access_write;
+      request_address <= access_address;
+      request_data <= access_wdata;
+    end
+  end
+
+  // address decode
+  assign global_hit = (request_address[7:5] == 3'd0);
+  assign chain_address = 7'(request_address - 8'h20);
+  assign chain_hit = (request_address >= 8'h20) & (request_address < 8'hA0);
+  assign chain_select = chain_address[6];
+  assign offset = chain_address[5:0];
+  assign execute = (access_state == ACCESS_EXECUTE);
+  assign write_strobe = execute & request_write;
+  assign chain_write[0] = write_strobe & chain_hit & ~chain_select;
+  assign chain_write[1] = write_strobe & chain_hit & chain_select;
+  assign lag_read = execute & ~request_write & chain_hit & (offset == OFFSET_LAG_DATA);
+
+  // access sequence
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_state <= ACCESS_IDLE;
+      access_done <= 1'b0;
+      access_rdata <= 32'd0;
+      lag_read_request <= 2'd0;
+      lag_chain <= 1'b0;
+    end else begin
+      access_done <= 1'b0;
+      lag_read_request <= 2'd0;
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (access_start) begin
+            access_state <= ACCESS_EXECUTE;
+          end
+        end
+        ACCESS_EXECUTE: begin
+          if (lag_read) begin
+            access_state <= ACCESS_LAG;
+            lag_chain <= chain_select;
+            lag_read_request[chain_select] <= 1'b1;
+          end else begin
+            access_state <= ACCESS_IDLE;
+            access_done <= 1'b1;
+            access_rdata <= request_write ? 32'd0 : read_value;
+          end
+        end
+        default: begin
+          if (lag_read_valid[lag_chain]) begin
+            access_state <= ACCESS_IDLE;
+            access_done <= 1'b1;
+            access_rdata <= lag_read_data[lag_chain];
+          end
+        end
+      endcase
+    end
+  end
+
+  // global registers
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      chain_enable <= 2'd0;
+      track_enable <= 2'd0;
+      lag_enable <= 2'd0;
+      lane_enable <= 4'd0;
+      lane_deskew <= '0;
+    end else begin
+      if (write_strobe && global_hit && (request_address[4:0] == 5'h01)) begin
+        chain_enable <= request_data[1:0];
+        track_enable <= request_data[3:2];
+        lag_enable <= request_data[5:4];
+        lane_enable <= request_data[11:8];
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (write_strobe && global_hit && (request_address[4:0] == 5'h04 + 5'(lane))) begin
+          lane_deskew[lane] <= request_data[2:0];
+        end
+      end
+    end
+  end
+
+  // status
+  // An event in the cycle of a clearing write sets its bit, so no event is lost.
+  assign status_write = write_strobe & global_hit & (request_address[4:0] == 5'h03);
+
+  always_comb begin
+    for (int chain = 0; chain < 2; chain++) begin
+      chain_events[chain] = {group_done_event[chain], steer_late_event[chain], underrun_event[chain], overrun_event[chain], slip_event[chain]};
+      chain_clear[chain] = status_write ? request_data[8*chain+2 +: 5] : 5'd0;
+    end
+  end
+
+  assign overflow_clear = status_write ? request_data[23:20] : 4'd0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      chain_sticky <= '0;
+      overflow_seen <= 4'd0;
+    end else begin
+      for (int chain = 0; chain < 2; chain++) begin
+        chain_sticky[chain] <= (chain_sticky[chain] & ~chain_clear[chain]) | chain_events[chain];
+      end
+      overflow_seen <= (overflow_seen & ~overflow_clear) | lane_overflow_event;
+    end
+  end
+
+  always_comb begin
+    for (int chain = 0; chain < 2; chain++) begin
+      chain_status[chain] = {chain_sticky[chain], running[chain], aligned[chain]};
+    end
+  end
+
+  assign status_value = {8'd0, overflow_seen, lane_in_reset, 1'b0, chain_status[1], 1'b0, chain_status[0]};
+
+  // chain registers
+  assign steer_offset = (offset == OFFSET_STEP) | (offset == OFFSET_FREQ) | (offset == OFFSET_RATE);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        start_position[chain] <= 32'd0;
+        step[chain] <= 32'h0040_0000;
+        frequency[chain] <= 32'd0;
+        rate[chain] <= 32'd0;
+        dump_log2[chain] <= 4'd8;
+        lag_base[chain] <= 10'h380;
+        sweeps_per_group[chain] <= 4'd1;
+        kf_q_delay[chain] <= 24'h000040;
+        kf_q_rate[chain] <= 24'h000004;
+        kf_r_delay[chain] <= 24'h004000;
+        kf_q_freq[chain] <= 24'h000040;
+        kf_q_frate[chain] <= 24'h000004;
+        kf_r_freq[chain] <= 24'h004000;
+        kf_p0[chain] <= 24'h040000;
+        lag_address[chain] <= 8'd0;
+      end
+      steer_host_write <= 2'd0;
+    end else begin
+      for (int chain = 0; chain < 2; chain++) begin
+        steer_host_write[chain] <= chain_write[chain] & steer_offset & ~track_enable[chain];
+        if (chain_write[chain]) begin
+          case (offset)
+            OFFSET_START_POS: start_position[chain] <= request_data;
+            OFFSET_STEP: step[chain] <= request_data;
+            OFFSET_FREQ: frequency[chain] <= request_data;
+            OFFSET_RATE: rate[chain] <= request_data;
+            OFFSET_DUMP_CFG: begin
+              dump_log2[chain] <= request_data[3:0];
+              lag_base[chain] <= request_data[25:16];
+              sweeps_per_group[chain] <= request_data[31:28];
+            end
+            OFFSET_KF_Q_DELAY: kf_q_delay[chain] <= request_data[23:0];
+            OFFSET_KF_Q_RATE: kf_q_rate[chain] <= request_data[23:0];
+            OFFSET_KF_R_DELAY: kf_r_delay[chain] <= request_data[23:0];
+            OFFSET_KF_Q_FREQ: kf_q_freq[chain] <= request_data[23:0];
+            OFFSET_KF_Q_FRATE: kf_q_frate[chain] <= request_data[23:0];
+            OFFSET_KF_R_FREQ: kf_r_freq[chain] <= request_data[23:0];
+            OFFSET_KF_P0: kf_p0[chain] <= request_data[23:0];
+            OFFSET_LAG_ADDR: lag_address[chain] <= request_data[7:0];
+            default: ;
+          endcase
+        end
+        if ((access_state == ACCESS_LAG) && (lag_chain == 1'(chain)) && lag_read_valid[chain]) begin
+          lag_address[chain] <= lag_address[chain] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // event timestamps
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dump_time <= '0;
+      steer_time <= '0;
+    end else begin
+      for (int chain = 0; chain < 2; chain++) begin
+        if (dump_event[chain]) begin
+          dump_time[chain] <= time_count;
+        end
+        if (steer_write[chain]) begin
+          steer_time[chain] <= time_count;
+        end
+      end
+    end
+  end
+
+  // read data
+  assign selected_disc_delay = disc_delay[chain_select];
+  assign selected_disc_phase = disc_phase[chain_select];
+  assign selected_rate_delay = kf_rate_delay[chain_select];
+  assign selected_rate_freq = kf_rate_freq[chain_select];
+
+  always_comb begin
+    read_value = 32'd0;
+    if (global_hit) begin
+      case (request_address[4:0])
+        5'h00: read_value = 32'h4150_4354;
+        5'h01: read_value = {20'd0, lane_enable, 2'd0, lag_enable, track_enable, chain_enable};
+        5'h02: read_value = time_count;
+        5'h03: read_value = status_value;
+        5'h04: read_value = {29'd0, lane_deskew[0]};
+        5'h05: read_value = {29'd0, lane_deskew[1]};
+        5'h06: read_value = {29'd0, lane_deskew[2]};
+        5'h07: read_value = {29'd0, lane_deskew[3]};
+        5'h08: read_value = lane_mark_time[0];
+        5'h09: read_value = lane_mark_time[1];
+        5'h0A: read_value = lane_mark_time[2];
+        5'h0B: read_value = lane_mark_time[3];
+        5'h0C: read_value = {lane_overflow_count[3], lane_overflow_count[2], lane_overflow_count[1], lane_overflow_count[0]};
+        default: read_value = 32'd0;
+      endcase
+    end else if (chain_hit) begin
+      case (offset)
+        6'h00: read_value = start_position[chain_select];
+        6'h01: read_value = step[chain_select];
+        6'h02: read_value = frequency[chain_select];
+        6'h03: read_value = rate[chain_select];
+        6'h04: read_value = {sweeps_per_group[chain_select], 2'd0, lag_base[chain_select], 12'd0, dump_log2[chain_select]};
+        6'h05: read_value = {8'd0, kf_q_delay[chain_select]};
+        6'h06: read_value = {8'd0, kf_q_rate[chain_select]};
+        6'h07: read_value = {8'd0, kf_r_delay[chain_select]};
+        6'h08: read_value = {8'd0, kf_q_freq[chain_select]};
+        6'h09: read_value = {8'd0, kf_q_frate[chain_select]};
+        6'h0A: read_value = {8'd0, kf_r_freq[chain_select]};
+        6'h0B: read_value = {8'd0, kf_p0[chain_select]};
+        6'h10: read_value = position[chain_select];
+        6'h11: read_value = active_step[chain_select];
+        6'h12: read_value = active_frequency[chain_select];
+        6'h13: read_value = active_rate[chain_select];
+        6'h14: read_value = {{16{selected_disc_delay[15]}}, selected_disc_delay};
+        6'h15: read_value = {{16{selected_disc_phase[15]}}, selected_disc_phase};
+        6'h16: read_value = prompt_i[chain_select];
+        6'h17: read_value = prompt_q[chain_select];
+        6'h18: read_value = {{8{selected_rate_delay[23]}}, selected_rate_delay};
+        6'h19: read_value = {{8{selected_rate_freq[23]}}, selected_rate_freq};
+        6'h1C: read_value = dump_count[chain_select];
+        6'h1D: read_value = dump_time[chain_select];
+        6'h1E: read_value = steer_time[chain_select];
+        6'h1F: read_value = {5'd0, written_count[chain_select], 6'd0, write_pointer[chain_select]};
+        6'h20: read_value = {22'd0, window_delay[chain_select]};
+        6'h21: read_value = {22'd0, tuser_address[chain_select]};
+        6'h22: read_value = {group_count[chain_select], 8'd0, peak_lag[chain_select]};
+        6'h23: read_value = peak_power[chain_select];
+        6'h24: read_value = {24'd0, lag_address[chain_select]};
+        6'h26: read_value = {16'd0, slip_count[chain_select]};
+        default: read_value = 32'd0;
+      endcase
+    end
+  end
+
+endmodule
