@@ -47,3 +47,26 @@ check-floorplan:
 
 ci-flow: global-place
 	$(MAKE) --no-print-directory check-floorplan
+
+# verification and continuous integration
+SIGNOFF_CONFIG = signoff/aude_pct.toml
+PLACED_DB = $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: model-test cases bench early ci
+
+model-test:
+	python3 model/selftest.py
+
+cases:
+	python3 tests/gen_cases.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+
+ci: model-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	$(MAKE) --no-print-directory ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
