@@ -1,28 +1,26 @@
 Aude-PCT integration notes
 ==========================
 
-Aude-PCT is delivered as one hard block, ``aude_pct``, on IHP SG13G2. The die is 1,938 x 1,292 um (3:2) with 15 um core margins, derived from the planning estimate of cell area in the Aude-PCT specification, Floorplan. The outline is fixed at RTL freeze from the measured area, and the figures below change with it. Coordinates are in um from the southwest corner of the die. The block sits with the converter pads to its west and the canceller abutting its east edge.
+Aude-PCT is delivered as one hard block, ``aude_pct``, on IHP SG13G2. The die is a 3:2 rectangle with core margins of 15.36 um at the sides and 15.12 um at the top and bottom. Its size is derived by the flow from the measured cell and SRAM area at 54% starting utilisation (Aude-PCT specification, Floorplan), and the outline is fixed at RTL freeze. The first placed run, at ``LAGS_PER_PASS`` = 12, gave a die of 2,517.60 x 1,678.32 um. The outline at the built value of 6 is recorded in the run records. Positions below are therefore given as rules, and the LEF of the frozen outline gives the coordinates. Coordinates are in um from the southwest corner of the die. The block sits with the converter pads to its west and the canceller abutting its east edge.
 
 Pins
 ----
 
-Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. The south edge has no pins.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the north edge. The south edge has no pins. Each group is spread evenly over its span, and pins snap to the routing tracks.
 
 =====  ==============================================  ===================================================================
 Edge   Pins                                            Placement
 =====  ==============================================  ===================================================================
-west   lanes 0 to 3, 15 pins each (60)                 above the keep-out (y 430.67 to 1,292), lanes 0 and 1 above lanes 2 and 3
-east   reference stream (36)                           in the middle, centred at y 646
-east   canceller 0 (57)                                above the reference, centred at y 969
-east   canceller 1 (57)                                below the reference, centred at y 323
-north  ``core_clk``, ``core_rst_n``                    ``core_clk`` at the centre (x 969), ``core_rst_n`` beside it
-north  ring (20)                                       west of the core pins
-north  test (18)                                       east of the core pins
+west   lanes 0 to 3, 15 pins each (60)                 from 40 um above the keep-out to 40 um below the north edge, in four equal spans, lane 0 at the top
+east   canceller 0 (57), reference stream (36),        from 40 um above the south edge to 40 um below the north edge, in this order from north to south
+       canceller 1 (57)
+north  test (18), ring (20), ``core_rst_n``,           from west to east in this order at a 10 um pitch, ``core_clk`` at the centre of the edge
+       ``core_clk``
 =====  ==============================================  ===================================================================
 
-Each lane's group is centred in its quarter of the west edge above the keep-out: lane 0 at y 1,184.33, lane 1 at 969.00, lane 2 at 753.67 and lane 3 at 538.33. From north to south a group holds ``laneN_data[11:6]``, ``laneN_frame``, ``laneN_clk``, ``laneN_data[5:0]`` and ``laneN_rst_n``, so each lane clock lies in the middle of its lane's pins.
+From north to south a lane's span holds ``laneN_rst_n``, ``laneN_data[11:6]``, ``laneN_clk``, ``laneN_data[5:0]`` and ``laneN_frame``, so each lane clock lies in the middle of its lane's pins. On the east edge, canceller 0 runs from ``cancel0_valid`` at the top through ``cancel0_data[55:0]``, followed by ``ref_tready``, ``ref_tvalid``, ``ref_tdest``, ``ref_tuser`` and ``ref_tdata[31:0]``, then ``cancel1_valid`` and ``cancel1_data[55:0]``. On the north edge the order from the west is ``scan_out[7:0]``, ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``ring_out_data[7:0]``, ``ring_out_frame``, ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_rst_n``, ``ring_clk``, ``core_rst_n`` and ``core_clk``.
 
-The block is timed with every input driven by sg13g2_buf_4 and every output loading 20 fF, or 10 fF on the canceller outputs. The port timing is given in the Aude-PCT interface, Ports.
+The block is timed with every input driven by sg13g2_buf_4 and every output loading 20 fF, or 10 fF on the canceller outputs. Each lane data and frame pin feeds the eight FIFO entries of its lane directly. The port timing is given in the Aude-PCT interface, Ports.
 
 Clocks
 ------
@@ -43,8 +41,8 @@ Resets
 Each reset pin (``core_rst_n``, ``ring_rst_n``, ``lane0_rst_n`` .. ``lane3_rst_n``) is active low. It can be asserted and released at any time without regard to its clock, because the block synchronises it on two edges of its own domain. The SoC must follow these rules:
 
 * All resets are asserted at power-up until the clocks are stable.
-* Each reset stays asserted for at least 320 ns (eight ``ring_clk`` periods) while the clocks of the domains that watch it run. These are all clocks for ``core_rst_n``, and ``core_clk`` for ``ring_rst_n`` and the lane resets.
-* A lane whose clock stops is held in its lane reset until the clock runs again, and a lane clock runs through a core reset unless its lane is in reset.
+* Each reset stays asserted for at least 320 ns (eight ``ring_clk`` periods) while the clocks of the domains that watch it run. These are all clocks for ``core_rst_n``, and ``core_clk`` for ``ring_rst_n`` and the lane resets. The block's handshakes make a shorter reset take effect too, but the outcomes at the ports are specified for this length.
+* A lane whose clock stops is held in its lane reset until the clock runs again, and a lane clock runs through a core reset unless its lane is in reset. After a core reset the core waits for each lane to answer before it reads that lane.
 * ``test_mode`` is 0 and static in functional operation, because it holds all reset synchronisers inactive. ``scan_en`` is 0.
 
 The resets may be released in any order. What each reset does alone, and the first access after each reset, are given in the Aude-PCT specification, Resets, and the Aude-PCT interface, Resets at the ports.
@@ -52,17 +50,17 @@ The resets may be released in any order. What each reset does alone, and the fir
 Keep-out
 --------
 
-The SoC's clock synthesizer takes a square of 430.67 um (one third of the die height) at the southwest corner of the die. The block places no cells there and has no shape on Metal1 to Metal5 inside it. Its TopMetal1 straps end at the keep-out's north edge, so the area is free on every layer. The abstract carries the outline less the keep-out as an overlap shape and has no obstruction inside the keep-out.
+The SoC's clock synthesizer takes a square of one third of the die height at the southwest corner of the die, 559.44 um on the first placed run's outline. The block places no cells there, its rows stop at the square's edge, and it has no shape on Metal1 to Metal5 inside it. The grid is kept out of the square only on Metal1 to Metal5, so its TopMetal1 straps can pass over it, which the keep-out allows. The abstract carries the outline less the keep-out as an overlap shape and has no obstruction below TopMetal1 inside the keep-out.
 
 Power
 -----
 
-The block's VDD and VSS pins are its TopMetal1 vertical straps. The chip connects to them from its own TopMetal2 grid, and TopMetal2 is left free over the whole block. Inside the block the straps feed Metal5 horizontal straps and Metal1 follow-pin rails, and the SRAM supplies (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) join the Metal5 straps. The block has no other supply pins.
+The block's VDD and VSS pins are its TopMetal1 vertical straps, 2.2 um wide at a 75.6 um pitch. The chip connects to them from its own TopMetal2 grid, and TopMetal2 is left free over the whole block. Inside the block the straps feed the Metal1 follow-pin rails directly. Metal5 horizontal straps run over the SRAMs only and join the SRAM supplies (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) to the TopMetal1 straps. There are no Metal5 straps over the standard cells. The block has no other supply pins.
 
 IR drop
 -------
 
-Static IR drop inside the block is at most 3% of the supply per rail, measured from the TopMetal1 pins to the cell and SRAM supply pins. This is the block's share. The chip's drop up to the TopMetal1 pins adds to it, so the chip budgets its own grid to the block's pins at its total limit less these 3%.
+Static IR drop inside the block is at most 3% of the supply per rail, measured from the TopMetal1 pins to the cell and SRAM supply pins. This is the block's share. The chip's drop up to the TopMetal1 pins adds to it, so the chip budgets its own grid to the block's pins at its total limit less these 3%. The block's IR drop has not been analysed yet.
 
 Hand-off views
 --------------
@@ -84,4 +82,4 @@ crossing report  each clock-domain crossing with its synchroniser and its maximu
 Test
 ----
 
-In ``shift``, ``test_mode`` and ``scan_en`` are 1 and ``ring_clk`` at 25 MHz clocks all domains. The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, timed at 16 ns against ``ring_clk``. In capture, ``scan_en`` is 0 and the clocks stay as in shift. Capture-mode timing has no run yet, and its constraints will be added to the hand-off once that run exists.
+In ``shift``, ``test_mode`` and ``scan_en`` are 1 and ``ring_clk`` at 25 MHz clocks all domains. The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, timed at 16 ns against ``ring_clk``. The flow replaces every flop by its scan flop, and the chains are not stitched yet. In capture, ``scan_en`` is 0 and the clocks stay as in shift. Capture-mode timing has no run yet, and its constraints will be added to the hand-off once that run exists.

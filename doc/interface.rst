@@ -61,7 +61,7 @@ Bits     Field       Format
 [15:0]   replica Q   16-bit signed
 =======  ==========  ================================================
 
-A chain sends one beat in each running slot in which its aligner delivered a pair. The beats leave at a fixed latency from their slot start, and in steady state they are exactly three cycles apart. That latency is the same for every beat but is not part of the interface. ``cancelN_valid`` is 0 while the core is in reset, before the chain starts, after ``chain_en`` is cleared and while the chain's lanes are unaligned or in reset. The canceller must take every beat.
+A chain sends one beat in each running slot in which its aligner delivered a pair. ``cancelN_valid`` for the beat of a slot is high exactly 15 core cycles after the first cycle of that slot, which is the cycle in which the aligner delivers the pair. In steady state the beats are therefore exactly three cycles apart. ``cancelN_valid`` is 0 while the core is in reset, before the chain starts, after ``chain_en`` is cleared and while the chain's lanes are unaligned or in reset. A beat still in the datapath when the chain loses alignment or ``chain_en`` is cleared does not leave. The canceller must take every beat.
 
 Register ring
 -------------
@@ -77,9 +77,9 @@ Byte    In                                              Out, frame for this node
 3 .. 6  write data [31:24] .. [7:0], ignored in a read  previous read data or 0 (read), unchanged (write)        unchanged
 ======  ==============================================  =======================================================  =================
 
-A frame whose hop byte is 0 is for this node. It is accepted when, in the cycle of byte 1, the node is idle and sees the core out of reset. A refused frame has no effect. It leaves with accepted = 0 and rdata_valid = 0 and with bytes 3 to 6 unchanged.
+A frame whose hop byte is 0 is for this node. It is accepted when, in the cycle of byte 1, the node is idle and sees the core ready. A refused frame has no effect. It leaves with accepted = 0 and rdata_valid = 0 and with bytes 3 to 6 unchanged.
 
-A read returns data one frame late. In an accepted read, rdata_valid is 1 and bytes 3 to 6 carry the read data of the previous accepted access if that access was a read and completed. Otherwise rdata_valid is 0 and bytes 3 to 6 are 0. In an accepted write, rdata_valid is 0 and bytes 3 to 6 pass unchanged. To read a register the host therefore sends the read and collects the data with the next read frame.
+A read returns data one frame late. In an accepted read, rdata_valid is 1 and bytes 3 to 6 carry the read data of the previous accepted access if that access was a read and completed. Otherwise rdata_valid is 0 and bytes 3 to 6 are 0. In an accepted write, rdata_valid is 0 and bytes 3 to 6 pass unchanged. The node takes the data of a read only after bytes 3 to 6 of the frame that carries the read have left. To read a register the host therefore sends the read and collects the data with the next read frame.
 
 An accepted access crosses to the core over a four-phase level handshake:
 
@@ -87,14 +87,16 @@ An accepted access crosses to the core over a four-phase level handshake:
 Step  Domain  Action
 ====  ======  ==================================================
 1     ring    A read raises the request at the edge that samples byte 2, a write at the edge that samples byte 6. Address, data and write flag are held in flops without reset.
-2     core    Two flops synchronise the request. When the synchronised request is first seen high, the core copies address, data and flag into flops without reset and starts the access.
+2     core    Two flops synchronise the request. When the synchronised request is first seen high and the core is ready, the core copies address, data and flag into flops without reset and starts the access.
 3     core    The access is performed once. The core raises the acknowledge and holds the read data.
-4     ring    Two flops synchronise the acknowledge. The node captures the read data and drops the request.
+4     ring    Two flops synchronise the acknowledge. Once bytes 3 to 6 of the frame in progress have left, the node captures the read data and drops the request.
 5     core    When the core sees the request low, it drops the acknowledge.
 6     ring    When the node sees the acknowledge low, it is idle.
 ====  ======  ==================================================
 
-The core performs a register access within 4 core cycles of step 2. A read of ``LAG_DATA`` first waits for a lag read-modify-write in progress, which lasts at most 2·L + 8 core cycles (L = ``LAGS_PER_PASS``). Frames for the node must start at least 16 ``ring_clk`` cycles apart (byte 0 to byte 0). The node is then idle for the next frame after every access, except after a ``LAG_DATA`` read that had to wait. A frame after such a read can be refused. The host checks accepted in the returning byte 1 and repeats a refused frame.
+Beside the request and acknowledge, the core sends the node a ready level, and the node returns its own. The node accepts frames only while it sees the core ready. After a core reset the core becomes ready once the node has answered the reset, and after a ring reset that withdrew a request it stays not ready until the access it had started is finished (Aude-PCT specification, Resets).
+
+The core performs a register access within 4 core cycles of step 2. A read of ``LAG_DATA`` does not start while that chain's lag pass is closing and answers at most 2L + 14 core cycles after the lag engine receives it (L = ``LAGS_PER_PASS``, 26 cycles at 6). Every other access leaves the node idle within 16 ``ring_clk`` cycles of byte 0. The handshake of a ``LAG_DATA`` read can last longer, and the next frame is then refused as busy (see Host rules).
 
 Register map
 ------------
@@ -166,8 +168,8 @@ Field                 Bits      Access  Reset  Meaning
 ====================  ========  ======  =====  ==================================================
 chain_en0, chain_en1  [0], [1]  RW      0      the chain starts at its next start condition, and clearing the bit stops it
 track_en0, track_en1  [2], [3]  RW      0      closed loop: the Kalman engine updates the chain and writes its steering
-lag_en0, lag_en1      [4], [5]  RW      0      the chain's lag engine runs, starting a new group at the next dump boundary
-lane_en               [11:8]    RW      0      bit 8+N lets lane N write its FIFO
+lag_en0, lag_en1      [4], [5]  RW      0      the chain's lag engine runs, starting a new group at the next dump boundary (Aude-PCT specification, Lag engine)
+lane_en               [11:8]    RW      0      bit 8+N lets lane N write its FIFO (see Resets at the ports for the first word)
 ====================  ========  ======  =====  ==================================================
 
 TIME (0x02)
@@ -182,7 +184,7 @@ time   [31:0]  RO      0      core cycles since the core reset released, wrappin
 STATUS (0x03)
 ~~~~~~~~~~~~~
 
-The bits are defined in the Aude-PCT specification, Status bits. An event in the same cycle as a clearing write leaves the bit set. The lane_in_reset bits are 1 while the core is in reset and follow the lane resets within three core cycles of its release.
+The bits are defined in the Aude-PCT specification, Status bits. An event in the same cycle as a clearing write leaves the bit set. A lane_in_reset bit is 1 while the core holds that lane's FIFO read side cleared, and Resets at the ports gives when it clears.
 
 ========================  =========  ======  =====  ==================================================
 Field                     Bits       Access  Reset  Meaning
@@ -194,8 +196,8 @@ overrun0, overrun1        [3], [11]  W1C     0      sticky: the window delay exc
 underrun0, underrun1      [4], [12]  W1C     0      sticky: the window delay fell below 4 samples
 steer_late0, steer_late1  [5], [13]  W1C     0      sticky: a Kalman steering write missed its boundary
 group_done0, group_done1  [6], [14]  W1C     0      sticky: a lag group ended and PEAK was updated
-lane_in_reset             [19:16]    RO      1111   live: bit 16+N is the core's synchronised view of ``laneN_rst_n``
-lane_overflow             [23:20]    W1C     0      sticky: bit 20+N is set when lane N's FIFO drops a word
+lane_in_reset             [19:16]    RO      1111   live: bit 16+N is 1 while lane N's FIFO read side is held cleared
+lane_overflow             [23:20]    W1C     0      sticky: bit 20+N is set when lane N's FIFO drops a word while its read side runs
 ========================  =========  ======  =====  ==================================================
 
 LANEn_DESKEW (0x04 + n)
@@ -222,13 +224,13 @@ LANE_OVERFLOWS (0x0C)
 =========  =========  ======  =====  ==========================================
 Field      Bits       Access  Reset  Meaning
 =========  =========  ======  =====  ==========================================
-overflows  [8n+7:8n]  RO      0      FIFO overflows of lane n, 8-bit saturating
+overflows  [8n+7:8n]  RO      0      FIFO overflows of lane n since the core reset, 8-bit saturating, kept through a lane reset
 =========  =========  ======  =====  ==========================================
 
 Chain registers
 ~~~~~~~~~~~~~~~
 
-The tables below apply to each chain at its base B. Fields are read at the chain start unless stated. In open loop (``track_en`` 0), a write to ``STEP``, ``FREQ`` or ``RATE`` of a running chain also makes a host steering write pending.
+The tables below apply to each chain at its base B. Fields are read at the chain start unless stated. In open loop (``track_en`` 0), a write to ``STEP``, ``FREQ`` or ``RATE`` of a running chain also makes a host steering write pending. In closed loop such a write changes only the register. The ``KF_*`` registers are changed only while the chain is disabled (see Host rules).
 
 START_POS (B+0x00)
 ''''''''''''''''''
@@ -245,7 +247,7 @@ STEP (B+0x01)
 =====  ======  ======  ==========  ==================================================
 Field  Bits    Access  Reset       Meaning
 =====  ======  ======  ==========  ==================================================
-step   [31:0]  RW      0x00400000  timing step, 10.22 samples per slot, also the base of each Kalman step and of host steering
+step   [31:0]  RW      0x00400000  unsigned timing step, 10.22 samples per slot, also the base of each Kalman step and of host steering
 =====  ======  ======  ==========  ==================================================
 
 FREQ (B+0x02)
@@ -272,9 +274,9 @@ DUMP_CFG (B+0x04)
 =========  =======  ======  =====  ==================================================
 Field      Bits     Access  Reset  Meaning
 =========  =======  ======  =====  ==================================================
-dump_log2  [3:0]    RW      8      dump length 2^k slots, k clamped to 8 .. 12
-lag_base   [25:16]  RW      0x380  signed offset of lag 0 from the tracked position, samples (−128)
-sweeps     [31:28]  RW      1      sweeps per lag group, 0 meaning 16
+dump_log2  [3:0]    RW      8      dump length 2^k slots, k clamped to 8 .. 12, read at the start
+lag_base   [25:16]  RW      0x380  signed offset of lag 0 from the tracked position, samples (−128), read at each pass
+sweeps     [31:28]  RW      1      sweeps per lag group, 0 meaning 16, read at the first pass of each sweep
 =========  =======  ======  =====  ==================================================
 
 KF_Q_DELAY (B+0x05)
@@ -283,7 +285,7 @@ KF_Q_DELAY (B+0x05)
 =====  ======  ======  ========  ===============================================
 Field  Bits    Access  Reset     Meaning
 =====  ======  ======  ========  ===============================================
-value  [23:0]  RW      0x000040  delay process noise, Q1.22, read at each update
+value  [23:0]  RW      0x000040  delay process noise, signed Q1.22, read at each update
 =====  ======  ======  ========  ===============================================
 
 KF_Q_RATE (B+0x06)
@@ -292,7 +294,7 @@ KF_Q_RATE (B+0x06)
 =====  ======  ======  ========  ==================================================
 Field  Bits    Access  Reset     Meaning
 =====  ======  ======  ========  ==================================================
-value  [23:0]  RW      0x000004  delay-rate process noise, Q1.22, read at each update
+value  [23:0]  RW      0x000004  delay-rate process noise, signed Q1.22, read at each update
 =====  ======  ======  ========  ==================================================
 
 KF_R_DELAY (B+0x07)
@@ -301,7 +303,7 @@ KF_R_DELAY (B+0x07)
 =====  ======  ======  ========  ==================================================
 Field  Bits    Access  Reset     Meaning
 =====  ======  ======  ========  ==================================================
-value  [23:0]  RW      0x004000  delay measurement noise, Q1.22, read at each update
+value  [23:0]  RW      0x004000  delay measurement noise, signed Q1.22, read at each update
 =====  ======  ======  ========  ==================================================
 
 KF_Q_FREQ (B+0x08)
@@ -310,7 +312,7 @@ KF_Q_FREQ (B+0x08)
 =====  ======  ======  ========  ==================================================
 Field  Bits    Access  Reset     Meaning
 =====  ======  ======  ========  ==================================================
-value  [23:0]  RW      0x000040  frequency process noise, Q1.22, read at each update
+value  [23:0]  RW      0x000040  frequency process noise, signed Q1.22, read at each update
 =====  ======  ======  ========  ==================================================
 
 KF_Q_FRATE (B+0x09)
@@ -319,7 +321,7 @@ KF_Q_FRATE (B+0x09)
 =====  ======  ======  ========  ==================================================
 Field  Bits    Access  Reset     Meaning
 =====  ======  ======  ========  ==================================================
-value  [23:0]  RW      0x000004  frequency-rate process noise, Q1.22, read at each update
+value  [23:0]  RW      0x000004  frequency-rate process noise, signed Q1.22, read at each update
 =====  ======  ======  ========  ==================================================
 
 KF_R_FREQ (B+0x0A)
@@ -328,17 +330,17 @@ KF_R_FREQ (B+0x0A)
 =====  ======  ======  ========  ==================================================
 Field  Bits    Access  Reset     Meaning
 =====  ======  ======  ========  ==================================================
-value  [23:0]  RW      0x004000  frequency measurement noise, Q1.22, read at each update
+value  [23:0]  RW      0x004000  frequency measurement noise, signed Q1.22, read at each update
 =====  ======  ======  ========  ==================================================
 
 KF_P0 (B+0x0B)
 ''''''''''''''
 
-=====  ======  ======  ========  =========================================
+=====  ======  ======  ========  ==================================================
 Field  Bits    Access  Reset     Meaning
-=====  ======  ======  ========  =========================================
-value  [23:0]  RW      0x040000  initial p11 and p22 of both blocks, Q1.22
-=====  ======  ======  ========  =========================================
+=====  ======  ======  ========  ==================================================
+value  [23:0]  RW      0x040000  initial p11 and p22 of both blocks, signed Q1.22, read at the start
+=====  ======  ======  ========  ==================================================
 
 POS (B+0x10)
 ''''''''''''
@@ -346,7 +348,7 @@ POS (B+0x10)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-pos    [31:0]  RO      0      position used in the last dump boundary slot, after its steering, 10.22
+pos    [31:0]  RO      0      position used in the last dump boundary slot, after its steering, 10.22 (``START_POS`` until the first boundary)
 =====  ======  ======  =====  ==================================================
 
 ACT_STEP (B+0x11)
@@ -533,6 +535,16 @@ Field  Bits    Access  Reset  Meaning
 slips  [15:0]  RO      0      aligner slips, 16-bit saturating
 =====  ======  ======  =====  ================================
 
+Host rules
+----------
+
+The block leaves the following to the host, and its behaviour is specified only when the host keeps them.
+
+* Frames for the node start at least 16 ``ring_clk`` cycles apart (byte 0 to byte 0). A frame that follows a ``LAG_DATA`` read starts at least 20 cycles after it, or the host checks accepted in the returning byte 1 and repeats a refused frame. The worst case of a ``LAG_DATA`` handshake (2L + 14 core cycles in the lag engine and a late sample at each synchroniser) leaves the node idle 17 cycles after byte 0 of the read.
+* The ``KF_*`` registers of a chain are written only while its ``chain_en`` is 0. The Kalman engine reads them during every update, so a write to a running chain takes effect at whatever step of an update reads the register next. The reference model reads them once at the chain start.
+* ``LANEn_DESKEW`` is written only while ``lane_en[n]`` is 0. The deskews of the two lanes of a chain bring their frame markers within one sample of each other at the aligner. A skew of one sample either way aligns at every lane phase, and a larger one can leave the chain unaligned.
+* A chain is enabled only once at least int(``START_POS``) + 4 samples of its reference have been written. A start at exactly int(``START_POS``) + 3 written samples has a window delay of 3 and sets ``STATUS.underrun``.
+
 Requests that meet
 ------------------
 
@@ -541,21 +553,24 @@ Where two requests can meet on one address or resource, the outcome is as follow
 ===================================================================================  ==================================================
 Requests                                                                             Outcome
 ===================================================================================  ==================================================
-dumps of both chains reach the Kalman engine in the same cycle                       Chain 0 is served first and chain 1 follows. Both steering writes land within 580 cycles of their dumps.
+dumps of both chains reach the Kalman engine in the same cycle                       Chain 0 is served first and chain 1 follows. The steering writes land 186 and 351 to 352 cycles after their dump pulses.
 a dump arrives while the other chain's update runs                                   It is queued and served next, in arrival order.
-ring read of ``LAG_DATA`` during that chain's lag read-modify-write                  The read waits until the read-modify-write ends and returns the word as written by it. It is not served inside the read-modify-write.
-ring read of ``LAG_DATA`` and the start of a read-modify-write in the same cycle     The read-modify-write goes first, and the read waits for it.
+a chain start while a dump of the other chain is queued                              The 12-cycle reset job runs first, and the queued update follows it.
+ring read of ``LAG_DATA`` while that chain's pass is closing                         The read waits until the pass's last SRAM write and returns the word as written by it. It is not served inside the read-modify-write.
+ring read of ``LAG_DATA`` in the cycle in which a pass closes                        The pass goes first, and the read waits for its last write.
 ring read of ``LAG_DATA`` while a pass is discarded (invalid dump)                   No read-modify-write takes place. The read does not wait and returns the word as the last completed pass left it.
-window port A write and the lag engine's read                                        The write takes the port. The lag read uses another cycle of its slot in which its bank has no write, which always exists.
+window port A write and the lag engine's read                                        The write takes the port. The lag read waits one cycle for its bank to be free.
 reference write and Farrow read of one window address in one cycle                   The port B read is not issued, and the Farrow receives the word being written.
 reference write and lag read of one window address                                   They cannot meet in one cycle (one port). A lag read returns the word the SRAM holds in its read cycle.
-host write of ``STEP``, ``FREQ`` or ``RATE`` while a host steering write is pending  The pending write stays pending. At the boundary, the three registers as they stand then are applied together. A write that becomes pending in the first cycle of the boundary slot or later applies at the next boundary.
+host write of ``STEP``, ``FREQ`` or ``RATE`` while a host steering write is pending  The pending write stays pending. At the boundary, the three registers as they stand then are applied together. The write pulse of a host write comes one cycle after the register write and applies at the first boundary whose first cycle is later than the pulse.
 host write of ``STEP`` or ``RATE`` in closed loop during a Kalman update             The update uses the registers as they stand at its steering step. Whether a write during the update is seen by it is free.
 Kalman steering write while an earlier steering write is still pending               The newer write replaces the pending one.
 ``track_en`` changed while a steering write is pending                               The pending write still applies at the next boundary.
-``chain_en`` cleared while a Kalman update of that chain is queued or runs           The update completes and its steering write is discarded.
+``track_en`` cleared while a Kalman update of that chain is queued or runs           A queued request is dropped. A running update makes no steering write unless ``track_en`` is 1 again at its write step.
+``chain_en`` cleared while a Kalman update of that chain is queued or runs           The update completes and its steering write is discarded. Beats and dumps still in the datapath are dropped.
+chain start while a Kalman update of that chain is queued or runs                    A queued request is dropped, and a running update makes no steering write. The chain's reset job runs next.
 chain start while a host steering write is pending                                   The start loads the registers directly, and the pending write is discarded.
-write of ``DUMP_CFG`` to a running chain                                             No effect until the next start.
+write of ``DUMP_CFG`` to a running chain                                             dump_log2 takes effect at the next start, lag_base at the next pass and the sweep count at the next sweep.
 W1C write in the same cycle as the event that sets the bit                           The bit stays set.
 read of a register in the cycle it updates                                           The read returns the value before or after the update, and which one is free.
 frame for the node while an access is in progress                                    Refused, with no effect.
@@ -564,7 +579,7 @@ frame for the node while an access is in progress                               
 Resets at the ports
 -------------------
 
-Edges are counted from the reset pin's rising edge. The first rising edge of a clock is the first one that meets the synchroniser's recovery time, and where a synchroniser samples near a clock edge the outcome may move by one edge, as stated. Each reset follows the assertion rules in the Aude-PCT specification, Resets.
+Edges are counted from the reset pin's rising edge. The first rising edge of a clock is the first one that meets the synchroniser's recovery time, and where a synchroniser samples near a clock edge the outcome may move by one edge, as stated. Each reset is asserted for at least 320 ns, as the Aude-PCT specification, Resets, assumes.
 
 =====================================================  ==================================================
 Case                                                   Outcome
@@ -572,13 +587,15 @@ Case                                                   Outcome
 ``core_rst_n`` asserted                                ``ref_tready``, ``cancel0_valid`` and ``cancel1_valid`` fall at once. A beat offered in that cycle is not accepted.
 first reference beat after a core reset                ``ref_tready`` and TIME become 1 at the third rising ``core_clk`` edge. A beat offered in the next cycle transfers at the fourth edge (TIME 1) and is sample 0 of its chain, written to window address 0.
 first canceller beat after a core reset                None until the host enables the chain and its lanes and the chain starts.
-first lane word after a core reset                     ``lane_en`` is 0 after the reset. Once the host sets ``lane_en[N]``, the first word written into the FIFO is the one sampled at the second, or after a late synchroniser sample the third, rising ``laneN_clk`` edge after the CTRL write.
-ring access in flight when ``core_rst_n`` is asserted  Dropped. A write not yet performed is lost, and one already performed is overwritten by the reset. The next accepted read returns rdata_valid = 0.
-first ring frame after a core reset                    A frame whose byte 1 is sampled at the fourth rising ``ring_clk`` edge after ``core_rst_n`` rises, or later, is accepted. At the third edge either outcome is correct. Earlier frames for the node are refused, and other frames pass.
+first lane word after a core reset                     ``lane_en`` is 0 after the reset. Once the host sets ``lane_en[N]``, the first word written into the FIFO is the one sampled at the fourth, or after a late synchroniser sample the fifth, rising ``laneN_clk`` edge after the core edge that loads ``CTRL``.
+``STATUS.lane_in_reset`` after a core or lane reset    The bit is 1 from the assertion. It clears 14 to 18 core cycles after the later release while the lane clock runs, or up to 4 cycles later after late synchroniser samples.
+ring access in flight when ``core_rst_n`` is asserted  Dropped. A write not yet performed is lost, and one already performed is overwritten by the reset. The next accepted read returns rdata_valid = 0. This includes a frame whose byte 1 reached the node before the node saw the reset, which can be reported accepted.
+core reset with no ring access in flight               The node keeps the data of its last read. If the last accepted access before the reset was a read that completed, the first accepted read after the reset returns that data with rdata_valid = 1.
+first ring frame after a core reset                    The core becomes ready for the node at the fifth rising ``core_clk`` edge after ``core_rst_n`` rises. A frame for the node whose byte 1 is sampled at the fourth rising ``ring_clk`` edge after that core edge, or later, is accepted, and at the third either outcome is correct. Earlier frames for the node are refused, and other frames pass.
 ``ring_rst_n`` asserted                                ``ring_out_data`` and ``ring_out_frame`` fall to 0, and the bytes of a frame passing through are lost. Registers keep their values.
 ring access in flight when ``ring_rst_n`` is asserted  An access whose request the core has seen completes once, and otherwise it is not performed. For a request raised within three core cycles before the reset, which of the two happens is free. The held read data is lost, and the next accepted read returns rdata_valid = 0.
 first ring frame after a ring reset                    Bytes sampled at the first two rising ``ring_clk`` edges are lost, and ``ring_out`` stays 0 until the third. A frame whose byte 0 is sampled at the third edge is forwarded and refused. The first frame whose byte 0 is sampled at the fourth edge or later is accepted, provided no core access started before the reset is still finishing.
-``laneN_rst_n`` asserted                               The lane's FIFO is emptied and its chain is held UNALIGNED within three core cycles. No later pair of that chain is delivered, and its canceller stream stops after any beat already in the datapath. The other chain is not affected.
-first lane word after a lane reset                     With ``lane_en[N]`` set and the core out of reset, the first word written into the FIFO is the one sampled at the fourth rising ``laneN_clk`` edge after ``laneN_rst_n`` rises.
+``laneN_rst_n`` asserted                               The core stops reading the lane's FIFO within three core cycles, and two cycles later the chain is UNALIGNED with both FIFOs empty. No later beat of that chain leaves, including beats still in the datapath. The other chain is not affected.
+first lane word after a lane reset                     With ``lane_en[N]`` set and the core out of reset, the first word written into the FIFO is the one sampled at the sixth rising ``laneN_clk`` edge after ``laneN_rst_n`` rises.
 first aligned pair after a lane reset                  The chain aligns on the first word that is frame-marked on both its lanes after the release. The pair is delivered at the slot start after both lanes hold two words, and the canceller stream resumes in that slot if the chain is running.
 =====================================================  ==================================================

@@ -1,39 +1,44 @@
 Aude-PCT specification
 ======================
 
-Aude-PCT gives the adaptive canceller of the NGSO terminal modem a replica of the terminal's own transmission as a satellite echoes it back. The terminal sends and receives on one carrier, and each receive chain therefore holds that echo. The tracker follows its delay and Doppler. Chain 0 follows the serving satellite and chain 1 the handover satellite. The design is one flat block, ``aude_pct``, on IHP SG13G2. It runs at 120 MHz and contains six SRAMs and about 31,000 placed instances (estimate until trial synthesis).
+Aude-PCT gives the adaptive canceller of the NGSO terminal modem a replica of the terminal's own transmission as a satellite echoes it back. The terminal sends and receives on one carrier, and each receive chain therefore holds that echo. The tracker follows its delay and Doppler. Chain 0 follows the serving satellite and chain 1 the handover satellite. The design is one flat block, ``aude_pct``, on IHP SG13G2. It runs at 120 MHz and contains six SRAMs. The requirements ask for about 31,000 placed instances, and the design as built is about 3.5 times the planned size (see Units and size).
 
 Function and data flow
 ----------------------
 
-Each chain arrives as an I lane and a Q lane from separate converters. A lane carries 12-bit signed samples at 40 MS/s and a frame marker, with a separate forwarded clock. Lane 0 is chain 0 I, lane 1 chain 0 Q, lane 2 chain 1 I and lane 3 chain 1 Q. A lane receiver captures the lane at the pins, moves it into the core clock through an elastic buffer and delays it by a programmed deskew. The chain aligner pairs I and Q on the frame marker and delivers one pair per sample slot.
+Each chain arrives as an I lane and a Q lane from separate converters. A lane carries 12-bit signed samples at 40 MS/s and a frame marker, with a separate forwarded clock. Lane 0 is chain 0 I, lane 1 chain 0 Q, lane 2 chain 1 I and lane 3 chain 1 Q. A lane receiver writes the lane from the pins straight into an elastic buffer, moves it into the core clock and delays it by a programmed deskew. The chain aligner pairs I and Q on the frame marker and delivers one pair per sample slot.
 
 The modulator streams each chain's reference, the transmitted signal delayed coarsely, over one AXI4-Stream port. TDEST selects the chain. Each beat is written into that chain's window, which holds 1,024 samples in two 512x32 two-port SRAMs (even and odd samples). Each chain has a separate window because the two satellites' delays differ by more than a window.
 
-Per chain, the timing accumulator holds the tracked position in the window. The cubic Farrow interpolator reads four samples around it and interpolates at the fraction. The NCO rotator turns the result into the replica and also derotates the received sample for the lag engine. Early, prompt and late correlators integrate the received pairs against the replica over a dump, and the discriminator turns the sums into a delay error and a phase error. A shared four-state Kalman filter updates the steering from both errors, and the steering is applied at the next dump boundary. The lag engine correlates the derotated received samples against the reference at ``LAGS_PER_PASS`` lags per dump, accumulates power over 256 lags in a 256x32 SRAM and reports the peak.
+Per chain, the timing accumulator holds the tracked position in the window. The cubic Farrow interpolator reads four samples around it and interpolates at the fraction. The NCO rotator turns the result into the replica and also derotates the received sample for the lag engine. Early, prompt and late correlators integrate the received pairs against the replica over a dump, and the discriminator turns the sums into a delay error and a phase error. A shared four-state Kalman filter updates the steering from both errors, and the steering is applied at a later dump boundary. The lag engine correlates the derotated received samples against the reference at ``LAGS_PER_PASS`` lags per dump, accumulates power over 256 lags in a 256x32 SRAM and reports the peak.
 
 Each chain sends the canceller one received pair with its replica per slot. Configuration and status are reached through an 8-bit daisy-chained register ring.
 
-=================  ===========================  ===========  ==================  ==========================================================
-Module             Instances                    Domain       Cells (estimate)    Function
-=================  ===========================  ===========  ==================  ==========================================================
-lane_rx            u_lane0 .. u_lane3           laneN, core  600 each            pin capture, 8-entry FIFO with Gray pointers, deskew
-chain_align        u_align0, u_align1           core         250 each            I and Q pairing on the frame marker, 4-entry rate adapter per lane
-ref_ingress        u_ref                        core         250                 AXI4-Stream sink, TDEST steering, window write addresses
-window             u_window0, u_window1         core         300 each            even and odd banks (u_even, u_odd), port scheduling, capture rows
-farrow             u_farrow0, u_farrow1         core         2,200 each          timing accumulator, read addresses, cubic interpolator
-nco_rotator        u_nco0, u_nco1               core         1,800 each          NCO, sine and cosine, replica rotator, derotator
-track_correlator   u_corr0, u_corr1             core         1,800 each          early, prompt and late complex accumulators
-discriminator      u_disc0, u_disc1             core         700 each            delay and phase errors at each dump
-lag_engine         u_lag0, u_lag1               core         4,000 each at L=12  lag accumulators, power into the lag SRAM (u_ram), sweeps, peak
-kalman             u_kalman                     core         3,500               four-state filter for both chains on one 24x24 multiply-accumulate
-cancel_out         u_cancel0, u_cancel1         core         100 each            56-bit canceller stream
-ring_node          u_ring                       ring, core   250                 ring node, request and acknowledge handshake
-reg_bank           u_regs                       core         800                 registers, TIME, slot phase
-wrappers           u_*_clk_mux, u_cg_*, others  all          100                 sram_2p_512x32, sram_1p_256x32, clock_mux, clock_gate, sync_bits, reset_sync
-=================  ===========================  ===========  ==================  ==========================================================
+Units and size
+--------------
 
-The cell counts are planning estimates. They sum to about 30,000 synthesised cells, or 33,000 placed with scan, clock-tree and repair buffers. ``LAGS_PER_PASS`` (L below) is a parameter of ``aude_pct``, passed to both lag engines, 12 until trial synthesis and allowed from 6 to 24. Each lag adds about 330 cells per chain (estimate). L is set once, from the first synthesis, to land nearest 31,000 placed instances.
+=================  ===========================  ===========  ================================  ==========================================================
+Module             Instances                    Domain       Cells each, built (planned)       Function
+=================  ===========================  ===========  ================================  ==========================================================
+lane_rx            u_lane0 .. u_lane3           laneN, core  not broken out (600)              pins straight into an 8-entry FIFO with Gray pointers, deskew, lane clock gate u_cg_lane
+chain_align        u_align0, u_align1           core         not broken out (250)              I and Q pairing on the frame marker, 4-entry rate adapter per lane
+ref_ingress        u_ref                        core         not broken out (250)              AXI4-Stream sink, TDEST steering, window write addresses
+window             u_window0, u_window1         core         not broken out (300)              even and odd banks (u_even, u_odd), port scheduling, capture rows
+farrow             u_farrow0, u_farrow1         core         7,000 (2,200)                     timing accumulator, read addresses, cubic interpolator
+nco_rotator        u_nco0, u_nco1               core         7,900 (1,800)                     NCO, sine and cosine, replica rotator, derotator
+track_correlator   u_corr0, u_corr1             core         5,900 (1,800)                     early, prompt and late complex accumulators
+discriminator      u_disc0, u_disc1             core         3,400 (700)                       delay and phase errors at each dump
+lag_engine         u_lag0, u_lag1               core         4,900 at L = 6 (4,000 at L = 12)  lag accumulators, power into the lag SRAM (u_ram), sweeps, peak
+kalman             u_kalman                     core         8,300 (3,500)                     four-state filter for both chains on one 24x24 multiply-accumulate
+cancel_out         u_cancel0, u_cancel1         core         not broken out (100)              56-bit canceller stream
+ring_node          u_ring                       ring, core   not broken out (250)              ring node, request and acknowledge handshake
+reg_bank           u_regs                       core         4,500 (800)                       registers, TIME, slot phase
+wrappers           u_*_clk_mux, u_cg_*, others  all          not broken out (100)              sram_2p_512x32, sram_1p_256x32, clock_mux, clock_gate, sync_bits, reset_sync
+=================  ===========================  ===========  ================================  ==========================================================
+
+The cell counts are the rounded hierarchical counts of the first synthesis (OpenROAD flow scripts, ``LAGS_PER_PASS`` = 12), with the planning estimate in parentheses. The lag engine is given at the built value of 6 from its cost of about 3,300 cells plus about 220 per lag. That synthesis gave about 104,000 logic cells (217,110 with the ABC buffers) and 10,440 flops, which is about 3.5 times the planned 30,000 cells. The growth comes from widths and registers that the estimate did not count: a 21 x 13 multiplier on 21-bit differences per component in ``farrow``, the sine table in gates beside two 16 x 17 multipliers in ``nco_rotator``, three multipliers and six 32-bit sums with local copies of both inputs in ``track_correlator``, a 33-bit divider and a 26-bit CORDIC in ``discriminator``, a 24 x 24 multiplier, a divider and the state of both chains in ``kalman``, and a read multiplexer over 77 registers in ``reg_bank``.
+
+``LAGS_PER_PASS`` (L below) is a parameter of ``aude_pct``, passed to both lag engines and allowed from 6 to 24. L is set to 6, the value nearest 31,000 placed instances. No value in the allowed range reaches that figure, and the design remains about 3.5 times the planned size.
 
 The RTL is pipelined for 8.333 ns at the slow corner with scan flops in place. The following paths are known to be long and are built as stated:
 
@@ -49,7 +54,7 @@ Clocks and modes
 Clock (SDC name and port)           Period       Setup / hold uncertainty  Domain
 ==================================  ===========  ========================  ==========================================
 ``core_clk``                        8.333 ns     0.25 / 0.05 ns            everything not listed below
-``lane0_clk`` .. ``lane3_clk``      25.0 ns      0.75 / 0.05 ns            capture and FIFO write side of that lane
+``lane0_clk`` .. ``lane3_clk``      25.0 ns      0.75 / 0.05 ns            FIFO entries and write side of that lane
 ``ring_clk``                        40.0 ns      1.0 / 0.05 ns             ring node and its side of the handshake
 ==================================  ===========  ========================  ==========================================
 
@@ -73,13 +78,13 @@ A unit that records the TIME of an event stores the TIME value of the cycle that
 Lane receive path
 -----------------
 
-Each ``lane_rx`` captures ``laneN_data`` and ``laneN_frame`` on each rising edge of ``laneN_clk_root``. At the next lane edge the captured 13-bit word {frame, data} is written into an 8-entry register FIFO, provided the synchronised lane enable (``CTRL.lane_en[N]``) is 1 and the FIFO is not full. A write to a full FIFO is an overflow. The word is dropped and the lane's overflow count increments.
+Each ``lane_rx`` writes ``laneN_data`` and ``laneN_frame`` from the pins straight into one of eight FIFO entries at a rising edge of ``laneN_clk_root``, and its write pointer moves at the same edge. There is no capture register in front of the FIFO, so each data and frame pin feeds all eight entries. The 13-bit word {frame, data} is written when the synchronised lane enable (``CTRL.lane_en[N]``) is 1, the write side is out of reset and the FIFO is not full. A word that finds the FIFO full is an overflow and is dropped.
 
 The write and read pointers are 4-bit binary counters, each with a registered Gray copy. The write pointer's Gray copy is synchronised into the core by two flops, and the read pointer's into the lane domain. Whenever the synchronised write pointer differs from the read pointer, the core reads the entry at the read pointer into the read register (at most one word per cycle) and advances. The FIFO words are qualified by the synchronised pointer and need no synchroniser of their own.
 
 The deskew line follows the read register. ``LANEn_DESKEW`` (0 to 7) sets the number of core-cycle stages between the read register and the deskewed sample register, for the valid flag and the 13 bits. When the deskewed sample register loads a frame-marked word, its TIME is recorded in ``LANEn_MARK_TIME``. ``LANEn_DESKEW`` is changed only while ``lane_en[N]`` is 0, because a change while words flow can drop or repeat a word.
 
-Overflows are counted in the core. The lane side toggles a flag for each dropped word, the flag is synchronised into the core, and each change increments that lane's 8-bit saturating count in ``LANE_OVERFLOWS`` and sets the lane's overflow bit in STATUS. The FIFO cannot overflow while the lane clock stays locked, because the core reads each word within a few core cycles of its write.
+Overflows are counted in the core domain. The lane side toggles a flag for each dropped word, the flag crosses through a two-flop synchroniser, and each change increments that lane's 8-bit saturating count in ``LANE_OVERFLOWS`` and sets the lane's overflow bit in STATUS. The count runs from the core reset and is not cleared by a lane reset. A change that arrives while the core holds the read side cleared is not counted. The FIFO cannot overflow while the lane clock stays locked, because the core reads each word within a few core cycles of its write.
 
 Lane-to-core latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -89,8 +94,7 @@ The lane-to-core latency is the time from a capturing edge at the ``laneN_clk`` 
 ==========================================================================  =====================
 Step                                                                        Core cycles, at most
 ==========================================================================  =====================
-lane clock insertion at the capture flops (2.7 ns)                          0.33
-capture to FIFO write and Gray pointer update at the next lane edge         3
+lane clock insertion at the FIFO entries and the write pointer (2.7 ns)     0.33
 pointer flight to the first synchroniser stage (6.0 ns maximum delay)       0.72
 wait for the first core edge that samples the new pointer                   1
 second synchroniser stage                                                   1
@@ -98,10 +102,10 @@ first stage resolving one edge late after a metastable sample               1
 read register                                                               1
 deskew stages                                                               DESKEW
 deskewed sample register                                                    1
-total                                                                       9.05 + DESKEW
+total                                                                       6.05 + DESKEW
 ==========================================================================  =====================
 
-The budget of 15 cycles leaves about 6 cycles of margin. In RTL simulation, with ideal clocks and no wire delay, the latency less the deskew lies between 6 and 7 core cycles (50 to 58.33 ns).
+The budget of 15 cycles leaves about 9 cycles of margin. Because the word and the pointer load at the capturing lane edge itself, every later step is a core edge. With ideal clocks and no wire delay, the latency less the deskew lies between 3 and 4 core cycles (25.0 to 33.3 ns).
 
 The latency is repeatable because the lane clock is frequency-locked at one third of the core clock and the FIFO is read as soon as the synchronised pointer shows a word. No term depends on the FIFO fill level. The only phase-dependent term is the wait from the pointer change to the first core edge that samples it, and that wait lies within one core period. Phase wander moves the wait slowly. When the pointer change crosses a core edge, the latency steps from one end of the one-period range to the other. A metastable first stage gives the same two outcomes and no third one. The FIFO holds at most two words in steady state, and bounded wander causes no slip in it.
 
@@ -114,35 +118,38 @@ Chain alignment
 * WAIT_FILL. When both FIFOs hold at least two words, the pair is popped at the next slot start and the state becomes ALIGNED.
 * ALIGNED. One pair is popped at each slot start and delivered as ``rx_valid`` with ``rx_i``, ``rx_q`` and ``rx_frame``.
 
-A pop with either FIFO empty, a push into a full FIFO and a popped pair whose frame bits differ are slips. A slip increments the chain's 16-bit saturating ``SLIPS`` count, sets ``STATUS.slip``, flushes both FIFOs and returns to UNALIGNED. Either lane in reset, or ``lane_en`` of either lane at 0, holds the chain UNALIGNED with both FIFOs empty. The two words of one lane arrive three core cycles apart at a phase that changes by less than a cycle, so popping at slot starts after a fill of two keeps one to three words in each FIFO. After alignment each lane can drift by less than one sample period (25 ns) either way from its phase at alignment before the aligner slips, and the I and Q words of one sample must reach the aligner less than one sample period apart. The deskew trims a fixed difference between the lanes.
+The pair is popped in the last cycle of a slot, and ``rx_valid`` is high in the first cycle of the next slot, which is the slot of that pair. In ALIGNED, a pop with either FIFO empty, a popped pair whose frame bits differ and a push into a full FIFO are slips. A slip increments the chain's 16-bit saturating ``SLIPS`` count, sets ``STATUS.slip``, flushes both FIFOs and returns to UNALIGNED, and a pair whose frame bits differ is not delivered. A push into a full FIFO in UNALIGNED or WAIT_FILL flushes both FIFOs and returns to UNALIGNED without counting a slip. Either lane in reset, or ``lane_en`` of either lane at 0, holds the chain UNALIGNED with both FIFOs empty.
+
+The two words of one lane arrive three core cycles apart at a phase that changes by less than a cycle, so popping at slot starts after a fill of two keeps one to three words in each FIFO. After alignment each lane can drift by less than one sample period (25 ns) either way from its phase at alignment before the aligner slips. An I and Q frame-marker skew of up to one sample either way aligns at every lane phase. The deskew trims a fixed difference between the lanes, and it must bring the two lanes of a chain within one sample of each other at the aligner.
 
 Chain start and dumps
 ---------------------
 
-A chain is running from its start slot until ``CTRL.chain_en[c]`` is cleared. It starts in the first slot in which ``chain_en[c]`` is 1, the aligner pops a pair whose frame bit is 1, and the chain's written count is at least int(``START_POS``) + 3. That slot is slot n = 0 and its pair is rx[0]. At the start:
+A chain is running from its start slot until ``CTRL.chain_en[c]`` is cleared. It starts in the first slot in which ``chain_en[c]`` is 1, the aligner delivers a pair whose frame bit is 1, and the chain's written count is at least int(``START_POS``) + 3. That slot is slot n = 0 and its pair is rx[0]. At the start:
 
 * pos = ``START_POS``, step = clamp_step(``STEP``), F = clamp_freq(``FREQ``), Ffrac = 0, rate = clamp_rate(``RATE``), phase = 0
+* ``POS`` takes ``START_POS``, because the start counts as a boundary for it
 * the chain's Kalman state is reset (see Kalman update)
 * the lag engine begins pass 0 of a new group, and the dump count is 0
-* ``DUMP_CFG`` is latched, and its fields hold until the next start
+* ``DUMP_CFG.dump_log2`` is latched, and the dump length holds until the next start
 * a steering write still pending is discarded
 
 In each running slot the timing accumulator and the NCO advance, whether a pair was delivered or not. A running slot in which the aligner delivered a pair produces one canceller beat. The dump length is N = 2^k, with k = ``DUMP_CFG.dump_log2`` clamped to 8 to 12. Dump d covers slots dN to dN+N−1, and the slots dN (d ≥ 1) are dump boundaries. A dump is valid when a pair was delivered in each of its slots, and invalid otherwise.
 
-While a chain's lanes are in reset or unaligned, its dumps go on being timed. Each invalid dump is handed to the discriminator and the Kalman engine like a valid one. The filter then runs its prediction and skips both measurement updates, and the lag engine discards its pass. Clearing ``chain_en[c]`` stops the chain at the next slot. A Kalman update already queued or running for it completes, and its steering write is discarded.
+While a chain's lanes are in reset or unaligned, its dumps go on being timed. Each invalid dump is handed to the discriminator and the Kalman engine like a valid one. The filter then runs its prediction and skips both measurement updates, and the lag engine discards its pass. Clearing ``chain_en[c]`` stops the chain at the next slot, and the beats and dumps still in its datapath are dropped. A Kalman update already queued or running for it completes, and its steering write is discarded.
 
 Reference ingress and window
 ----------------------------
 
-``ref_tready`` is a flop that is 1 whenever the synchronised core reset is released. ``ref_ingress`` applies no back-pressure, and a stalled chain cannot starve the other. It accepts one beat per cycle, registers it and writes it into the window of chain ``ref_tdest``. Sample m of chain c since the core reset goes to window address wptr = m mod 1024, in the even bank when wptr[0] is 0 and the odd bank otherwise, at bank address wptr[9:1]. Each chain has its own wptr and an 11-bit saturating written count, both cleared by the core reset. A beat with ``ref_tuser`` set records its window address in ``TUSER_ADDR``.
+``ref_tready`` is a flop that is 1 whenever the synchronised core reset is released. ``ref_ingress`` applies no back-pressure, and a stalled chain cannot starve the other. It accepts one beat per cycle, registers it and writes it into the window of chain ``ref_tdest``. A beat that transfers at edge a is written into the SRAM at edge a + 2, and the chain's wptr and written count step at edge a + 1, when the write is issued. Sample m of chain c since the core reset goes to window address wptr = m mod 1024, in the even bank when wptr[0] is 0 and the odd bank otherwise, at bank address wptr[9:1]. Each chain has its own wptr and an 11-bit saturating written count, both cleared by the core reset. A beat with ``ref_tuser`` set records its window address in ``TUSER_ADDR``.
 
-Window port A takes a reference write in any cycle. The lag engine's one read per slot uses a cycle of its slot in which that bank has no write. Consecutive beats of a chain alternate banks. A bank therefore sees at most two writes in a slot, which leaves a free cycle. Port B takes the Farrow reads, two per bank per slot. The macros have no collision handling, so the window issues no port B read of an address that port A writes in the same cycle. The Farrow receives the written word instead.
+Window port A takes a reference write in any cycle. The lag engine's one read per slot waits for a cycle in which its bank has no write. Consecutive beats of a chain alternate banks, so writes to one bank are at least two cycles apart and the read waits one cycle at most. Port B takes the Farrow reads, two per bank per slot. The macros have no collision handling, so the window issues no port B read of an address that port A writes in the same cycle. The Farrow receives the written word instead.
 
 The window delay is (wptr − int(pos)) mod 1024, with wptr as it stands in the first cycle of the slot. It is recomputed in each running slot and recorded in ``DELAY``. It must stay within 4 to 1,020 samples. Below 4 sets ``STATUS.underrun[c]`` and above 1,020 sets ``STATUS.overrun[c]``. Reads are not clamped, and the data read outside that range is undefined.
 
 The modulator changes a chain's coarse delay only by pausing that chain's beats or by sending them in a burst, as one contiguous sample sequence. The read position is absolute in the window and continues undisturbed. A pause of P samples therefore lowers the window delay by P, and a burst of B extra samples raises it by B, while the tracked echo delay stays where it was. The operating delay is 512 samples. One pause or burst moves the delay by at most 256 samples, and the modulator keeps the delay within 256 to 768 samples. This leaves 252 samples of margin to each Farrow limit, and keeps the lag engine's reads inside written samples (see Lag engine). A burst runs at up to one beat per cycle, shared by both chains.
 
-A chain starts only once int(``START_POS``) + 3 samples have been written, and the Farrow does not read a word before it is written. For the first 1,024 samples after a core reset, int(``START_POS``) must also be at least 1, because the sample k−1 of position 0 is address 1,023.
+A chain starts only once int(``START_POS``) + 3 samples have been written, and the Farrow does not read a word before it is written. A start at exactly that count gives a window delay of 3 in the start slot and sets ``STATUS.underrun[c]``, so a start without the flag needs one sample more. For the first 1,024 samples after a core reset, int(``START_POS``) must also be at least 1, because the sample k−1 of position 0 is address 1,023.
 
 Timing accumulator and Farrow
 -----------------------------
@@ -160,6 +167,8 @@ With k = pos[31:22] and m = pos[21:10] (12 bits), the samples are xm1 = w[k−1]
     y  = sat16(x0 + t0)
 
 This is the cubic Hermite interpolator in Farrow form. ">>>" is an arithmetic shift that rounds toward minus infinity, and satN saturates to N-bit two's complement. A chain gives no output before it starts.
+
+With s the first cycle of a slot, the window is read at s+1 for k−1 and k and at s+2 for k+1 and k+2, and the interpolated sample of the slot is ready at s+11. The start slot takes its addresses from ``START_POS`` directly.
 
 NCO and rotators
 ----------------
@@ -182,7 +191,7 @@ No table entry falls on an exact half, and the rounding rule does not matter. Wi
     rd_i  = sat8((ri*c + rq*s + 2^18) >>> 19)
     rd_q  = sat8((rq*c - ri*s + 2^18) >>> 19)
 
-rd is 0 in a slot without a delivered pair. The received pair and the replica of slot n leave as that slot's canceller beat and go to the correlators. The derotated pair goes to the lag engine. The lag engine correlates it against the sign of the unrotated reference. The Doppler is thus removed before integration, and the lag peak survives the largest Doppler. Without the derotation, a frequency of 2^28 would turn the received sample 16 times over a 256-slot dump and cancel the peak.
+rd is 0 in a slot without a delivered pair. The replica of the slot starting at s is ready at s+14 and the derotated pair at s+15. The received pair and the replica of slot n leave as that slot's canceller beat and go to the correlators. The derotated pair goes to the lag engine. The lag engine correlates it against the sign of the unrotated reference. The Doppler is thus removed before integration, and the lag peak survives the largest Doppler. Without the derotation, a frequency of 2^28 would turn the received sample 16 times over a 256-slot dump and cancel the peak.
 
 Tracking correlators
 --------------------
@@ -194,12 +203,12 @@ For slot n in dump d, with rep[−1] = 0 and rx[n] = 0 in slots without a delive
     L += cm(rx[n], rep[n-1])
     cm(r, p):  re = (ri*pi + rq*pq) >>> 10,  im = (rq*pi - ri*pq) >>> 10
 
-The products are exact before the shift. The six accumulators are 32-bit signed and cannot wrap within 4,096 slots. For the last slot of a dump, rep[n+1] is the first replica of the next dump, and the sums are handed over one slot after the boundary. At the end of each dump the six sums go to the discriminator with a dump pulse and the dump's valid flag. The TIME of that cycle is recorded in ``DUMP_TIME``, and P is recorded in ``PROMPT_I`` and ``PROMPT_Q``.
+The products are exact before the shift. The six accumulators are 32-bit signed and cannot wrap within 4,096 slots. For the last slot of a dump, rep[n+1] is the first replica of the next dump, and the sums are handed over 19 cycles after the first cycle of the boundary slot. At the end of each dump the six sums go to the discriminator with a dump pulse and the dump's valid flag. The TIME of that cycle is recorded in ``DUMP_TIME``, and P is recorded in ``PROMPT_I`` and ``PROMPT_Q``.
 
 Discriminator
 -------------
 
-The discriminator takes at most 40 cycles per dump and runs at each dump, valid or not. The delay error is the normalised early-minus-late magnitude, with ``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)`` as a 33-bit unsigned number::
+The discriminator runs at each dump, valid or not, and raises its request to the Kalman engine 20 cycles after the dump pulse. The delay error is the normalised early-minus-late magnitude, with ``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)`` as a 33-bit unsigned number::
 
     mE = mag(E),  mL = mag(L),  den = mE + mL,  num = mE - mL
     e_tau = 0 if den == 0
@@ -217,12 +226,14 @@ The phase error comes from a 14-step CORDIC on the prompt sum. x, y and z are up
     A = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
     e_phi = z mod 2^16, as 16-bit signed
 
-e_phi is in units of 2^-16 cycle. The discriminator passes e_tau, e_phi, the valid flag and the chain number to the Kalman engine, and records e_tau in ``DISC_DELAY`` and e_phi in ``DISC_PHASE``.
+e_phi is in units of 2^-16 cycle. A zero prompt sum takes the second branch at every step and gives e_phi = −18,181. The discriminator passes e_tau, e_phi, the valid flag and the chain number to the Kalman engine, and records e_tau in ``DISC_DELAY`` and e_phi in ``DISC_PHASE``.
 
 Kalman update
 -------------
 
-One Kalman engine serves both chains on one 24x24-bit multiply-accumulate under microcode. Requests are queued and served in arrival order, chain 0 first when both arrive in the same cycle. An update takes at most 260 cycles. The engine runs only for a chain with ``CTRL.track_en[c]`` at 1. With ``track_en[c]`` at 0 that chain's state is frozen and no request is queued.
+One Kalman engine serves both chains on one 24x24-bit multiply-accumulate under an 83-word microprogram. Requests are queued and served in arrival order, chain 0 first when both arrive in the same cycle. An update takes 165 cycles when both blocks measure and 33 cycles for an invalid dump. A chain start queues a 12-cycle job that resets that chain's state, and the job runs before any queued update.
+
+The engine runs only for a chain with ``CTRL.track_en[c]`` at 1. With ``track_en[c]`` at 0 that chain's state is frozen and no request is queued. Clearing ``track_en[c]`` drops a request that is still queued, and an update already running makes no steering write unless ``track_en[c]`` is 1 at its write step. A chain start drops that chain's queued request, and an update of that chain already running makes no steering write. The engine reads the chain's ``KF_*`` registers while it runs, so they are changed only while the chain is disabled (Aude-PCT interface, Host rules).
 
 =====================================  ==========  ==========  ===================================================
 Quantity                               Width       Format      Unit or meaning
@@ -230,7 +241,7 @@ Quantity                               Width       Format      Unit or meaning
 p11d, p12d, p22d, p11f, p12f, p22f     24 signed   Q1.22       covariance of the delay and Doppler blocks
 rd                                     24 signed   Q1.22       delay rate, samples per dump
 rf                                     24 signed   Q1.22       frequency rate, cycles per dump per dump
-``KF_*`` registers, bits [23:0]        24          Q1.22       process and measurement noise, initial covariance
+``KF_*`` registers, bits [23:0]        24 signed   Q1.22       process and measurement noise, initial covariance
 delay measurement e                    24 signed   Q1.22       sext24(e_tau) << 7, samples
 Doppler measurement e                  24 signed   Q1.22       sext24(wrap16(e_phi − phase_prev)) << 6, cycles per dump
 phase_prev                             16 signed   2^-16       last valid e_phi, cycles
@@ -275,14 +286,14 @@ One update runs these steps in this order. The delay block uses q1 = ``KF_Q_DELA
        fadj = clamp(df << (10 - k), -2^24, 2^24)     (df >>> (k - 10) when k > 10)
        rate = clamp_rate(RATE + (rf << (26 - 2k)))
 
-   ``STEP`` and ``RATE`` are the host registers as they stand at this step. The rate sum is computed wide before the clamp. For an invalid dump only the predictions run, and the write carries adj = 0 and fadj = 0.
+   ``STEP`` (unsigned) and ``RATE`` (signed) are the host registers as they stand at this step, and both sums are computed wide before the clamp. For an invalid dump only the predictions run, and the write carries adj = 0 and fadj = 0.
 
 The shifts convert per-dump units into per-slot units. A dump of 2^k slots turns rd in 2^-22 samples per dump into rd >>> k in 2^-22 samples per slot, df into 2^(10−k) units of 2^-32 cycle per slot, and rf into 2^(26−2k) units of 2^-48 cycle per slot squared. ``KF_RATE_DELAY`` and ``KF_RATE_FREQ`` show rd and rf.
 
 Steering application
 --------------------
 
-Each chain has an active steering (step, F in facc, rate) and a pending steering write {adj, step, fadj, rate}. The Kalman engine writes the pending steering in closed loop (``track_en[c]`` = 1), and ``STEER_TIME`` records the TIME of that write. In open loop (``track_en[c]`` = 0) a host write of ``STEP``, ``FREQ`` or ``RATE`` to a running chain makes a host steering write pending, with adj = 0, step = clamp_step(``STEP``), F = clamp_freq(``FREQ``) replacing the active F with Ffrac = 0, and rate = clamp_rate(``RATE``). The values are taken from the three registers when the write is applied. A new steering write replaces one still pending.
+Each chain has an active steering (step, F in facc, rate) and a pending steering write {adj, step, fadj, rate}. The Kalman engine writes the pending steering in closed loop (``track_en[c]`` = 1), and ``STEER_TIME`` records the TIME of that write. In open loop (``track_en[c]`` = 0) a host write of ``STEP``, ``FREQ`` or ``RATE`` to a running chain makes a host steering write pending, with adj = 0, step = clamp_step(``STEP``), F = clamp_freq(``FREQ``) replacing the active F with Ffrac = 0, and rate = clamp_rate(``RATE``). The write pulse follows the register write by one cycle, and the values are taken from the three registers when the write is applied. The pending steering is one register, and a new steering write replaces one still pending. In closed loop a host write changes only the register. ``STEP`` and ``RATE`` then enter the next Kalman steering, and ``FREQ`` has no effect until the next start.
 
 A pending write is applied at the first dump boundary after it, before slot dN uses pos and phase::
 
@@ -292,83 +303,92 @@ A pending write is applied at the first dump boundary after it, before slot dN u
     F    = clamp_freq(FREQ), Ffrac = 0 (host)
     rate = new rate
 
-A write that becomes pending in the first cycle of the boundary slot or later waits for the next boundary. The Kalman write for dump d lands within 600 cycles of the end of dump d, which is before the end of dump d+1 because a dump lasts at least 768 cycles. It therefore applies at boundary (d+2)N. A Kalman write for dump d that becomes pending after the end of dump d+1 sets ``STATUS.steer_late`` and applies at the next boundary.
+A steering write pulse in cycle t applies at the first boundary whose first cycle is later than t. The Kalman write for dump d comes at most 384 cycles after the end of dump d (see Dump and latency budgets), which is before the end of dump d+1 because a dump lasts at least 768 cycles. It therefore applies at boundary (d+2)N. A Kalman write for dump d that becomes pending after the end of dump d+1 sets ``STATUS.steer_late`` and applies at the next boundary.
+
+The timing accumulator and the NCO take the steering at its significant widths, [22:0] of adj and step, [25:0] of fadj and [24:0] of rate. The Kalman clamps keep every value within them. ``POS``, ``ACT_STEP``, ``ACT_FREQ`` and ``ACT_RATE`` are taken after the boundary's steering is applied, so dump 0 reports the start values.
 
 Lag engine
 ----------
 
-The lag engine of chain c runs while ``CTRL.lag_en[c]`` is 1 and the chain runs. When ``lag_en[c]`` rises on a running chain, the engine begins pass 0 of a new group at the next dump boundary. A sweep of 256 lags takes ceil(256 / L) passes, one dump each (22 at L = 12). Pass p covers lags pL to pL+L−1, and lags from 256 up are ignored.
+The lag engine of chain c runs while ``CTRL.lag_en[c]`` and ``chain_en[c]`` are 1 and the chain runs. When ``lag_en[c]`` rises on a running chain, the engine begins pass 0 of a new group at the next dump boundary. A boundary sample that arrives in the cycle in which ``lag_en[c]`` rises is missed, and the group then begins at the boundary after. Clearing ``lag_en[c]`` or ``chain_en[c]`` during a pass discards the pass, and the engine restarts at pass 0 of a new group. A sweep of 256 lags takes ceil(256 / L) passes, one dump each (43 at L = 6). Pass p covers lags pL to pL+L−1, and lags from 256 up are computed and dropped.
 
-For a dump with first slot n0, base = int(pos(n0)) + lag_base + pL (mod 1024), with lag_base = ``DUMP_CFG[25:16]`` as a 10-bit signed number (reset −128). In slot n0+j (j = 0 to N−1) the engine reads the reference word w[base + L − 1 + j] on port A and shifts its sign pair into an L-entry shift register, so that SR[t] = w[base + L − 1 + j − t]. The first L−1 slots fill the register. From j = L−1 on, lag i (0 to L−1) accumulates the derotated received pair against SR[L−1−i] = w[base + i + j]::
+For a dump with first slot n0, base = int(pos(n0)) + lag_base + pL (mod 1024), with lag_base = ``DUMP_CFG[25:16]`` as a 10-bit signed number (reset −128). The engine takes pos(n0) and lag_base at the dump's first sample. In slot n0+j (j = 0 to N−1) the engine reads the reference word w[base + L − 1 + j] on port A and shifts its sign pair into an L-entry shift register, so that SR[t] = w[base + L − 1 + j − t]. The first L−1 slots fill the register. From j = L−1 on, lag i (0 to L−1) accumulates the derotated received pair against SR[L−1−i] = w[base + i + j]::
 
     sgn(v) = +1 if v >= 0 else -1, per component of the reference word
     re += rd_i*si + rd_q*sq
     im += rd_q*si - rd_i*sq
 
-The accumulators are 24-bit signed. Lag pL+i therefore sums, over j = L−1 to N−1, rx_d[n0+j] times the conjugate sign of w[base + i + j], and its offset from the tracked position int(pos(n0)) + j is lag_base + pL + i samples.
+Lag pL+i therefore sums, over j = L−1 to N−1, rx_d[n0+j] times the conjugate sign of w[base + i + j], and its offset from the tracked position int(pos(n0)) + j is lag_base + pL + i samples. The accumulators are 21-bit signed. With L of 6 or more a sum has at most 4,091 terms of magnitude at most 256, so it stays below 2^20, and the result is the same as with wider accumulators.
 
-At the end of the dump each lag's power is (re*re + im*im) >> 14. A read-modify-write puts it into that lag's word of the lag SRAM. In each sweep that begins a group the word is written with the power, and in the other sweeps of the group it is written with sat_u32(old + power). A word not written since reset is therefore not added to. The read-modify-write of one pass occupies the lag SRAM for at most 2L + 8 core cycles after the dump end. An invalid dump discards its pass. Nothing is written, and the same pass repeats at the next dump.
+A pass closes when the first sample of the next dump arrives. Each lag's power is (re*re + im*im) >> 14, and a read-modify-write puts it into that lag's word of the lag SRAM. In each sweep that begins a group the word is written with the power, and in the other sweeps of the group it is written with sat_u32(old + power). A word not written since reset is therefore not added to. The last SRAM write of a pass falls 2L + 5 to 2L + 8 cycles after the close (17 to 20 at L = 6). An invalid dump discards its pass. Nothing is written, and the same pass repeats at the next dump.
 
-The scaling fits a group of 16 sweeps into 32 bits. The magnitudes of rd_i and rd_q are at most 128. Each accumulator stays within 256 × 4,096 = 2^20 and a lag's power within (2 × 2^40) >> 14 = 2^27. Sixteen sweeps sum to at most 2^31. The add still saturates.
+The scaling fits a group of 16 sweeps into 32 bits. Each accumulator stays below 2^20 and a lag's power within (2 × 2^40) >> 14 = 2^27. Sixteen sweeps sum to at most 2^31. The add still saturates.
 
-``DUMP_CFG[31:28]`` sets the sweeps per group (0 means 16). During the last sweep of a group the engine tracks the largest final word, and only a strictly greater word replaces the candidate. The lowest lag thus wins a tie. At the end of each group it writes the lag number to ``PEAK[7:0]`` and the word to ``PEAK_POWER``, increments the group count in ``PEAK[31:16]`` and sets ``STATUS.group_done[c]``. The next sweep begins a new group.
+``DUMP_CFG[31:28]`` sets the sweeps per group (0 means 16), and the engine takes it at pass 0 of each sweep. During the last sweep of a group the engine tracks the largest final word, and only a strictly greater word replaces the candidate. The lowest lag thus wins a tie. At the end of each group it writes the lag number to ``PEAK[7:0]`` and the word to ``PEAK_POWER``, increments the group count in ``PEAK[31:16]`` and sets ``STATUS.group_done[c]``, 3 cycles after the group's last SRAM write. The next sweep begins a new group.
 
-The lag reads are not held back by the written count. They reach from lag_base to lag_base + L·ceil(256 / L) − 1 samples around the tracked position, and the position drifts by up to 17 samples from int(pos(n0)) + j over a dump of 4,096 slots at the step limit. With lag_base at −128 and any allowed L (L·ceil(256 / L) is at most 276, at L = 23), the reads stay inside written and not yet overwritten samples for a window delay within about 170 to 870 samples. In the first 1,024 samples after a core reset, int(pos) + lag_base must also not fall below 0. Lag power outside these conditions is undefined.
+A reference read is registered, issued to port A one or two cycles later in a cycle without a write to its bank, and answered two cycles after the issue. The reads are not held back by the written count. The newest word of a pass lies lag_base + pL + L − 1 samples ahead of the tracked position int(pos(n0)) + j, which in the last pass of a sweep is R = lag_base + L·ceil(256 / L) − 1 samples. At L = 6 that is lag_base + 257, or 129 samples with lag_base at −128. At the lowest step the position falls behind the reads by up to ceil((N − 1) / 256) samples over a dump, 16 at N = 4,096. A full sweep therefore needs a window delay of at least R + 17 = 146 samples with 4,096-slot dumps and R + 2 = 131 samples with 256-slot dumps, at the reset lag_base. The oldest word read lies lag_base + L − 1 samples from int(pos(n0)) + j, 123 samples behind it at L = 6 and the reset lag_base, and the window delay must stay below about 870 samples so that this word is not yet overwritten. The operating range of 256 to 768 samples meets both ends. In the first 1,024 samples after a core reset, int(pos) + lag_base must also not fall below 0. Lag power outside these conditions is undefined.
 
-A ring read of ``LAG_DATA`` returns the word at ``LAG_ADDR`` and then increments ``LAG_ADDR`` mod 256. It waits until no read-modify-write is in progress and is not served inside one. A word not written since reset reads as the SRAM holds it, which is undefined.
+A ring read of ``LAG_DATA`` returns the word at ``LAG_ADDR`` and then increments ``LAG_ADDR`` mod 256. It does not start while a pass is closing, from the close to the last SRAM write, and is never served inside a read-modify-write. It answers 4 cycles after its request when no pass is closing, and at most 2L + 14 cycles (26 at L = 6) after it. A word not written since reset reads as the SRAM holds it, which is undefined.
 
 Canceller stream
 ----------------
 
-``cancel_out`` sends each beat of its chain as ``cancelN_valid`` high for one cycle with ``cancelN_data`` = {rx I, rx Q, replica I, replica Q}. The beats of a chain leave at a fixed latency from their slot start, and in steady state they are three cycles apart. Valid is 0 during the core reset, before the chain starts, and while the chain's lanes are unaligned or in reset. The data holds its last value between beats and is 0 after reset. The stream has no ready, and the canceller must take every beat.
+``cancel_out`` sends each beat of its chain as ``cancelN_valid`` high for one cycle with ``cancelN_data`` = {rx I, rx Q, replica I, replica Q}. The beat of the slot whose first cycle is s leaves with ``cancelN_valid`` high in cycle s+15, so in steady state the beats of a chain are three cycles apart. Valid is 0 during the core reset, before the chain starts, and while the chain's lanes are unaligned or in reset. A beat still in the datapath when the chain loses alignment or ``chain_en`` is cleared is dropped. The data holds its last value between beats and is 0 after reset. The stream has no ready, and the canceller must take every beat.
 
 Register ring
 -------------
 
-The register ring carries 7-byte frames on ``ring_clk``. The node forwards each byte with one cycle of delay, decrements the hop byte and answers frames whose hop is 0. A read starts after byte 2 and a write after byte 6. The node passes each access to the core over a four-phase level handshake, whose request and acknowledge cross through two-flop synchronisers. The access address, data and write flag are held in ring-domain flops without reset, and the core copies them into core-domain flops without reset when it starts the access. The core performs each access once and holds the read data while its acknowledge is high. A read answers with the data of the previous completed read, and a frame that arrives while the node is busy is refused. The frame format and the handshake timing are given in the Aude-PCT interface, Register ring.
+The register ring carries 7-byte frames on ``ring_clk``. The node forwards each byte with one cycle of delay, decrements the hop byte and answers frames whose hop is 0. A read starts after byte 2 and a write after byte 6. The node passes each access to the core over a four-phase level handshake, whose request and acknowledge cross through two-flop synchronisers. The access address, data and write flag are held in ring-domain flops without reset, and the core copies them into core-domain flops without reset when it starts the access. The core performs each access once and holds the read data while its acknowledge is high. A second pair of levels tells the node whether the core takes accesses at all (see Resets).
+
+A read answers with the data of the previous completed read. The node takes a read's data into its read register only after bytes 3 to 6 of the frame carrying that read have left, so the data in a frame always belongs to the read before it. A frame that arrives while the node is busy is refused. Ordinary registers complete within the 16-cycle frame spacing, and a ``LAG_DATA`` read can outlast it. The frame format and the handshake timing are given in the Aude-PCT interface, Register ring.
 
 Resets
 ------
 
-Each domain has an active-low asynchronous reset pin, synchronised in that domain by ``reset_sync`` (asserted asynchronously, released on the second clock edge). The reset of one domain never clears flops of another domain asynchronously. Where another domain's reset must clear logic, its synchronised level is carried through ``sync_bits`` (reset value "in reset") and used as a synchronous clear. No port accepts a transfer while the logic behind it is in reset. In ``shift`` and in scan capture, ``test_mode`` holds the synchronised resets inactive.
+Each domain has an active-low asynchronous reset pin, synchronised in that domain by ``reset_sync`` (asserted asynchronously, released on the second clock edge). The reset of one domain never clears flops of another domain asynchronously. Where a reset must clear logic in another domain, the two sides exchange ready levels through ``sync_bits`` and clear synchronously, as described below. No port accepts a transfer while the logic behind it is in reset. In ``shift`` and in scan capture, ``test_mode`` holds the synchronised resets inactive.
 
 ==============  ==============================================================================================================
 Reset alone     Effect
 ==============  ==============================================================================================================
-core_rst_n      Every core register takes its reset value, including the configuration, TIME, the window write pointers and written counts, the chain and Kalman state and the status. ``ref_tready``, ``cancel0_valid`` and ``cancel1_valid`` are 0. The lane FIFO read sides are cleared asynchronously, and each write side is cleared synchronously through the lane's view of the core reset. An access in flight on the ring is dropped, and the node refuses frames until it sees the release. SRAM contents are kept but count as unwritten.
-ring_rst_n      The ring node and its side of the handshake are cleared, and ``ring_out_data`` and ``ring_out_frame`` are 0. Registers keep their values and the core runs on. An access whose request reached the core completes once, and otherwise it is not performed. The held read data is lost.
-laneN_rst_n     The lane's write side is cleared asynchronously, and the core read side synchronously through the core's view of the lane reset. The FIFO is empty. The chain is held UNALIGNED and its canceller stream stops. The chain stays running, its timing accumulator and NCO advance, its dumps are timed and invalid, and its Kalman updates are predictions only. The window keeps draining, and the other chain is not affected. The chain resumes at the next frame marker on both its lanes after the release.
+core_rst_n      Every core register takes its reset value, including the configuration, TIME, the window write pointers and written counts, the chain and Kalman state, the status and the lane overflow counts. ``ref_tready``, ``cancel0_valid`` and ``cancel1_valid`` are 0. The lane FIFO read sides are cleared at once, and each write side is cleared when its lane sees the read side not ready. An access in flight on the ring is dropped, and the node refuses frames until the core reports ready again. SRAM contents are kept but count as unwritten. The node keeps the data of its last completed read.
+ring_rst_n      The ring node and its side of the handshake are cleared, and ``ring_out_data`` and ``ring_out_frame`` are 0. Registers keep their values and the core runs on. An access whose request the core has seen completes once, and otherwise it is not performed. The held read data is lost.
+laneN_rst_n     The lane's write side is cleared at once, and the core clears its read side when it sees the write side not ready. The FIFO is empty, and the lane's overflow count is kept. The chain is held UNALIGNED and its canceller stream stops, including beats still in the datapath. The chain stays running, its timing accumulator and NCO advance, its dumps are timed and invalid, and its Kalman updates are predictions only. The window keeps draining, and the other chain is not affected. The chain resumes at the next frame marker on both its lanes after the release.
 ==============  ==============================================================================================================
 
-The lane FIFO is cleared as a whole when either its lane or the core is in reset, and both sides stay cleared until both resets are released. The pointers cannot disagree. The ring handshake is cleared on the ring side asynchronously by the ring reset and synchronously by the ring's view of the core reset. The core side is cleared asynchronously by the core reset. The core's view of the ring reset only stops new accesses, and clears the acknowledge once an access already started has finished. The ring side's synchronised copy of the acknowledge resets to 1, so after a ring reset the node stays busy until it sees the acknowledge low. A started register access therefore always finishes, and the address and data it uses are never cleared under it. The cycle-level outcome of an access at each reset boundary is given in the Aude-PCT interface, Resets at the ports.
+The lane FIFO is cleared as a whole when either its lane or the core is in reset. The core's read side sends a ready level to the lane, and the lane's write side sends one back, each through a two-flop synchroniser. A core reset clears the read side and its ready level. The lane clears its write side when it sees that level low and reports the cleared write side back, and the core makes its read side ready only after that report. A lane reset clears the write side and its ready level, and the core clears its read side when it sees that level low. Both pointers therefore leave reset together, and a core reset reaches every lane however short it is. ``STATUS.lane_in_reset`` is 1 while the core holds a read side cleared, which covers both resets and the handshake cycles after them.
 
-Each reset must stay asserted for at least 320 ns (eight ``ring_clk`` periods) while the clocks of the domains that watch it run. Each of them then sees it through its synchroniser. The core reset is watched by the ring and lane domains, and the ring and lane resets by the core. A lane whose clock stops must be held in its lane reset, and a lane clock must run through a core reset unless that lane is in reset.
+The ring node works the same way. After a core reset the core takes no access until the node has answered with its own ready level low and no request is raised, so an access accepted before the reset is dropped and never performed. The core then raises its ready level, and the node accepts frames once it sees it. A ring reset withdraws the node's request. An access the core has already started completes once, and the core lowers its ready level until it has, so the node refuses frames until that access is finished. A started register access therefore always finishes, and the address and data it uses are never cleared under it. The cycle-level outcome of an access at each reset boundary is given in the Aude-PCT interface, Resets at the ports.
+
+The outcomes at the ports assume that each reset stays asserted for at least 320 ns (eight ``ring_clk`` periods) while the clocks of the domains that watch it run. The handshakes make a shorter reset take effect in every domain as well, but a frame that reaches the node during a shorter core reset can be reported accepted and then dropped. A lane whose clock stops must be held in its lane reset, and a lane clock must run through a core reset unless that lane is in reset, because the core waits for the lane's answer.
 
 Test and scan
 -------------
 
 Every flop is scanned. There are 8 chains, balanced within 10% and stitched by placement, on ``scan_in[7:0]`` and ``scan_out[7:0]``. A lockup latch (sg13g2_dllrq_1) is inserted wherever a chain changes clock domain. The stages of a synchroniser are stitched one after another, and a chain changes domain only after a last stage. Chains begin and end on core-domain flops. In the RTL ``scan_out`` is 0 and ``scan_in`` is unread, and scan replacement and stitching are done in the flow.
 
-``test_mode`` selects the shift clock at each root mux and holds all synchronised resets inactive. ``scan_en`` drives the test enable of all clock gates. In shift, ``ring_clk`` enters through the core test mux and runs down the core trunk, and the ring and lane muxes take it from a tap of that trunk. Every register then sees the shift clock near the core's insertion delay, and the port registers stay near the mean arrival.
+``test_mode`` selects the shift clock at each root mux and holds all synchronised resets inactive. ``reset_sync`` also masks its reset pin with ``test_mode``, so that its two flops can be scanned. ``scan_en`` drives the test enable of all clock gates. In shift, ``ring_clk`` enters through the core test mux and runs down the core trunk, and the ring and lane muxes take it from a tap of that trunk. Every register then sees the shift clock near the core's insertion delay, and the port registers stay near the mean arrival.
 
 Scan capture (``test_mode`` 1, ``scan_en`` 0) clocks all domains from ``ring_clk``. The crossings then become single-clock paths, which neither ``func`` (false path for hold on crossings) nor ``shift`` (scan paths only) checks for hold. A capture-mode timing run, with its own constraints and hold at both corners, is part of sign-off planning and is run by the project itself. It is not yet built.
 
 Clock gating
 ------------
 
-Coarse gates (``clock_gate``, one sg13g2_slgcp_1 with ``SCE`` on ``scan_en``) sit at the trunk taps. Each gate's enable is a register output.
+Coarse gates (``clock_gate``, one sg13g2_slgcp_1 with ``SCE`` on ``scan_en``) sit at the trunk taps. Each gate's enable is driven from registers.
 
-==================  =========================================  ====================================================
-Gate                Clocks                                     Enable
-==================  =========================================  ====================================================
-u_cg_track0, 1      farrow, nco_rotator, track_correlator,     ``chain_en[c]``
-                    discriminator of the chain
-u_cg_lag0, 1        lag_engine of the chain                    ``lag_en[c]`` and ``chain_en[c]``
-u_cg_kalman         kalman                                     update running or request pending, from ungated logic
-u_cg_lane0 .. 3     FIFO write side of the lane                synchronised lane enable, or write side being cleared
-==================  =========================================  ====================================================
+========================  =========================================  ====================================================
+Gate                      Clocks                                     Enable
+========================  =========================================  ====================================================
+u_cg_track0, 1            farrow, nco_rotator, track_correlator,     ``chain_en[c]`` or running, so the gate stays open
+                          discriminator of the chain                 until the datapath has seen the chain disabled
+u_cg_lag0, 1              lag_engine of the chain                    the engine's own registered enable: ``lag_en[c]``
+                                                                     and ``chain_en[c]``, a ``LAG_DATA`` request, or work
+                                                                     in progress
+u_cg_kalman               kalman sequencer and datapath              update or reset job running, request or reset job
+                                                                     pending, or a request or chain start arriving
+u_lane0.u_cg_lane .. 3    FIFO entries of the lane                   synchronised lane enable, registered
+========================  =========================================  ====================================================
 
-Registers that must work while a gate is off sit on the ungated clock. These are the request flags, status, synchronisers and reset logic. The lane capture flops also stay on the ungated lane clock, and their clock insertion alone sets the pin timing.
+Registers that must work while a gate is off sit on the ungated clock. These are the request flags, status, synchronisers and reset logic, the running flag and the slot-phase decode of ``farrow`` and ``nco_rotator``, which must be right in the first cycle after the track gate opens, and the lag engine's and the Kalman engine's request capture. Pulses from the gated flops of ``farrow`` and ``nco_rotator`` are qualified by running, so that none stays high while the gate is closed. In ``lane_rx`` the gate clocks only the eight FIFO entries. The pointers, the lane-side synchronisers and the reset logic run on the ungated lane clock, and the entries' clock insertion sets the pin timing.
 
 Crossings
 ---------
@@ -379,18 +399,20 @@ From, to                Signals                                       Scheme
 laneN to core           FIFO write pointer, 4-bit Gray                two-flop synchroniser
 core to laneN           FIFO read pointer, 4-bit Gray                 two-flop synchroniser
 laneN to core           FIFO words                                    qualified by the synchronised write pointer
+laneN to core           write side ready                              two-flop synchroniser, reset value 1
+core to laneN           read side ready                               two-flop synchroniser
 laneN to core           overflow toggle                               two-flop synchroniser
 core to laneN           lane enable                                   two-flop synchroniser
 ring to core            request level                                 two-flop synchroniser
 core to ring            acknowledge level                             two-flop synchroniser
+ring to core            node ready                                    two-flop synchroniser, reset value 1
+core to ring            core ready                                    two-flop synchroniser
 ring to core            access address, data, write flag              held during the handshake, qualified by it
 core to ring            read data                                     held during the handshake, qualified by it
-core to ring, laneN     synchronised core reset level                 ``sync_bits``, reset value "in reset"
-ring, laneN to core     synchronised ring and lane reset levels       ``sync_bits``, reset value "in reset"
 any pin to its domain   resets                                        ``reset_sync``
 ======================  ============================================  ==============================================
 
-Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most 6.0 ns with ``set_false_path -hold``, and no clock groups are declared. The eight Gray buses (four write and four read pointers) must reach the first synchroniser stage within 6 ns of launch with a bit-to-bit spread under 1.5 ns, measured on the routed database. Both ends of each Gray bus sit in the lane region, which keeps the buses short.
+The reset value 1 on the core side of the two ready levels makes the core wait, after each core reset, until the lane or the node has answered with its level low. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most 6.0 ns with ``set_false_path -hold``, and no clock groups are declared. The eight Gray buses (four write and four read pointers) must reach the first synchroniser stage within 6 ns of launch with a bit-to-bit spread under 1.5 ns, measured on the routed database. Both ends of each Gray bus sit in the lane region, which keeps the buses short.
 
 Memories
 --------
@@ -411,53 +433,61 @@ The read budget sets this structure. The window macro needs 6.56 ns from clock t
 Floorplan
 ---------
 
-The die is a 3:2 rectangle with the core 15 um inside it on each side. Starting utilisation is standard-cell plus macro area over the core area, measured on the floorplan database after scan replacement, as the flow's CORE_UTILIZATION and sign-off's utilisation_pct count it. It is 54%. The outline is fixed at RTL freeze from the measured area. The derivation below uses the planning estimate of standard-cell area.
+The die is a 3:2 rectangle with the core inside it by a margin of 15 um, rounded up to whole sites (0.48 um) at the sides and to whole rows (3.78 um) at the top and bottom. Starting utilisation is standard-cell plus macro area over the core area, measured on the floorplan database after scan replacement, as the flow's CORE_UTILIZATION and sign-off's utilisation_pct count it. It is 54%.
+
+The outline is derived by the flow from the measured area. After synthesis the floorplan stage sums the area of the netlist's standard cells with every flop counted at its scan equivalent (A_cells) and the area of the six SRAMs (A_sram), and sizes the core for 54% with the die at 3:2::
+
+    A_core = (A_cells + A_sram) / u
+    (1.5 (h + 2 m_y) - 2 m_x) h = A_core
+    h = (2 m_x - 3 m_y + sqrt((3 m_y - 2 m_x)^2 + 6 A_core)) / 3, rounded to whole rows
+    w = A_core / h, rounded to whole sites
+    die = (w + 2 m_x) x (h + 2 m_y)
+
+Here u = 0.54, m_x = 15.36 um and m_y = 15.12 um, and h and w are the core height and width. The stage then replaces every flop by its scan flop and stops if the cell area differs from A_cells. The first placed run, at L = 12, gave these figures:
 
 =============================================  ==============================  =========================================================
 Quantity                                       Value                           Source
 =============================================  ==============================  =========================================================
 window SRAM                                    685.49 x 219.77 um, 0.1507 mm2  LEF size of RM_IHPSG13_2P_512x32_c2_bm_bist
 lag SRAM                                       416.64 x 118.78 um, 0.0495 mm2  LEF size of RM_IHPSG13_1P_256x32_c2_bm_bist
-SRAM area, four window and two lag macros      0.7016 mm2                      sum
-standard cells                                 0.60 mm2                        estimate from the unit counts, until trial synthesis
-cells and SRAMs                                1.3016 mm2                      sum
-core area at 54%                               2.410 mm2                       1.3016 / 0.54
-die, 3:2                                       1,938 x 1,292 um                (W − 30)(H − 30) = 2.410 mm2 with W = 1.5 H, rounded
-core                                           1,908 x 1,262 um, 2.408 mm2     die less 15 um margins
-utilisation over the core                      54.1%                           1.3016 / 2.408
-keep-out                                       430.67 um square                one third of the die height, southwest corner of the die
-keep-out inside the core                       415.67 um square, 0.1728 mm2    keep-out less the 15 um margins
-utilisation over the core less the keep-out    58.2%                           1.3016 / 2.235
+A_sram, four window and two lag macros         701,578 um2                     sum
+A_cells, with scan equivalents                 1,511,461 um2                   netlist of the first placed run
+A_core                                         4,098,220 um2                   (A_cells + A_sram) / 0.54
+core                                           2,486.88 x 1,648.08 um          436 rows and 5,181 sites
+die                                            2,517.60 x 1,678.32 um          core and margins, 1.5001:1
+utilisation over the core                      54.0%                           (A_cells + A_sram) / core area
+keep-out                                       559.44 um square                one third of the die height, southwest corner of the die
+utilisation over the core less the keep-out    58.2%                           beside the starting figure
 =============================================  ==============================  =========================================================
 
-The rows fill 1,908 x 1,258.74 um of the core (333 rows of CoreSite, 0.48 x 3.78 um), which gives 54.2% and 58.4% when measured over the rows. The floorplan check reports both figures as the database gives them.
+The outline at L = 6 follows from the same derivation with that netlist's area, and the run records give its figures. The outline is fixed at RTL freeze. The floorplan check measures both utilisation figures on the database.
 
-Chain 0 occupies the north half and chain 1 the south half, and data flows from west to east. The four window SRAMs form one block at the horizontal centre, 2 x 685.49 + 100 = 1,470.98 um wide and 2 x 219.77 + 40 = 479.54 um high. The 100 um gap between the even and odd columns carries the core clock trunk and the signals between the chains. The 40 um between the rows is a routing channel. The rows sit back to back, ``u_window0`` above with its pins facing north and ``u_window1`` below with its pins facing south. The block starts 40 um above the keep-out. The lower west macro lies above the keep-out for its first 197 um, and about 35 of its working pins face the keep-out there. The channel holds the capture rows of those outputs beside the halo. The macros obstruct Metal1 to Metal4, and signals cross an SRAM only on Metal5.
+Chain 0 occupies the north half and chain 1 the south half, and data flows from west to east. The four window SRAMs form one block at the horizontal centre, at least 2 x 685.49 + 100 = 1,470.98 um wide and 2 x 219.77 + 40 = 479.54 um high. The 100 um column gap between the even and odd columns is centred on the core and carries the core clock trunk and the signals between the chains. The 40 um between the rows is a routing channel. The rows sit back to back, ``u_window0`` above with its pins facing north and ``u_window1`` below with its pins facing south. The macros obstruct Metal1 to Metal4, and signals cross an SRAM only on Metal5. The macro scripts find the SRAMs by their instance names and place them by these rules:
 
-=========================  ==================  =============  ==========================
-Macro                      Origin (x, y) um    Orientation    Pins face
-=========================  ==================  =============  ==========================
-u_window0.u_even.u_mem     233.51, 730.44      MX             north
-u_window0.u_odd.u_mem      1,018.99, 730.44    MX             north
-u_window1.u_even.u_mem     233.51, 470.67      R0             south
-u_window1.u_odd.u_mem      1,018.99, 470.67    R0             south
-u_lag0.u_ram.u_mem         1,200.00, 1,158.22  R0             south, flush with the north core edge
-u_lag1.u_ram.u_mem         1,200.00, 15.00     MX             north, flush with the south core edge
-=========================  ==================  =============  ==========================
+=========================  ==============================================================  =============  =========
+Macro                      Position                                                        Orientation    Pins face
+=========================  ==============================================================  =============  =========
+u_window1.u_even.u_mem     lower row, 40 um or more above the keep-out, west of the gap    R0             south
+u_window1.u_odd.u_mem      lower row, east of the gap                                      R0             south
+u_window0.u_even.u_mem     upper row, 40 um above the lower row, west of the gap           MX             north
+u_window0.u_odd.u_mem      upper row, east of the gap                                      MX             north
+u_lag0.u_ram.u_mem         centred over the odd column, flush with the north core edge     R0             south
+u_lag1.u_ram.u_mem         centred over the odd column, flush with the south core edge     MX             north
+=========================  ==============================================================  =============  =========
 
-Origins are die coordinates of the lower left corner of the placed macro. Each SRAM keeps a 20 um halo and at least 40 um of channel to its neighbours. The lag SRAMs sit east of the centre, leaving the centre of the north band free for ``kalman``, ``reg_bank`` and ``ring_node`` under the north pins.
+The lower row starts on the first row boundary that is at least 40 um above the keep-out. The columns are rounded to whole sites away from the centre, so the gap is never narrower than 100 um. Each SRAM keeps a 20 um halo and at least 40 um of channel to its neighbours. The lag SRAMs sit east of the centre, leaving the centre of the north band free for ``kalman``, ``reg_bank`` and ``ring_node`` under the north pins.
 
-The north band (326.79 um high above the window block) holds chain 0's logic and the shared units. The south band (455.67 um high east of the keep-out) holds chain 1. ``farrow``, ``nco_rotator``, ``track_correlator``, the window logic and the capture rows follow the window pin edges, and each ``lag_engine`` surrounds its SRAM. ``ref_ingress`` and ``cancel_out`` sit at the east edge. The lane region lies on the west edge above the keep-out, west of the window block (178.5 um wide), with lanes 0 and 1 above lanes 2 and 3. Each ``lane_rx`` keeps its capture flops, FIFO, both synchronisers and deskew together. With the estimated cell areas, the north band is the denser, at about 62% placement density against about 38% in the south band. The first placed run checks this. The keep-out is a placement blockage and a Metal1 to Metal5 routing blockage. Floorplan, macro and pin placement are scripts that find the SRAMs and ports by query.
+The north band above the window block holds chain 0's logic and the shared units, and the south band east of the keep-out holds chain 1. ``farrow``, ``nco_rotator``, ``track_correlator``, the window logic and the capture rows follow the window pin edges, and each ``lag_engine`` surrounds its SRAM. ``ref_ingress`` and ``cancel_out`` sit at the east edge. The lane region lies on the west edge above the keep-out, west of the window block, with lanes 0 and 1 above lanes 2 and 3. Each ``lane_rx`` keeps its FIFO entries, pointers, both synchronisers and deskew together. The keep-out is a placement blockage and a Metal1 to Metal5 routing blockage, and the rows stop at its edge. Floorplan, macro and pin placement are scripts that find the SRAMs and ports by query.
 
 Interface budgets
 -----------------
 
-Reference, canceller and ring budgets count from the mean clock arrival at the port registers. The lane inputs are timed against their clock pin. The lane clock insertion then adds to the setup budget and takes from the hold margin. Every input is driven by sg13g2_buf_4, and every output loads 20 fF unless stated.
+Reference, canceller and ring budgets count from the mean clock arrival at the port registers. The lane inputs are timed against their clock pin, and they load the eight FIFO entries of their lane directly. The lane clock insertion to the entries then adds to the setup budget and takes from the hold margin. Every input is driven by sg13g2_buf_4, and every output loads 20 fF unless stated.
 
 ============================  =========================================  ==========  ============  =====================================================
 Interface                     External timing                            Period      Uncertainty   Left for the block
 ============================  =========================================  ==========  ============  =====================================================
-lane data and frame, setup    valid 12.5 ns before the lane clock edge   25 ns       0.75 ns       11.75 ns plus lane clock insertion, pin to capture flop including setup
+lane data and frame, setup    valid 12.5 ns before the lane clock edge   25 ns       0.75 ns       11.75 ns plus lane clock insertion, pin to FIFO entry including setup
 lane data and frame, hold     valid until 8 ns after the edge            25 ns       0.05 ns       7.95 ns less lane clock insertion (at least 5.25 ns)
 reference inputs              3.75 ns input delay                        8.333 ns    0.25 ns       4.33 ns, pin to first register including setup
 ``ref_tready``                3.75 ns output delay, from a flop          8.333 ns    0.25 ns       4.33 ns, clock to pin
@@ -472,19 +502,20 @@ In ``func`` the scan ports are bounded by ``set_max_delay -ignore_clock_latency 
 Dump and latency budgets
 ------------------------
 
-A dump reaches the steering registers within 600 core cycles.
+A dump reaches the steering registers within 600 core cycles. The cycles below are counted from the dump pulse.
 
-========================================================  ==========
-Step                                                      Cycles
-========================================================  ==========
-discriminator                                             40
-Kalman update of the other chain, queued ahead            260
-Kalman update of this chain                               260
-request queue and steering write                          20
-worst case                                                580
-========================================================  ==========
+======================================================================  ==========
+Step                                                                    Cycles
+======================================================================  ==========
+discriminator, dump pulse to request                                    20
+request taken by the Kalman engine                                      1
+update of the other chain queued ahead, and the start of the next job   166
+reset job of a start of the other chain, and the start of the next job  13
+update of this chain, to its steering write                             165
+worst case                                                              365
+======================================================================  ==========
 
-The shortest dump is 256 slots (768 cycles), and the steering for dump d is pending before the end of dump d+1.
+With the engine idle a dump reaches its steering write in 186 cycles, and the second of two dumps that meet reaches it in 351 to 352 cycles. The worst case adds the 12-cycle reset job of a chain start of the other chain, which runs before queued updates. The dump pulse comes 19 cycles after the first cycle of the boundary slot, and the shortest dump is 256 slots (768 cycles), so the steering for dump d is pending at most 384 cycles after the end of dump d and before the end of dump d+1.
 
 Clock targets
 -------------
@@ -521,7 +552,9 @@ Each figure is printed as a line ``FIGURE name N``. The testbench runs the lane 
 Power grid and routing
 ----------------------
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical straps, and the TopMetal1 straps are the block's VDD and VSS pins. TopMetal2 is left to the chip. Metal5 straps cross every SRAM and join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins (``VDD!`` and ``VDDARRAY!`` both to VDD). No shape on Metal1 to Metal5 enters the keep-out, and the rows end at its edge. TopMetal1 straps that would cross the keep-out end at its north edge, and the keep-out is left free on all layers. Static IR drop is at most 3% per rail, measured from the TopMetal1 pins.
+Signals route on Metal1 to Metal5. The grid as built has Metal1 follow-pin rails and TopMetal1 vertical straps over the core, 2.2 um wide at a 75.6 um pitch, and the rails connect directly to the straps. The TopMetal1 straps are the block's VDD and VSS pins, and TopMetal2 is left to the chip. Metal5 horizontal straps, 2.0 um wide at a 20 um pitch, run over the SRAMs only. They cross every macro, join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins (``VDD!`` and ``VDDARRAY!`` both to VDD) and connect up to TopMetal1. The plan had Metal5 straps over the whole core, but the grid generator could not repair the SRAM channels with them, so Metal2 to Metal5 carry no supply over the standard cells. No shape on Metal1 to Metal5 enters the keep-out, and the rows end at its edge.
+
+Static IR drop is at most 3% per rail, measured from the TopMetal1 pins. It has not been analysed yet. With no Metal5 straps over the cells, the rails reach the TopMetal1 straps only through the via stacks at their crossings.
 
 Status bits
 -----------
@@ -533,11 +566,11 @@ Bit                   Kind        Meaning
 ====================  ==========  ==================================================================================
 aligned               live        the chain's aligner is in ALIGNED
 running               live        the chain has started and ``chain_en`` is still 1
-slip                  sticky      the aligner saw a slip (empty pop, full push or frame mismatch)
+slip                  sticky      the aligner slipped while ALIGNED (empty pop, full push or frame mismatch)
 overrun               sticky      the window delay exceeded 1,020 samples in a running slot
 underrun              sticky      the window delay fell below 4 samples in a running slot
 steer_late            sticky      a Kalman steering write became pending after the end of the dump that follows its own
 group_done            sticky      a lag group ended and ``PEAK`` and ``PEAK_POWER`` were updated
-lane in reset         live        the core's synchronised view of ``laneN_rst_n`` is asserted
-lane overflow seen    sticky      the lane FIFO dropped a word because it was full
+lane in reset         live        the core holds the lane's FIFO read side cleared (lane or core reset, or the handshake after it)
+lane overflow seen    sticky      the lane FIFO dropped a word because it was full, counted while the read side runs
 ====================  ==========  ==================================================================================
