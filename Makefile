@@ -2,8 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
 RESULTS := $(CURDIR)/$(BUILD)/results/ihp-sg13g2/aude_pct/base
 STAMPS := $(BUILD)/stamps
+# the platform's configuration overwrites MATCH_CELL_FOOTPRINT from flow/config.mk, so it is repeated here
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(BUILD) $(if $(RTL_FILES),VERILOG_FILES="$(abspath $(wildcard $(RTL_FILES)))")
+  WORK_HOME=$(CURDIR)/$(BUILD) MATCH_CELL_FOOTPRINT=0 $(if $(RTL_FILES),VERILOG_FILES="$(abspath $(wildcard $(RTL_FILES)))")
 
 SYNTH_INPUTS = $(if $(RTL_FILES),$(wildcard $(RTL_FILES)),$(sort $(wildcard rtl/*.sv))) constraints/func.sdc \
   $(STAMPS)/synth-settings.mk
@@ -24,7 +25,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place global-place ci-flow check-floorplan
+.PHONY: synth floorplan place place-repair global-place ci-flow check-floorplan
 
 # synthesis reads only the settings above the floorplan section of the configuration
 synth:
@@ -40,7 +41,13 @@ global-place: floorplan
 
 place: global-place
 	$(ORFS) -o $(RESULTS)/1_synth.odb -o $(RESULTS)/1_synth.sdc -o $(RESULTS)/2_floorplan.odb \
-	  -o $(RESULTS)/2_floorplan.sdc -o $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb
+	  -o $(RESULTS)/2_floorplan.sdc -o $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+
+# setup repair on the legal placement, the database that placed timing is judged on
+place-repair: place
+	$(ORFS) -o $(RESULTS)/1_synth.odb -o $(RESULTS)/1_synth.sdc -o $(RESULTS)/2_floorplan.odb \
+	  -o $(RESULTS)/2_floorplan.sdc -o $(RESULTS)/3_3_place_gp.odb -o $(RESULTS)/3_5_place_dp.odb \
+	  -o $(RESULTS)/3_place.odb -o $(RESULTS)/3_place.sdc place_repair_timing
 
 check-floorplan:
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(or $(ODB),$(RESULTS)/3_3_place_gp.odb)

@@ -70,7 +70,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 # detailed placement
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 
-# timing repair and clock tree, for the later stages
+# timing repair
+# the platform resizes only within a footprint, which keeps every repair buffer at sg13g2_buf_1 and gave fanout
+# trees of twenty buf_1 stages on scan_en and the reset (run r04); repair may size across footprints here
+export MATCH_CELL_FOOTPRINT = 0
+
+# clock tree, for the later stages
 # hold is repaired 50 ps past zero to leave room for the difference between the flow's parasitics and extraction
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05

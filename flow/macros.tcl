@@ -40,6 +40,12 @@ proc height_um {inst} {
 proc on_site {x} {
   return [expr {round($x / $::site_width) * $::site_width}]
 }
+proc below_on_site {x} {
+  return [expr {floor($x / $::site_width) * $::site_width}]
+}
+proc above_on_site {x} {
+  return [expr {ceil($x / $::site_width) * $::site_width}]
+}
 
 # window block
 # chain 0 above chain 1 with their pin-free edges facing across one channel, even banks west of the column gap;
@@ -48,8 +54,9 @@ set window_width [width_um [dict get $window 0 even]]
 set window_height [height_um [dict get $window 0 even]]
 set lower_y [expr {$core_y0 + ceil(($keep_out + $channel - $core_y0) / $row_height) * $row_height}]
 set upper_y [expr {$lower_y + $window_height + $channel}]
-set even_x [on_site [expr {$centre_x - $column_gap / 2.0 - $window_width}]]
-set odd_x [on_site [expr {$centre_x + $column_gap / 2.0}]]
+# rounding away from the centre keeps the column gap at least its nominal width
+set even_x [below_on_site [expr {$centre_x - $column_gap / 2.0 - $window_width}]]
+set odd_x [above_on_site [expr {$centre_x + $column_gap / 2.0}]]
 place_macro -macro_name [[dict get $window 0 even] getName] -location [list $even_x $upper_y] -orientation MX
 place_macro -macro_name [[dict get $window 0 odd] getName] -location [list $odd_x $upper_y] -orientation MX
 place_macro -macro_name [[dict get $window 1 even] getName] -location [list $even_x $lower_y] -orientation R0

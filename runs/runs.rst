@@ -1,0 +1,18 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner (slow_1p08V_125C) with
+5% derates and ideal clocks until the clock-tree stage; hold is at the fast corner (fast_1p32V_m40C).
+
+=====  ===========================================  ====================  ==========  ============  =========  ==========  ===========  ======================
+Run    What                                         Stage reached         WNS (ns)    TNS (ns)      Hold (ns)  Overflow    DRC count    Area (cells + SRAM)
+=====  ===========================================  ====================  ==========  ============  =========  ==========  ===========  ======================
+r01    flow bring-up on a development top           detailed placement    not kept    not kept      not kept   not run     not run      not kept
+r02    first full RTL, LAGS_PER_PASS = 12           detailed placement    -15.08      -10,667       -0.23      0           not run      1,511,461 + 701,578 um2
+r03    LAGS_PER_PASS = 6                            detailed placement    -13.15      -16,909       -0.39      not run     not run      1,481,770 + 701,578 um2
+r04    setup repair on r03                          placement repair      -4.28       -6,576        0.00       not run     not run      1,571,500 + 701,578 um2
+=====  ===========================================  ====================  ==========  ============  =========  ==========  ===========  ======================
+
+Overflow is that of a global route on the placed database, DRC the router's count after detailed routing; neither
+stage has been run on r03 or r04. r01 ran on a development top that is not part of the design, so its figures are not
+kept.

@@ -1,0 +1,71 @@
+import sys, zlib, struct
+import numpy as np
+import odb
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+die = block.getDieArea()
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+scale = width / die.dx()
+height = int(die.dy() * scale) + 1
+image = np.full((height, width, 3), 255, np.uint8)
+density = np.zeros((height, width), np.float32)
+
+def span(box):
+    x0, x1 = int(box.xMin() * scale), max(int(box.xMax() * scale), int(box.xMin() * scale) + 1)
+    y0, y1 = int(box.yMin() * scale), max(int(box.yMax() * scale), int(box.yMin() * scale) + 1)
+    return slice(height - y1, height - y0), slice(x0, x1)
+
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    cx, cy = int((box.xMin() + box.xMax()) / 2 * scale), int((box.yMin() + box.yMax()) / 2 * scale)
+    if 0 <= cx < width and 0 <= cy < height:
+        density[height - 1 - cy, cx] += box.getDX() * box.getDY() * scale * scale
+kernel = 7
+padded = np.pad(density, kernel // 2, mode="edge")
+summed = padded.cumsum(0).cumsum(1)
+summed = np.pad(summed, ((1, 0), (1, 0)))
+smooth = (summed[kernel:, kernel:] - summed[:-kernel, kernel:] - summed[kernel:, :-kernel] + summed[:-kernel, :-kernel])
+shade = np.clip(smooth / (kernel * kernel) / 0.9, 0, 1.0)
+image[:] = (255 - shade[..., None] * np.array([175, 160, 120])).astype(np.uint8)
+
+for blockage in block.getBlockages():
+    rows, cols = span(blockage.getBBox())
+    sub = image[rows, cols]
+    yy, xx = np.indices(sub.shape[:2])
+    sub[(xx + yy) % 8 < 2] = (210, 40, 40)
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock():
+        continue
+    box = inst.getBBox()
+    rows, cols = span(box)
+    image[rows, cols] = (70, 110, 190)
+    band = 6
+    pins_north = inst.getOrient() in ("MX", "R180")
+    if pins_north:
+        image[rows.start:rows.start + band, cols] = (20, 40, 110)
+    else:
+        image[rows.stop - band:rows.stop, cols] = (20, 40, 110)
+core = block.getCoreArea()
+rows, cols = span(core)
+image[rows.start, cols] = image[rows.stop - 1, cols] = (90, 90, 90)
+image[rows, cols.start] = image[rows, cols.stop - 1] = (90, 90, 90)
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            x = min(int((box.xMin() + box.xMax()) / 2 * scale), width - 1)
+            y = min(int((box.yMin() + box.yMax()) / 2 * scale), height - 1)
+            image[max(0, height - 1 - y - 2):height - y + 2, max(0, x - 2):x + 3] = (0, 0, 0)
+
+raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)) \
+    + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
+open(sys.argv[2], "wb").write(png)
+print("wrote", sys.argv[2], width, height)
