@@ -99,7 +99,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=wander +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=ring_reset +seed=1",
+      "+test=lane_reset +seed=1",
+      "+test=bursty +seed=1",
+      "+test=sweep +seed=1",
+      "+test=steer_range +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

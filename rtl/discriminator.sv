@@ -17,18 +17,16 @@ module discriminator (
   output logic               valid
 );
 
-  localparam logic [4:0] LATE        = 5'd0;
-  localparam logic [4:0] DIFFERENCE  = 5'd1;
-  localparam logic [4:0] LAST_CORDIC = 5'd13;
-  localparam logic [4:0] LAST_DIVIDE = 5'd17;
-  localparam logic [4:0] FINISH      = 5'd18;
+  localparam logic [4:0] LATE           = 5'd0;
+  localparam logic [4:0] LATE_MAGNITUDE = 5'd1;
+  localparam logic [4:0] SUM            = 5'd2;
+  localparam logic [4:0] DIFFERENCE     = 5'd3;
+  localparam logic [4:0] LAST_CORDIC    = 5'd13;
+  localparam logic [4:0] LAST_DIVIDE    = 5'd19;
+  localparam logic [4:0] FINISH         = 5'd20;
 
-  function automatic logic [31:0] magnitude(input logic signed [31:0] re, input logic signed [31:0] im);
-    logic [31:0] a;
-    logic [31:0] b;
-    a = re[31] ? 32'(-re) : 32'(re);
-    b = im[31] ? 32'(-im) : 32'(im);
-    magnitude = (a > b) ? a + (b >> 1) : b + (a >> 1);
+  function automatic logic [31:0] absolute(input logic signed [31:0] value);
+    absolute = value[31] ? 32'(-value) : 32'(value);
   endfunction
 
   function automatic logic [15:0] angle(input logic [3:0] index);
@@ -62,16 +60,20 @@ module discriminator (
   logic signed [25:0] x;
   logic signed [25:0] y;
   logic [15:0]        z;
+  logic [31:0]        late_re_held;
   logic [31:0]        late_im_held;
 
-  // one magnitude unit, early sums at the dump and late sums in the next cycle
-  logic signed [31:0] magnitude_re;
-  logic signed [31:0] magnitude_im;
+  // one magnitude unit on registered absolute values, early sums first and late
+  // sums one cycle later; both sums are formed beside the compare
+  logic [31:0]        absolute_re;
+  logic [31:0]        absolute_im;
+  logic [31:0]        re_major;
+  logic [31:0]        im_major;
   logic [31:0]        magnitude_out;
 
-  assign magnitude_re = dump ? early_re : remainder[31:0];
-  assign magnitude_im = dump ? early_im : late_im_held;
-  assign magnitude_out = magnitude(magnitude_re, magnitude_im);
+  assign re_major = absolute_re + (absolute_im >> 1);
+  assign im_major = absolute_im + (absolute_re >> 1);
+  assign magnitude_out = (absolute_re > absolute_im) ? re_major : im_major;
 
   // capture at the dump
   logic signed [23:0] prompt_x;
@@ -88,6 +90,11 @@ module discriminator (
 
   assign sum = denominator + remainder[32:0];
   assign difference = signed'({1'b0, denominator}) - signed'({1'b0, remainder[32:0]});
+
+  // magnitude of the numerator from its registered value
+  logic [32:0]        numerator_magnitude;
+
+  assign numerator_magnitude = remainder[33] ? 33'(-signed'(remainder)) : remainder[32:0];
 
   // restoring division step
   logic signed [34:0] trial;
@@ -127,13 +134,17 @@ module discriminator (
       x <= '0;
       y <= '0;
       z <= '0;
+      late_re_held <= '0;
       late_im_held <= '0;
+      absolute_re <= '0;
+      absolute_im <= '0;
     end else if (dump) begin
       busy <= 1'b1;
       count <= 5'd0;
       held_valid <= dump_valid;
-      denominator <= {1'b0, magnitude_out};
-      remainder <= {2'b0, late_re};
+      absolute_re <= absolute(early_re);
+      absolute_im <= absolute(early_im);
+      late_re_held <= late_re;
       late_im_held <= late_im;
       x <= flip ? -26'(prompt_x) : 26'(prompt_x);
       y <= flip ? -26'(prompt_y) : 26'(prompt_y);
@@ -144,12 +155,18 @@ module discriminator (
       count <= count + 5'd1;
 
       if (count == LATE) begin
+        denominator <= {1'b0, magnitude_out};
+        absolute_re <= absolute(late_re_held);
+        absolute_im <= absolute(late_im_held);
+      end else if (count == LATE_MAGNITUDE) begin
         remainder <= {2'b0, magnitude_out};
-      end else if (count == DIFFERENCE) begin
+      end else if (count == SUM) begin
         denominator <= sum;
-        remainder <= {1'b0, difference[33] ? 33'(-difference) : 33'(difference)};
-        negative <= difference[33];
-        zero <= (sum == 33'd0);
+        remainder <= difference;
+      end else if (count == DIFFERENCE) begin
+        remainder <= {1'b0, numerator_magnitude};
+        negative <= remainder[33];
+        zero <= (denominator == 33'd0);
         quotient <= '0;
       end else if (count <= LAST_DIVIDE) begin
         remainder <= {(quotient_bit ? trial[32:0] : remainder[32:0]), 1'b0};

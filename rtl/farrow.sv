@@ -72,21 +72,25 @@ module farrow (
   logic [22:0] host_step_clamped;
   logic [22:0] step;
 
-  logic [9:0]  k_minus_1;
-  logic [9:0]  k_plus_1;
-  logic [8:0]  h_minus_1;
-  logic [8:0]  h_plus_1;
-
   logic        adjust;
-  logic [22:0] adjust_sum;
-  logic        adjust_down;
-  logic        adjust_up;
-  logic [9:0]  k_select;
   logic [8:0]  even_first;
   logic [8:0]  odd_first;
   logic [8:0]  start_h_minus_1;
   logic [31:0] slot_position;
   logic [9:0]  delay_now;
+  logic [9:0]  slot_write_pointer;
+  logic        run_2;
+  logic [10:0] start_threshold;
+  logic        boundary_ahead;
+  logic [22:0] adjust_operand;
+  logic [22:0] prepared_sum;
+  logic        prepared_down;
+  logic        prepared_up;
+  logic [9:0]  prepared_k;
+  logic [8:0]  prepared_even;
+  logic [8:0]  prepared_odd;
+  logic [8:0]  plain_odd;
+  logic [21:0] prepared_fraction;
 
   logic [31:0] position;
   logic [11:0] mu_slot;
@@ -95,19 +99,21 @@ module farrow (
   logic [11:0] mu_late;
   logic        odd_k;
 
-  // the slot phase is decoded a cycle early into local flops, because it
-  // selects multiplier operands; these flops and running stay on the
-  // ungated clock, so they are right in the first cycle after the track
-  // clock gate opens
+  // the slot phase runs as a local one-hot ring, in step with slot_phase
+  // because both start from the same core reset. A registered decode of
+  // slot_phase would be merged by synthesis with the other units' copies, and
+  // one flop would then drive both chain bands. These flops and running stay
+  // on the ungated clock, so they are right in the first cycle after the
+  // track clock gate opens.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_0 <= 1'b1;
       phase_1 <= 1'b0;
       phase_2 <= 1'b0;
     end else begin
-      phase_0 <= (slot_phase == 2'd2);
-      phase_1 <= (slot_phase == 2'd0);
-      phase_2 <= (slot_phase == 2'd1);
+      phase_0 <= phase_2;
+      phase_1 <= phase_0;
+      phase_2 <= phase_1;
     end
   end
 
@@ -124,9 +130,27 @@ module farrow (
     endcase
   end
 
-  assign start_ready = (written_count >= ({1'b0, start_position[31:22]} + 11'd3));
+  // START_POS changes only while the chain is stopped, so its written-count
+  // threshold is registered; the boundary test uses the index of the coming slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_threshold <= 11'd3;
+    end else begin
+      start_threshold <= {1'b0, start_position[31:22]} + 11'd3;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_ahead <= 1'b0;
+    end else begin
+      boundary_ahead <= ((next_index & dump_mask) == 12'd0);
+    end
+  end
+
+  assign start_ready = (written_count >= start_threshold);
   assign start_slot = phase_0 & ~running & chain_enable & rx_valid & rx_frame & start_ready;
-  assign boundary = phase_0 & running & chain_enable & ((next_index & dump_mask) == 12'd0);
+  assign boundary = phase_0 & running & chain_enable & boundary_ahead;
   assign slot_run = start_slot | (phase_0 & running & chain_enable);
   assign slot_first = start_slot | boundary;
   assign steer_apply = boundary & steer_pending;
@@ -228,65 +252,72 @@ module farrow (
 
   assign active_step = {9'd0, step};
 
-  // integer candidates one cycle ahead of the boundary adjustment
+  // boundary adjustment prepared in the cycle before the slot start, from the
+  // pending steering as it will stand at the boundary; the slot-start cycle then
+  // only selects between the prepared and the plain position
+  assign adjust_operand = steer_write ? steer_adj[22:0] : pending_adj;
+  assign prepared_sum = {1'b0, position[21:0]} + {1'b0, adjust_operand[21:0]};
+  assign prepared_down = adjust_operand[22] & ~prepared_sum[22];
+  assign prepared_up = ~adjust_operand[22] & prepared_sum[22];
+  assign plain_odd = position[22] ? position[31:23] : position[31:23] - 9'd1;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      k_minus_1 <= '0;
-      k_plus_1 <= '0;
-      h_minus_1 <= '0;
-      h_plus_1 <= '0;
+      prepared_k <= '0;
+      prepared_fraction <= '0;
+      prepared_even <= '0;
+      prepared_odd <= '0;
     end else begin
-      k_minus_1 <= position[31:22] - 10'd1;
-      k_plus_1 <= position[31:22] + 10'd1;
-      h_minus_1 <= position[31:23] - 9'd1;
-      h_plus_1 <= position[31:23] + 9'd1;
+      prepared_fraction <= prepared_sum[21:0];
+      if (prepared_down) begin
+        prepared_k <= position[31:22] - 10'd1;
+      end else if (prepared_up) begin
+        prepared_k <= position[31:22] + 10'd1;
+      end else begin
+        prepared_k <= position[31:22];
+      end
+      prepared_even <= position[31:23];
+      prepared_odd <= plain_odd;
+      if (!position[22]) begin
+        if (prepared_down) begin
+          prepared_even <= position[31:23] - 9'd1;
+          prepared_odd <= position[31:23] - 9'd1;
+        end else if (prepared_up) begin
+          prepared_odd <= position[31:23];
+        end
+      end else begin
+        if (prepared_down) begin
+          prepared_odd <= position[31:23] - 9'd1;
+        end else if (prepared_up) begin
+          prepared_even <= position[31:23] + 9'd1;
+          prepared_odd <= position[31:23];
+        end
+      end
     end
   end
 
-  // boundary adjustment: the fraction carry only selects a prepared value
   assign adjust = steer_apply & ~pending_host;
-  assign adjust_sum = {1'b0, position[21:0]} + {1'b0, adjust ? pending_adj[21:0] : 22'd0};
-  assign adjust_down = adjust & pending_adj[22] & ~adjust_sum[22];
-  assign adjust_up = ~(adjust & pending_adj[22]) & adjust_sum[22];
-
-  always_comb begin
-    if (adjust_down) begin
-      k_select = k_minus_1;
-    end else if (adjust_up) begin
-      k_select = k_plus_1;
-    end else begin
-      k_select = position[31:22];
-    end
-  end
 
   // bank addresses of k-1 and k, with k+1 and k+2 at the next address; the
   // start slot takes START_POS directly, because the track clock may have
   // been stopped until just before it
-  assign start_h_minus_1 = start_position[31:23] - 9'd1;
+  assign start_h_minus_1 = start_position[22] ? start_position[31:23] : start_position[31:23] - 9'd1;
 
   always_comb begin
-    even_first = position[31:23];
-    odd_first = position[31:23];
     if (start_slot) begin
       even_first = start_position[31:23];
-      odd_first = start_position[22] ? start_position[31:23] : start_h_minus_1;
-    end else if (!position[22]) begin
-      if (adjust_down) begin
-        even_first = h_minus_1;
-        odd_first = h_minus_1;
-      end else if (!adjust_up) begin
-        odd_first = h_minus_1;
-      end
+      odd_first = start_h_minus_1;
+    end else if (adjust) begin
+      even_first = prepared_even;
+      odd_first = prepared_odd;
     end else begin
-      if (adjust_down) begin
-        odd_first = h_minus_1;
-      end else if (adjust_up) begin
-        even_first = h_plus_1;
-      end
+      even_first = position[31:23];
+      odd_first = plain_odd;
     end
   end
 
-  assign slot_position = start_slot ? start_position : {k_select, adjust_sum[21:0]};
+  assign slot_position = start_slot ? start_position :
+                         adjust ? {prepared_k, prepared_fraction} : position;
 
   // the position holds pos(n) for the first cycle of the slot only, and
   // pos(n) + step after it
@@ -318,20 +349,28 @@ module farrow (
     end
   end
 
-  // window delay, against the write pointer of the slot's first cycle
-  assign delay_now = write_pointer - k_select;
+  // window delay, against the write pointer of the slot's first cycle; the
+  // difference is taken in the second cycle of the slot and the status pulses
+  // in the third, since they only set sticky flags
+  assign delay_now = slot_write_pointer - position[31:22];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot_write_pointer <= '0;
+      run_2 <= 1'b0;
       window_delay <= '0;
       underrun_pulse <= 1'b0;
       overrun_pulse <= 1'b0;
     end else begin
       if (slot_run) begin
+        slot_write_pointer <= write_pointer;
+      end
+      run_2 <= run_1;
+      if (run_1) begin
         window_delay <= delay_now;
       end
-      underrun_pulse <= slot_run & (delay_now < 10'd4);
-      overrun_pulse <= slot_run & (delay_now > 10'd1020);
+      underrun_pulse <= run_2 & (window_delay < 10'd4);
+      overrun_pulse <= run_2 & (window_delay > 10'd1020);
     end
   end
 
@@ -360,11 +399,6 @@ module farrow (
     logic signed [15:0] x0;
     logic signed [15:0] x1;
     logic signed [15:0] x2;
-    logic signed [16:0] e;
-    logic signed [16:0] f;
-    logic signed [16:0] g;
-    logic signed [19:0] three_e;
-    logic signed [19:0] five_e;
     logic signed [20:0] d1;
     logic signed [20:0] d2;
     logic signed [20:0] d3;
@@ -372,11 +406,13 @@ module farrow (
     logic signed [15:0] x0_early;
     logic signed [15:0] x0_late;
     logic signed [20:0] operand;
-    logic signed [12:0] mu;
-    logic signed [33:0] product;
+    logic [11:0]        mu;
+    logic signed [27:0] product_low;
+    logic signed [27:0] product_high;
     logic signed [20:0] horner;
     logic signed [20:0] base;
-    logic signed [33:0] shifted;
+    logic signed [35:0] base_scaled;
+    logic signed [35:0] sum_wide;
     logic signed [21:0] sum;
     logic signed [15:0] result;
 
@@ -396,13 +432,8 @@ module farrow (
     assign x1 = odd_k ? even_sample : odd_sample;
     assign x2 = odd_k ? odd_sample : even_sample;
 
-    // differences shared by d1, d2 and d3: d3 = f + 3e, d2 = -(f + g + 5e)
-    assign e = 17'(x0) - 17'(x1);
-    assign f = 17'(x2) - 17'(xm1);
-    assign g = 17'(x1) - 17'(xm1);
-    assign three_e = (20'(e) <<< 2) - 20'(e);
-    assign five_e = (20'(e) <<< 2) + 20'(e);
-
+    // each difference is one sum of shifted samples, so that it maps to a
+    // carry-save tree and a single carry chain
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         d1 <= '0;
@@ -412,30 +443,36 @@ module farrow (
         d1_late <= '0;
         x0_late <= '0;
       end else if (phase_1) begin
-        d1 <= 21'(g);
-        d2 <= -(21'(f) + 21'(g) + 21'(five_e));
-        d3 <= 21'(f) + 21'(three_e);
+        d1 <= 21'(x1) - 21'(xm1);
+        d2 <= (21'(xm1) <<< 1) - (21'(x0) <<< 2) - 21'(x0) + (21'(x1) <<< 2) - 21'(x2);
+        d3 <= 21'(x2) - 21'(xm1) + (21'(x0) <<< 1) + 21'(x0) - (21'(x1) <<< 1) - 21'(x1);
         x0_early <= x0;
         d1_late <= d1;
         x0_late <= x0_early;
       end
     end
 
-    // one multiplier serves the three horner steps of a sample
+    // one multiplier serves the three horner steps of a sample. It is
+    // registered as two partial products on the halves of mu, and the base is
+    // added before the shift, which is exact because the scaled base has no
+    // fraction bits.
     assign operand = phase_2 ? d3 : horner;
-    assign mu = phase_2 ? signed'({1'b0, mu_early}) : signed'({1'b0, mu_late});
+    assign mu = phase_2 ? mu_early : mu_late;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        product <= '0;
+        product_low <= '0;
+        product_high <= '0;
       end else begin
-        product <= operand * mu;
+        product_low <= operand * signed'({1'b0, mu[5:0]});
+        product_high <= operand * signed'({1'b0, mu[11:6]});
       end
     end
 
     assign base = phase_0 ? d2 : phase_2 ? d1_late : 21'(x0_late);
-    assign shifted = phase_1 ? (product >>> 13) : (product >>> 12);
-    assign sum = 22'(base) + 22'(shifted);
+    assign base_scaled = phase_1 ? (36'(base) <<< 13) : (36'(base) <<< 12);
+    assign sum_wide = base_scaled + (36'(product_high) <<< 6) + 36'(product_low);
+    assign sum = phase_1 ? 22'(sum_wide >>> 13) : 22'(sum_wide >>> 12);
     assign result = (sum > 22'sd32767) ? 16'sh7FFF :
                     (sum < -22'sd32768) ? 16'sh8000 : sum[15:0];
 

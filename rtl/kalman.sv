@@ -309,7 +309,9 @@ module kalman (
   endfunction
 
   // request capture, queue and gate enable run on the ungated clk, so a request is
-  // taken while u_cg_kalman is closed
+  // taken while u_cg_kalman is closed. The held words load on every accepted
+  // request, queued or not, to keep the chain start out of their enables; a
+  // request that is not queued leaves them unused.
   logic [1:0]       pending;
   logic [1:0]       reset_pending;
   logic             older;
@@ -333,7 +335,6 @@ module kalman (
   logic [1:0]       available;
   logic             finishing;
 
-  assign word = microcode(pc);
   assign finishing = busy & (word.op == OP_END);
 
   always_comb begin
@@ -364,7 +365,7 @@ module kalman (
         acknowledge[c] <= request[c] & (acknowledge[c] | accept[c]);
         pending[c] <= arrive[c] | stay[c];
         reset_pending[c] <= chain_start[c] | (reset_pending[c] & ~reset_done[c]);
-        if (arrive[c]) begin
+        if (accept[c]) begin
           held_tau[c] <= e_tau[c];
           held_phi[c] <= e_phi[c];
           held_valid[c] <= dump_valid[c];
@@ -435,31 +436,49 @@ module kalman (
 
   assign divide_write = divide_active & (divide_count == LAST_QUOTIENT_BIT);
 
+  // the microcode word is fetched with the program counter, so that operand
+  // selection starts from a register
+  logic [6:0] pc_next;
+
+  always_comb begin
+    pc_next = pc;
+    if (!busy) begin
+      if (next_job)
+        pc_next = next_reset ? RESET_ENTRY : UPDATE_ENTRY;
+    end else begin
+      case (word.op)
+        OP_END:
+          pc_next = pc;
+        OP_JUMP:
+          pc_next = taken ? word.jump : pc + 7'd1;
+        OP_DIV:
+          if (divide_write)
+            pc_next = pc + 7'd1;
+        default:
+          pc_next = pc + 7'd1;
+      endcase
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       job_reset <= 1'b0;
       chain <= 1'b0;
       pc <= '0;
-    end else if (!busy) begin
-      if (next_job) begin
-        busy <= 1'b1;
-        job_reset <= next_reset;
-        chain <= next_chain;
-        pc <= next_reset ? RESET_ENTRY : UPDATE_ENTRY;
-      end
+      word <= microcode(7'd0);
     end else begin
-      case (word.op)
-        OP_END:
-          busy <= 1'b0;
-        OP_JUMP:
-          pc <= taken ? word.jump : pc + 7'd1;
-        OP_DIV:
-          if (divide_write)
-            pc <= pc + 7'd1;
-        default:
-          pc <= pc + 7'd1;
-      endcase
+      pc <= pc_next;
+      word <= microcode(pc_next);
+      if (!busy) begin
+        if (next_job) begin
+          busy <= 1'b1;
+          job_reset <= next_reset;
+          chain <= next_chain;
+        end
+      end else if (word.op == OP_END) begin
+        busy <= 1'b0;
+      end
     end
   end
 
@@ -542,7 +561,16 @@ module kalman (
   assign chain_rate = host_rate[chain];
 
   assign fadj_scaled = (k > 4'd10);
-  assign phase_difference = held_phi[chain] - phase_prev[chain];
+
+  // the held phase and the previous phase of the chain in service hold still for
+  // many cycles before the doppler error is read, so the difference is registered
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_difference <= '0;
+    end else begin
+      phase_difference <= held_phi[chain] - phase_prev[chain];
+    end
+  end
 
   always_comb begin
     case (word.source_a)
@@ -696,13 +724,18 @@ module kalman (
     end
   end
 
-  // sequential restoring divider, one quotient bit per cycle
+  // sequential restoring divider, one quotient bit per cycle; the dividend is
+  // registered one cycle before the first step to keep the operand select and the
+  // negation out of one cycle
   logic [23:0] dividend_magnitude;
   logic [24:0] divide_trial;
   logic        divide_bit;
   logic [23:0] divide_result;
 
-  assign dividend_magnitude = operand_a[23] ? -operand_a : operand_a;
+  logic        divide_armed;
+  logic [23:0] divide_operand;
+
+  assign dividend_magnitude = divide_operand[23] ? -divide_operand : divide_operand;
   assign divide_trial = {1'b0, divide_remainder} - {1'b0, divisor};
   assign divide_bit = ~divide_trial[24];
   assign divide_result = divide_overflow ? 24'h7FFFFF : {1'b0, divide_quotient};
@@ -715,12 +748,18 @@ module kalman (
       divide_quotient <= '0;
       divide_negative <= 1'b0;
       divide_overflow <= 1'b0;
-    end else if (busy && word.op == OP_DIV && !divide_active) begin
+      divide_armed <= 1'b0;
+      divide_operand <= '0;
+    end else if (busy && word.op == OP_DIV && !divide_active && !divide_armed) begin
+      divide_armed <= 1'b1;
+      divide_operand <= operand_a;
+    end else if (divide_armed) begin
+      divide_armed <= 1'b0;
       divide_active <= 1'b1;
       divide_count <= '0;
       divide_remainder <= dividend_magnitude;
       divide_quotient <= '0;
-      divide_negative <= operand_a[23];
+      divide_negative <= divide_operand[23];
     end else if (divide_write) begin
       divide_active <= 1'b0;
     end else if (divide_active) begin

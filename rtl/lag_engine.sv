@@ -124,6 +124,10 @@ module lag_engine #(
   logic [4:0]  sweep_total;
   logic        last_sweep_now;
   logic [8:0]  next_pass_lag;
+  logic [8:0]  advanced_pass_lag;
+  logic [9:0]  address_base;
+  logic [9:0]  stay_address;
+  logic [9:0]  advance_address;
   logic [9:0]  first_address;
   logic        queue_pop;
   logic [1:0]  queue_count;
@@ -139,8 +143,15 @@ module lag_engine #(
   assign last_pass = (pass_lag + 9'(L)) >= 9'd256;
   assign sweep_total = (sweeps_q == 4'd0) ? 5'd16 : {1'b0, sweeps_q};
   assign last_sweep_now = (pass_lag == 9'd0) ? (({1'b0, sweep} + 5'd1) >= sweep_total) : sweep_last;
-  assign next_pass_lag = !commit_pass ? pass_lag : (last_pass ? 9'd0 : pass_lag + 9'(L));
-  assign first_address = dump_position_q + lag_base_q + {1'b0, next_pass_lag} + 10'(L - 1);
+  assign advanced_pass_lag = last_pass ? 9'd0 : pass_lag + 9'(L);
+  assign next_pass_lag = commit_pass ? advanced_pass_lag : pass_lag;
+
+  // both first addresses are summed from registers, so that the pass decision
+  // only selects between them
+  assign address_base = dump_position_q + lag_base_q + 10'(L - 1);
+  assign stay_address = address_base + {1'b0, pass_lag};
+  assign advance_address = address_base + {1'b0, advanced_pass_lag};
+  assign first_address = commit_pass ? advance_address : stay_address;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -93,6 +93,10 @@ module nco_rotator (
   logic signed [16:0] factor_2;
   logic signed [15:0] factor_3;
   logic signed [16:0] factor_4;
+  logic signed [24:0] product_low_1;
+  logic signed [24:0] product_high_1;
+  logic signed [24:0] product_low_2;
+  logic signed [24:0] product_high_2;
   logic signed [32:0] product_1;
   logic signed [32:0] product_2;
   logic signed [32:0] held_1;
@@ -108,18 +112,19 @@ module nco_rotator (
   logic signed [7:0]  derot_value_1;
   logic signed [7:0]  derot_value_2;
 
-  // the slot phase is decoded a cycle early into local flops on the
-  // ungated clock, because it selects multiplier operands and must be right
-  // in the first cycle after the track clock gate opens
+  // the slot phase runs as a local one-hot ring on the ungated clock, in step
+  // with slot_phase from the same core reset, so that synthesis cannot merge
+  // it with the other chain's copy; it must be right in the first cycle after
+  // the track clock gate opens
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_0 <= 1'b1;
       phase_1 <= 1'b0;
       phase_2 <= 1'b0;
     end else begin
-      phase_0 <= (slot_phase == 2'd2);
-      phase_1 <= (slot_phase == 2'd0);
-      phase_2 <= (slot_phase == 2'd1);
+      phase_0 <= phase_2;
+      phase_1 <= phase_0;
+      phase_2 <= phase_1;
     end
   end
 
@@ -553,25 +558,35 @@ module nco_rotator (
     end
   end
 
+  // each product is registered as two partial products on the low and high
+  // bytes of its 17-bit factor and summed where it is used, so that no full
+  // multiplier lies between two registers
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       interp_sum <= '0;
-      product_1 <= '0;
-      product_2 <= '0;
+      product_low_1 <= '0;
+      product_high_1 <= '0;
+      product_low_2 <= '0;
+      product_high_2 <= '0;
       held_1 <= '0;
       held_2 <= '0;
     end else begin
       if (phase_2) begin
         interp_sum <= 17'(signed'(interp_i)) + 17'(signed'(interp_q));
       end
-      product_1 <= factor_1 * factor_2;
-      product_2 <= factor_3 * factor_4;
+      product_low_1 <= factor_1 * signed'({1'b0, factor_2[7:0]});
+      product_high_1 <= factor_1 * signed'(factor_2[16:8]);
+      product_low_2 <= factor_3 * signed'({1'b0, factor_4[7:0]});
+      product_high_2 <= factor_3 * signed'(factor_4[16:8]);
       if (phase_0) begin
         held_1 <= product_1;
         held_2 <= product_2;
       end
     end
   end
+
+  assign product_1 = (33'(product_high_1) <<< 8) + 33'(product_low_1);
+  assign product_2 = (33'(product_high_2) <<< 8) + 33'(product_low_2);
 
   // phase 1: rep_q = k1+k2 and rep_i = k1-k3; phase 2: the derotated pair
   assign combined_1 = 35'(phase_1 ? held_1 : held_2) + 35'(product_1) + (phase_1 ? 35'sd16384 : 35'sd262144);

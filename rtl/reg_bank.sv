@@ -71,6 +71,7 @@ module reg_bank (
   localparam logic [1:0] ACCESS_IDLE = 2'd0;
   localparam logic [1:0] ACCESS_EXECUTE = 2'd1;
   localparam logic [1:0] ACCESS_LAG = 2'd2;
+  localparam logic [1:0] ACCESS_READ = 2'd3;
 
   localparam logic [5:0] OFFSET_START_POS = 6'h00;
   localparam logic [5:0] OFFSET_STEP = 6'h01;
@@ -101,7 +102,12 @@ module reg_bank (
   logic [1:0]       chain_write;
   logic             lag_read;
   logic             lag_chain;
-  logic [31:0]      read_value;
+  logic [31:0]      global_value;
+  logic [31:0]      low_value;
+  logic [31:0]      high_value;
+  logic [31:0]      global_word;
+  logic [31:0]      low_word;
+  logic [31:0]      high_word;
   logic [31:0]      status_value;
   logic [1:0][4:0]  chain_sticky;
   logic [3:0]       overflow_seen;
@@ -176,11 +182,18 @@ module reg_bank (
             access_state <= ACCESS_LAG;
             lag_chain <= chain_select;
             lag_read_request[chain_select] <= 1'b1;
-          end else begin
+          end else if (request_write) begin
             access_state <= ACCESS_IDLE;
             access_done <= 1'b1;
-            access_rdata <= request_write ? 32'd0 : read_value;
+            access_rdata <= 32'd0;
+          end else begin
+            access_state <= ACCESS_READ;
           end
+        end
+        ACCESS_READ: begin
+          access_state <= ACCESS_IDLE;
+          access_done <= 1'b1;
+          access_rdata <= global_word | low_word | high_word;
         end
         default: begin
           if (lag_read_valid[lag_chain]) begin
@@ -328,60 +341,84 @@ module reg_bank (
   assign selected_rate_freq = kf_rate_freq[chain_select];
 
   always_comb begin
-    read_value = 32'd0;
+    global_value = 32'd0;
     if (global_hit) begin
       case (request_address[4:0])
-        5'h00: read_value = 32'h4150_4354;
-        5'h01: read_value = {20'd0, lane_enable, 2'd0, lag_enable, track_enable, chain_enable};
-        5'h02: read_value = time_count;
-        5'h03: read_value = status_value;
-        5'h04: read_value = {29'd0, lane_deskew[0]};
-        5'h05: read_value = {29'd0, lane_deskew[1]};
-        5'h06: read_value = {29'd0, lane_deskew[2]};
-        5'h07: read_value = {29'd0, lane_deskew[3]};
-        5'h08: read_value = lane_mark_time[0];
-        5'h09: read_value = lane_mark_time[1];
-        5'h0A: read_value = lane_mark_time[2];
-        5'h0B: read_value = lane_mark_time[3];
-        5'h0C: read_value = {lane_overflow_count[3], lane_overflow_count[2], lane_overflow_count[1], lane_overflow_count[0]};
-        default: read_value = 32'd0;
+        5'h00: global_value = 32'h4150_4354;
+        5'h01: global_value = {20'd0, lane_enable, 2'd0, lag_enable, track_enable, chain_enable};
+        5'h02: global_value = time_count;
+        5'h03: global_value = status_value;
+        5'h04: global_value = {29'd0, lane_deskew[0]};
+        5'h05: global_value = {29'd0, lane_deskew[1]};
+        5'h06: global_value = {29'd0, lane_deskew[2]};
+        5'h07: global_value = {29'd0, lane_deskew[3]};
+        5'h08: global_value = lane_mark_time[0];
+        5'h09: global_value = lane_mark_time[1];
+        5'h0A: global_value = lane_mark_time[2];
+        5'h0B: global_value = lane_mark_time[3];
+        5'h0C: global_value = {lane_overflow_count[3], lane_overflow_count[2], lane_overflow_count[1], lane_overflow_count[0]};
+        default: global_value = 32'd0;
       endcase
-    end else if (chain_hit) begin
+    end
+  end
+
+  always_comb begin
+    low_value = 32'd0;
+    if (chain_hit && !offset[5] && !offset[4]) begin
+      case (offset[3:0])
+        4'h0: low_value = start_position[chain_select];
+        4'h1: low_value = step[chain_select];
+        4'h2: low_value = frequency[chain_select];
+        4'h3: low_value = rate[chain_select];
+        4'h4: low_value = {sweeps_per_group[chain_select], 2'd0, lag_base[chain_select], 12'd0, dump_log2[chain_select]};
+        4'h5: low_value = {8'd0, kf_q_delay[chain_select]};
+        4'h6: low_value = {8'd0, kf_q_rate[chain_select]};
+        4'h7: low_value = {8'd0, kf_r_delay[chain_select]};
+        4'h8: low_value = {8'd0, kf_q_freq[chain_select]};
+        4'h9: low_value = {8'd0, kf_q_frate[chain_select]};
+        4'hA: low_value = {8'd0, kf_r_freq[chain_select]};
+        4'hB: low_value = {8'd0, kf_p0[chain_select]};
+        default: low_value = 32'd0;
+      endcase
+    end
+  end
+
+  always_comb begin
+    high_value = 32'd0;
+    if (chain_hit) begin
       case (offset)
-        6'h00: read_value = start_position[chain_select];
-        6'h01: read_value = step[chain_select];
-        6'h02: read_value = frequency[chain_select];
-        6'h03: read_value = rate[chain_select];
-        6'h04: read_value = {sweeps_per_group[chain_select], 2'd0, lag_base[chain_select], 12'd0, dump_log2[chain_select]};
-        6'h05: read_value = {8'd0, kf_q_delay[chain_select]};
-        6'h06: read_value = {8'd0, kf_q_rate[chain_select]};
-        6'h07: read_value = {8'd0, kf_r_delay[chain_select]};
-        6'h08: read_value = {8'd0, kf_q_freq[chain_select]};
-        6'h09: read_value = {8'd0, kf_q_frate[chain_select]};
-        6'h0A: read_value = {8'd0, kf_r_freq[chain_select]};
-        6'h0B: read_value = {8'd0, kf_p0[chain_select]};
-        6'h10: read_value = position[chain_select];
-        6'h11: read_value = active_step[chain_select];
-        6'h12: read_value = active_frequency[chain_select];
-        6'h13: read_value = active_rate[chain_select];
-        6'h14: read_value = {{16{selected_disc_delay[15]}}, selected_disc_delay};
-        6'h15: read_value = {{16{selected_disc_phase[15]}}, selected_disc_phase};
-        6'h16: read_value = prompt_i[chain_select];
-        6'h17: read_value = prompt_q[chain_select];
-        6'h18: read_value = {{8{selected_rate_delay[23]}}, selected_rate_delay};
-        6'h19: read_value = {{8{selected_rate_freq[23]}}, selected_rate_freq};
-        6'h1C: read_value = dump_count[chain_select];
-        6'h1D: read_value = dump_time[chain_select];
-        6'h1E: read_value = steer_time[chain_select];
-        6'h1F: read_value = {5'd0, written_count[chain_select], 6'd0, write_pointer[chain_select]};
-        6'h20: read_value = {22'd0, window_delay[chain_select]};
-        6'h21: read_value = {22'd0, tuser_address[chain_select]};
-        6'h22: read_value = {group_count[chain_select], 8'd0, peak_lag[chain_select]};
-        6'h23: read_value = peak_power[chain_select];
-        6'h24: read_value = {24'd0, lag_address[chain_select]};
-        6'h26: read_value = {16'd0, slip_count[chain_select]};
-        default: read_value = 32'd0;
+        6'h10: high_value = position[chain_select];
+        6'h11: high_value = active_step[chain_select];
+        6'h12: high_value = active_frequency[chain_select];
+        6'h13: high_value = active_rate[chain_select];
+        6'h14: high_value = {{16{selected_disc_delay[15]}}, selected_disc_delay};
+        6'h15: high_value = {{16{selected_disc_phase[15]}}, selected_disc_phase};
+        6'h16: high_value = prompt_i[chain_select];
+        6'h17: high_value = prompt_q[chain_select];
+        6'h18: high_value = {{8{selected_rate_delay[23]}}, selected_rate_delay};
+        6'h19: high_value = {{8{selected_rate_freq[23]}}, selected_rate_freq};
+        6'h1C: high_value = dump_count[chain_select];
+        6'h1D: high_value = dump_time[chain_select];
+        6'h1E: high_value = steer_time[chain_select];
+        6'h1F: high_value = {5'd0, written_count[chain_select], 6'd0, write_pointer[chain_select]};
+        6'h20: high_value = {22'd0, window_delay[chain_select]};
+        6'h21: high_value = {22'd0, tuser_address[chain_select]};
+        6'h22: high_value = {group_count[chain_select], 8'd0, peak_lag[chain_select]};
+        6'h23: high_value = peak_power[chain_select];
+        6'h24: high_value = {24'd0, lag_address[chain_select]};
+        6'h26: high_value = {16'd0, slip_count[chain_select]};
+        default: high_value = 32'd0;
       endcase
+    end
+  end
+
+  // the read is sampled in the execute cycle and merged in the next one, so the
+  // value is that of the execute cycle as for writes
+  always_ff @(posedge core_clk) begin
+    if (execute) begin
+      global_word <= global_value;
+      low_word <= low_value;
+      high_word <= high_value;
     end
   end
 
