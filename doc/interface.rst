@@ -96,7 +96,7 @@ Step  Domain  Action
 
 Beside the request and acknowledge, the core sends the node a ready level, and the node returns its own. The node accepts frames only while it sees the core ready. After a core reset the core becomes ready once the node has answered the reset, and after a ring reset that withdrew a request it stays not ready until the access it had started is finished (Aude-PCT specification, Resets).
 
-The core performs a register access within 4 core cycles of step 2. A read of ``LAG_DATA`` does not start while that chain's lag pass is closing and answers at most 2L + 14 core cycles after the lag engine receives it (L = ``LAGS_PER_PASS``, 26 cycles at 6). Every other access leaves the node idle within 16 ``ring_clk`` cycles of byte 0. The handshake of a ``LAG_DATA`` read can last longer, and the next frame is then refused as busy (see Host rules).
+The core performs a register access within 5 core cycles of step 2. A read of ``LAG_DATA`` does not start while that chain's lag pass is closing and answers at most 2L + 14 core cycles after the lag engine receives it (L = ``LAGS_PER_PASS``, 26 cycles at 6). Every other access leaves the node idle within 16 ``ring_clk`` cycles of byte 0. The handshake of a ``LAG_DATA`` read can last longer, and the next frame is then refused as busy (see Host rules).
 
 Register map
 ------------
@@ -544,6 +544,7 @@ The block leaves the following to the host, and its behaviour is specified only 
 * The ``KF_*`` registers of a chain are written only while its ``chain_en`` is 0. The Kalman engine reads them during every update, so a write to a running chain takes effect at whatever step of an update reads the register next. The reference model reads them once at the chain start.
 * ``LANEn_DESKEW`` is written only while ``lane_en[n]`` is 0. The deskews of the two lanes of a chain bring their frame markers within one sample of each other at the aligner. A skew of one sample either way aligns at every lane phase, and a larger one can leave the chain unaligned.
 * A chain is enabled only once at least int(``START_POS``) + 4 samples of its reference have been written. A start at exactly int(``START_POS``) + 3 written samples has a window delay of 3 and sets ``STATUS.underrun``.
+* ``START_POS`` is written only while ``chain_en`` of its chain is 0. The start threshold is taken from a register of it, so a write within one cycle of a start slot would use the old value.
 
 Requests that meet
 ------------------
@@ -553,7 +554,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
 ===================================================================================  ==================================================
 Requests                                                                             Outcome
 ===================================================================================  ==================================================
-dumps of both chains reach the Kalman engine in the same cycle                       Chain 0 is served first and chain 1 follows. The steering writes land 186 and 351 to 352 cycles after their dump pulses.
+dumps of both chains reach the Kalman engine in the same cycle                       Chain 0 is served first and chain 1 follows. The steering writes land 192 and 361 to 362 cycles after their dump pulses.
 a dump arrives while the other chain's update runs                                   It is queued and served next, in arrival order.
 a chain start while a dump of the other chain is queued                              The 12-cycle reset job runs first, and the queued update follows it.
 ring read of ``LAG_DATA`` while that chain's pass is closing                         The read waits until the pass's last SRAM write and returns the word as written by it. It is not served inside the read-modify-write.

@@ -208,7 +208,7 @@ The products are exact before the shift. The six accumulators are 32-bit signed 
 Discriminator
 -------------
 
-The discriminator runs at each dump, valid or not, and raises its request to the Kalman engine 20 cycles after the dump pulse. The delay error is the normalised early-minus-late magnitude, with ``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)`` as a 33-bit unsigned number::
+The discriminator runs at each dump, valid or not, and raises its request to the Kalman engine 22 cycles after the dump pulse. The delay error is the normalised early-minus-late magnitude, with ``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)`` as a 33-bit unsigned number::
 
     mE = mag(E),  mL = mag(L),  den = mE + mL,  num = mE - mL
     e_tau = 0 if den == 0
@@ -231,7 +231,7 @@ e_phi is in units of 2^-16 cycle. A zero prompt sum takes the second branch at e
 Kalman update
 -------------
 
-One Kalman engine serves both chains on one 24x24-bit multiply-accumulate under an 83-word microprogram. Requests are queued and served in arrival order, chain 0 first when both arrive in the same cycle. An update takes 165 cycles when both blocks measure and 33 cycles for an invalid dump. A chain start queues a 12-cycle job that resets that chain's state, and the job runs before any queued update.
+One Kalman engine serves both chains on one 24x24-bit multiply-accumulate under an 83-word microprogram. Requests are queued and served in arrival order, chain 0 first when both arrive in the same cycle. An update takes 169 cycles when both blocks measure and 33 cycles for an invalid dump. A chain start queues a 12-cycle job that resets that chain's state, and the job runs before any queued update.
 
 The engine runs only for a chain with ``CTRL.track_en[c]`` at 1. With ``track_en[c]`` at 0 that chain's state is frozen and no request is queued. Clearing ``track_en[c]`` drops a request that is still queued, and an update already running makes no steering write unless ``track_en[c]`` is 1 at its write step. A chain start drops that chain's queued request, and an update of that chain already running makes no steering write. The engine reads the chain's ``KF_*`` registers while it runs, so they are changed only while the chain is disabled (Aude-PCT interface, Host rules).
 
@@ -303,7 +303,7 @@ A pending write is applied at the first dump boundary after it, before slot dN u
     F    = clamp_freq(FREQ), Ffrac = 0 (host)
     rate = new rate
 
-A steering write pulse in cycle t applies at the first boundary whose first cycle is later than t. The Kalman write for dump d comes at most 384 cycles after the end of dump d (see Dump and latency budgets), which is before the end of dump d+1 because a dump lasts at least 768 cycles. It therefore applies at boundary (d+2)N. A Kalman write for dump d that becomes pending after the end of dump d+1 sets ``STATUS.steer_late`` and applies at the next boundary.
+A steering write pulse in cycle t applies at the first boundary whose first cycle is later than t. The Kalman write for dump d comes at most 394 cycles after the end of dump d (see Dump and latency budgets), which is before the end of dump d+1 because a dump lasts at least 768 cycles. It therefore applies at boundary (d+2)N. A Kalman write for dump d that becomes pending after the end of dump d+1 sets ``STATUS.steer_late`` and applies at the next boundary.
 
 The timing accumulator and the NCO take the steering at its significant widths, [22:0] of adj and step, [25:0] of fadj and [24:0] of rate. The Kalman clamps keep every value within them. ``POS``, ``ACT_STEP``, ``ACT_FREQ`` and ``ACT_RATE`` are taken after the boundary's steering is applied, so dump 0 reports the start values.
 
@@ -507,15 +507,15 @@ A dump reaches the steering registers within 600 core cycles. The cycles below a
 ======================================================================  ==========
 Step                                                                    Cycles
 ======================================================================  ==========
-discriminator, dump pulse to request                                    20
+discriminator, dump pulse to request                                    22
 request taken by the Kalman engine                                      1
-update of the other chain queued ahead, and the start of the next job   166
+update of the other chain queued ahead, and the start of the next job   170
 reset job of a start of the other chain, and the start of the next job  13
-update of this chain, to its steering write                             165
-worst case                                                              365
+update of this chain, to its steering write                             169
+worst case                                                              375
 ======================================================================  ==========
 
-With the engine idle a dump reaches its steering write in 186 cycles, and the second of two dumps that meet reaches it in 351 to 352 cycles. The worst case adds the 12-cycle reset job of a chain start of the other chain, which runs before queued updates. The dump pulse comes 19 cycles after the first cycle of the boundary slot, and the shortest dump is 256 slots (768 cycles), so the steering for dump d is pending at most 384 cycles after the end of dump d and before the end of dump d+1.
+With the engine idle a dump reaches its steering write in 192 cycles, and the second of two dumps that meet reaches it in 361 to 362 cycles. The worst case adds the 12-cycle reset job of a chain start of the other chain, which runs before queued updates. The dump pulse comes 19 cycles after the first cycle of the boundary slot, and the shortest dump is 256 slots (768 cycles), so the steering for dump d is pending at most 394 cycles after the end of dump d and before the end of dump d+1.
 
 Clock targets
 -------------
