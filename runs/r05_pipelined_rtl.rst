@@ -20,4 +20,6 @@ hold WNS after repair (flow's metric)      0.00 ns         0.00 ns
 
 The repair log ends at ``final | 62 | 885 | 451 | 0 | 226 | +0.4% | -0.941 | -5.0 | -10.5 | 54 |
 u_nco0.derot_q[6]``: 54 endpoints still fail, the worst in the rotator's derotation output. The flow's metric is taken
-over both corners as the flow loads them. Placed timing is still 0.54 ns short of the 0.42 ns target.
+over both corners as the flow loads them. A separate slow-corner report on the repaired database (OpenSTA, ideal
+clocks with a 150 ps clock slew, the func constraints) gives WNS -0.99 ns and TNS -19.8 ns. Placed timing is still
+about 0.55 ns short of the 0.42 ns target.

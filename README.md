@@ -8,8 +8,8 @@ clock gating.
 
 ![placed block](runs/placed.png)
 
-The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the design review
-table in `doc/design_review.rst` and the integration notes in `doc/integration.rst`. Run records are in `runs/`.
+The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
+notes are in `doc/`; the run records are in `runs/`.
 
 ## Targets and results
 
@@ -51,7 +51,8 @@ Open:
 - the power grid has Metal5 straps over the SRAMs only, and IR drop has not been analysed;
 - scan chains are not stitched, there is no clock tree, routing, GDS or full sign-off run yet, and no scan shift or
   four-state simulation;
-- mutants and coverage: see `signoff/pending` for what is listed as open.
+- mutants: the bench catches 18 of 30 drawn mutants (bar 26) and 13 of 20 in control logic (bar 14); the survivors
+  are listed in `signoff/pending` and need better runs; coverage joins CI at RTL freeze.
 
 The design is not signed off.
 
