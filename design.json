@@ -96,17 +96,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=wander +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=ring_reset +seed=1",
-      "+test=lane_reset +seed=1",
-      "+test=bursty +seed=1",
-      "+test=sweep +seed=1",
-      "+test=steer_range +seed=1"
+      "+test=wander +seed=2",
+      "+test=bursty +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=lane_reset +seed=6",
+      "+test=sweep +seed=7",
+      "+test=steer_range +seed=8",
+      "+test=doppler +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,21 +28,17 @@ module aude_pct_tb;
   localparam int CH_KF = 5;
   localparam int CH_DUMPS = 12;
   localparam int CH_WRITES = 13;
-  localparam int CH_GROUPS = 14;
   localparam int CH_GAP_FIRST = 15;
   localparam int CH_GAP_ASSERT = 16;
   localparam int CH_GAP_RELEASE = 17;
   localparam int CH_GAP_RESUME = 18;
   localparam int CH_DUMP_LENGTH = 19;
-  localparam int CH_GROUP_FIRST = 20;
   localparam int CH_PASSES = 28;
-  localparam int CH_REF_START = 29;
   localparam int CH_TUSER_OFFSET = 30;
   localparam int CONFIG_WORDS = CFG_CHAIN + 2 * CHAIN_WORDS;
 
   // dump record and lag pass record layout
   localparam int DUMP_WORDS = 16;
-  localparam int D_FIRST = 0;
   localparam int D_POS = 1;
   localparam int D_STEP = 2;
   localparam int D_FREQ = 3;
@@ -54,6 +50,7 @@ module aude_pct_tb;
   localparam int D_PROMPT_Q = 9;
   localparam int D_RD = 10;
   localparam int D_RF = 11;
+  localparam int D_FRAC = 12;
   localparam int D_KALMAN = 13;
   localparam int D_PEAK_POWER = 14;
   localparam int D_PEAK = 15;
@@ -188,8 +185,6 @@ module aude_pct_tb;
   logic [55:0] beats1 [MAX_SLOTS];
   logic [31:0] ref0 [MAX_REF];
   logic [31:0] ref1 [MAX_REF];
-  logic [31:0] slots0 [2 * MAX_SLOTS];
-  logic [31:0] slots1 [2 * MAX_SLOTS];
   logic [31:0] dumps0 [DUMP_WORDS * MAX_DUMPS];
   logic [31:0] dumps1 [DUMP_WORDS * MAX_DUMPS];
   logic [31:0] lags0 [PASS_WORDS * MAX_PASSES];
@@ -229,6 +224,7 @@ module aude_pct_tb;
   int lag_words_checked = 0;
   int steering_checks = 0;
   int kalman_checks = 0;
+  int lag_refusals = 0;
 
   function automatic longint now_ps();
     return longint'($time);
@@ -278,12 +274,31 @@ module aude_pct_tb;
     return c == 0 ? dumps0[DUMP_WORDS * d + field] : dumps1[DUMP_WORDS * d + field];
   endfunction
 
+  // position and frequency of slot n, followed from the last boundary record
   function automatic logic [31:0] slot_pos(int c, int n);
-    return c == 0 ? slots0[2 * n] : slots1[2 * n];
+    int d;
+    d = n / int'(chain_cfg(c, CH_DUMP_LENGTH));
+    return dump_word(c, d, D_POS) + 32'(n - d * int'(chain_cfg(c, CH_DUMP_LENGTH))) * dump_word(c, d, D_STEP);
   endfunction
 
   function automatic logic [31:0] slot_freq(int c, int n);
-    return c == 0 ? slots0[2 * n + 1] : slots1[2 * n + 1];
+    int d;
+    longint freq;
+    longint frac;
+    longint rate;
+    d = n / int'(chain_cfg(c, CH_DUMP_LENGTH));
+    freq = longint'(signed'(dump_word(c, d, D_FREQ)));
+    frac = longint'(dump_word(c, d, D_FRAC));
+    rate = longint'(signed'(dump_word(c, d, D_RATE)));
+    for (int k = d * int'(chain_cfg(c, CH_DUMP_LENGTH)); k < n; k++) begin
+      longint facc;
+      facc = (freq <<< 16) + frac + rate;
+      frac = facc & 64'hFFFF;
+      freq = facc >>> 16;
+      if (freq > 64'sd268435455) freq = 64'sd268435455;
+      if (freq < -64'sd268435456) freq = -64'sd268435456;
+    end
+    return 32'(freq);
   endfunction
 
   function automatic logic [31:0] lag_record(int c, int p, int field);
@@ -324,17 +339,15 @@ module aude_pct_tb;
     if (case_slots <= 0 || case_slots > MAX_SLOTS || ref_count <= 0 || ref_count > MAX_REF || frame_period <= 0)
       fail({"case ", case_name, " is missing or malformed"});
     for (int c = 0; c < 2; c++)
-      if (chain_cfg(c, CH_DUMPS) > MAX_DUMPS || chain_cfg(c, CH_PASSES) > MAX_PASSES
+      if (chain_cfg(c, CH_DUMPS) >= MAX_DUMPS || chain_cfg(c, CH_PASSES) > MAX_PASSES
           || chain_cfg(c, CH_WRITES) > MAX_WRITES || dump_length(c) < 256)
         fail({"case ", case_name, " exceeds the bench sizes"});
     $readmemh({dir, "beats0.hex"}, beats0, 0, case_slots - 1);
     $readmemh({dir, "beats1.hex"}, beats1, 0, case_slots - 1);
     $readmemh({dir, "ref0.hex"}, ref0, 0, ref_count - 1);
     $readmemh({dir, "ref1.hex"}, ref1, 0, ref_count - 1);
-    $readmemh({dir, "slots0.hex"}, slots0, 0, 2 * case_slots - 1);
-    $readmemh({dir, "slots1.hex"}, slots1, 0, 2 * case_slots - 1);
-    if (chain_cfg(0, CH_DUMPS) > 0) $readmemh({dir, "dumps0.hex"}, dumps0, 0, DUMP_WORDS * chain_cfg(0, CH_DUMPS) - 1);
-    if (chain_cfg(1, CH_DUMPS) > 0) $readmemh({dir, "dumps1.hex"}, dumps1, 0, DUMP_WORDS * chain_cfg(1, CH_DUMPS) - 1);
+    $readmemh({dir, "dumps0.hex"}, dumps0, 0, DUMP_WORDS * (chain_cfg(0, CH_DUMPS) + 1) - 1);
+    $readmemh({dir, "dumps1.hex"}, dumps1, 0, DUMP_WORDS * (chain_cfg(1, CH_DUMPS) + 1) - 1);
     if (chain_cfg(0, CH_PASSES) > 0) $readmemh({dir, "lags0.hex"}, lags0, 0, PASS_WORDS * chain_cfg(0, CH_PASSES) - 1);
     if (chain_cfg(1, CH_PASSES) > 0) $readmemh({dir, "lags1.hex"}, lags1, 0, PASS_WORDS * chain_cfg(1, CH_PASSES) - 1);
     if (chain_cfg(0, CH_WRITES) > 0) $readmemh({dir, "writes0.hex"}, writes0, 0, 3 * chain_cfg(0, CH_WRITES) - 1);
@@ -378,7 +391,6 @@ module aude_pct_tb;
   int lane_epoch = 0;
   longint lane_go_ps = 0;
   bit lane_idle [4] = '{default: 1};
-  int lane_next_sample [4] = '{default: -1};
   longint mark_capture_ps [4][16];
   int mark_sample [4][16];
   int mark_count [4] = '{default: 0};
@@ -439,7 +451,6 @@ module aude_pct_tb;
         lane_frame[n] = 0;
         if (sample >= case_slots) sample = -1;
       end
-      lane_next_sample[n] = sample;
     end
   endtask
 
@@ -488,7 +499,7 @@ module aude_pct_tb;
     forever begin
       @(negedge core_clk);
 
-      // handshake at the rising edge just passed; none when the core reset came in between
+      // handshake at the rising edge just passed, void when the core reset came in between
       if (ref_reset_seen) begin
         ref_reset_seen = 0;
         ref_ready_seen = 0;
@@ -603,7 +614,7 @@ module aude_pct_tb;
   endtask
 
   // canceller monitors
-  typedef enum int {MON_OFF, MON_ARMED, MON_RUN, MON_STOP} mon_state_t;
+  typedef enum int {MON_OFF, MON_ARMED, MON_RUN} mon_state_t;
   mon_state_t mon_state [2] = '{MON_OFF, MON_OFF};
   longint mon_c0 [2];
   int mon_last_n [2];
@@ -944,6 +955,7 @@ module aude_pct_tb;
       ring_frame_body(8'h00, cmd, addr, data, RING_SPACING, r);
       if (r.accepted || !last_was_lag_read || r.cut || r.expect_accept != ACCEPT_YES || tries >= 2) break;
       tries++;
+      lag_refusals++;
     end
   endtask
 
@@ -1097,13 +1109,12 @@ module aude_pct_tb;
     ring_frame(8'(1 + rand_below(255)), 8'(rand32()), 8'(rand32()), rand32(), RING_SPACING, r);
   endtask
 
-  // time window helpers
   function automatic longint time_of(logic [31:0] value);
     return cyc_e3 + longint'(value);
   endfunction
 
-  // lane-to-core latency, on frame-marked samples only: MARK_TIME gives the core edge that loaded
-  // the last marked sample, which is matched to the latest marked capture edge before it
+  // lane-to-core latency, measured on frame-marked samples only. MARK_TIME gives the core edge that
+  // loaded the last marked sample, which is matched to the latest marked capture edge before it.
   task automatic mark_sweep(int first, int count);
     for (int i = 0; i < count; i++) rd_addr[i] = R_MARK_TIME + 8'(first + i);
     read_batch(count);
@@ -1138,8 +1149,6 @@ module aude_pct_tb;
   endtask
 
   // expected STATUS, with the bits that may change inside the read window masked
-  logic [31:0] status_mask = 32'hFFFF_FFFF;
-  logic [31:0] status_expect = 0;
   int groups_seen [2] = '{0, 0};
 
   function automatic int dump_at_slot(int c, int n);
@@ -1159,38 +1168,6 @@ module aude_pct_tb;
     power = dump_word(c, d, D_PEAK_POWER);
     return dump_word(c, d, D_PEAK);
   endfunction
-
-  task automatic status_check();
-    int start_slot [2];
-    rd_addr[0] = R_STATUS;
-    rd_addr[1] = R_TIME;
-    rd_addr[2] = chain_reg(0, O_WPTR);
-    rd_addr[3] = chain_reg(1, O_WPTR);
-    rd_addr[4] = chain_reg(0, O_TUSER_ADDR);
-    rd_addr[5] = chain_reg(1, O_TUSER_ADDR);
-    rd_addr[6] = chain_reg(0, O_DELAY);
-    rd_addr[7] = chain_reg(1, O_DELAY);
-    rd_addr[8] = chain_reg(0, O_PEAK);
-    rd_addr[9] = chain_reg(1, O_PEAK);
-    read_batch(10);
-
-    check_status(rd_data[0], rd_lo[0], rd_hi[0]);
-    if (rd_data[1] < rd_lo[1] - cyc_e3 || rd_data[1] > rd_hi[1] - cyc_e3)
-      fail($sformatf("TIME %0d outside %0d .. %0d", rd_data[1], rd_lo[1] - cyc_e3, rd_hi[1] - cyc_e3));
-    for (int c = 0; c < 2; c++) begin
-      check_wptr(c, rd_data[2 + c], rd_lo[2 + c], rd_hi[2 + c]);
-      check_tuser(c, rd_data[4 + c], rd_lo[4 + c], rd_hi[4 + c]);
-      check_delay(c, rd_data[6 + c], rd_lo[6 + c], rd_hi[6 + c]);
-      if (mon_state[c] == MON_RUN) begin
-        logic [31:0] power;
-        logic [31:0] peak;
-        bit settled;
-        peak = expected_peak(c, slot_at(c, rd_lo[8 + c]), power, settled);
-        if (settled && rd_data[8 + c] !== peak)
-          fail($sformatf("chain %0d PEAK %08h, expected %08h", c, rd_data[8 + c], peak));
-      end
-    end
-  endtask
 
   task automatic check_status(logic [31:0] value, longint lo, longint hi);
     logic [31:0] expected;
@@ -1217,10 +1194,9 @@ module aude_pct_tb;
           expected[8 * c + 6] = peak_lo[31:16] > groups_seen[c];
           if (peak_lo[31:16] != peak_hi[31:16] || !settled) mask[8 * c + 6] = 0;
         end
-      end else if (mon_state[c] == MON_STOP) mask[8 * c +: 2] = 0;
+      end
     end
     expected[19:16] = ~lane_rst_n;
-    mask &= status_mask;
     if ((value & mask) !== (expected & mask))
       fail($sformatf("STATUS %08h, expected %08h under mask %08h", value, expected, mask));
   endtask
@@ -1253,7 +1229,7 @@ module aude_pct_tb;
   endtask
 
   // DELAY belongs to the chain's own slot, which leads the beat of that slot by a fixed number of
-  // cycles; every reading narrows the set of leads that explain all readings so far
+  // cycles. Each reading narrows the set of leads that explain all readings so far.
   localparam int MAX_LEAD = 120;
   bit delay_lead_ok [2][MAX_LEAD + 1];
 
@@ -1286,7 +1262,6 @@ module aude_pct_tb;
   int dump_checked [2] = '{-1, -1};
   int steer_checked [2] = '{-1, -1};
   longint dump_latency [2] = '{-1, -1};
-  int dump_checks_done [2] = '{0, 0};
 
   task automatic check_freq(int c, logic [31:0] value, longint lo, longint hi, string what);
     int n_lo;
@@ -1301,9 +1276,33 @@ module aude_pct_tb;
                      slot_freq(c, n_hi < case_slots ? n_hi : case_slots - 1)));
   endtask
 
-  task automatic dump_check(int c, int d, bit results, bit steering);
+  // the handover of a dump lies a fixed number of cycles from the beat of its boundary slot
+  bit dump_latency_known [2] = '{0, 0};
+  int early_checks = 0;
+
+  task automatic note_dump_time(int c, logic [31:0] value, longint read_cyc, output int d);
+    longint latency;
+    d = int'((time_of(value) - mon_c0[c] + 3 * dump_length(c) / 2) / (3 * dump_length(c))) - 1;
+    latency = time_of(value) - mon_c0[c] - 3 * longint'(dump_length(c)) * longint'(d + 1);
+    if (d < 0 || d >= int'(chain_cfg(c, CH_DUMPS))) fail($sformatf("chain %0d DUMP_TIME %0d matches no dump", c, value));
+    if (!dump_latency_known[c]) begin
+      dump_latency[c] = latency;
+      dump_latency_known[c] = 1;
+    end else if (latency != dump_latency[c])
+      fail($sformatf("chain %0d DUMP_TIME of dump %0d is %0d cycles from its slot, earlier dumps %0d", c, d, latency,
+                     dump_latency[c]));
+    if (time_of(value) > read_cyc + 1) fail($sformatf("chain %0d DUMP_TIME %0d lies after its read", c, value));
+  endtask
+
+  // an early read lands while the discriminator works on dump d and must show its old or new result
+  task automatic dump_check(int c, int d, bit results, bit steering, bit early);
     int count;
+    int first;
+    bit with_time;
     count = 0;
+    with_time = dump_length(c) > 256;
+    if (early) rd_addr[count++] = chain_reg(c, d % 2 == 1 ? O_DISC_PHASE : O_DISC_DELAY);
+    first = count;
     rd_addr[count++] = chain_reg(c, O_DUMP_COUNT);
     if (results) begin
       rd_addr[count++] = chain_reg(c, O_DISC_DELAY);
@@ -1317,19 +1316,31 @@ module aude_pct_tb;
       rd_addr[count++] = chain_reg(c, O_ACT_RATE);
       rd_addr[count++] = chain_reg(c, O_ACT_FREQ);
     end
+    if (with_time) rd_addr[count++] = chain_reg(c, O_DUMP_TIME);
     rd_addr[count++] = chain_reg(c, O_DUMP_COUNT);
     read_batch(count);
 
-    if (rd_data[0] != d + 1 || rd_data[count - 1] != d + 1)
-      fail($sformatf("chain %0d DUMP_COUNT %0d then %0d in dump %0d", c, rd_data[0], rd_data[count - 1], d + 1));
-    count = 1;
+    if (early) begin
+      int field;
+      logic [31:0] earlier;
+      field = d % 2 == 1 ? D_EPHI : D_ETAU;
+      earlier = d > 0 ? dump_word(c, d - 1, field) : 0;
+      if (rd_data[0] !== earlier && rd_data[0] !== dump_word(c, d, field))
+        fail($sformatf("chain %0d %s %08h while dump %0d is discriminated, expected %08h or %08h", c,
+                       d % 2 == 1 ? "DISC_PHASE" : "DISC_DELAY", rd_data[0], d, earlier, dump_word(c, d, field)));
+      early_checks++;
+    end
+    if (rd_data[first] != d + 1 || rd_data[count - 1] != d + 1)
+      fail($sformatf("chain %0d DUMP_COUNT %0d then %0d in dump %0d", c, rd_data[first], rd_data[count - 1], d + 1));
+    count = first + 1;
     if (results) begin
       if (dump_word(c, d, D_VALID)) begin
-        if (rd_data[1] !== dump_word(c, d, D_ETAU) || rd_data[2] !== dump_word(c, d, D_EPHI)
-            || rd_data[3] !== dump_word(c, d, D_PROMPT_I) || rd_data[4] !== dump_word(c, d, D_PROMPT_Q))
+        if (rd_data[count] !== dump_word(c, d, D_ETAU) || rd_data[count + 1] !== dump_word(c, d, D_EPHI)
+            || rd_data[count + 2] !== dump_word(c, d, D_PROMPT_I) || rd_data[count + 3] !== dump_word(c, d, D_PROMPT_Q))
           fail($sformatf("chain %0d dump %0d DISC %08h %08h PROMPT %08h %08h, expected %08h %08h %08h %08h", c, d,
-                         rd_data[1], rd_data[2], rd_data[3], rd_data[4], dump_word(c, d, D_ETAU),
-                         dump_word(c, d, D_EPHI), dump_word(c, d, D_PROMPT_I), dump_word(c, d, D_PROMPT_Q)));
+                         rd_data[count], rd_data[count + 1], rd_data[count + 2], rd_data[count + 3],
+                         dump_word(c, d, D_ETAU), dump_word(c, d, D_EPHI), dump_word(c, d, D_PROMPT_I),
+                         dump_word(c, d, D_PROMPT_Q)));
       end
       count += 4;
     end
@@ -1341,16 +1352,20 @@ module aude_pct_tb;
                        dump_word(c, d + 1, D_STEP), dump_word(c, d + 1, D_RATE)));
       check_freq(c, rd_data[count + 3], rd_lo[count + 3], rd_hi[count + 3], "ACT_FREQ");
       steering_checks++;
+      count += 4;
     end
-    dump_checks_done[c]++;
+    if (with_time) begin
+      int timed;
+      note_dump_time(c, rd_data[count], rd_lo[count], timed);
+      if (timed != d) fail($sformatf("chain %0d DUMP_TIME names dump %0d in dump %0d", c, timed, d + 1));
+    end
     dump_checks++;
   endtask
 
-  // dump to steering from DUMP_TIME and STEER_TIME; the pair belongs to one dump when STEER_TIME
-  // lies after the first DUMP_TIME and no later dump came before it
+  // dump to steering from DUMP_TIME and STEER_TIME, which belong to one dump when STEER_TIME lies
+  // after the first DUMP_TIME and no later dump came before it
   task automatic steer_check(int c);
     int d;
-    longint latency;
     logic [31:0] first;
     logic [31:0] steer;
     logic [31:0] second;
@@ -1364,14 +1379,7 @@ module aude_pct_tb;
     steer = rd_data[1];
     second = rd_data[4];
 
-    d = int'((time_of(first) - mon_c0[c] + 3 * dump_length(c) / 2) / (3 * dump_length(c))) - 1;
-    latency = time_of(first) - mon_c0[c] - 3 * dump_length(c) * (d + 1);
-    if (d < 0 || d >= int'(chain_cfg(c, CH_DUMPS))) fail($sformatf("chain %0d DUMP_TIME %0d matches no dump", c, first));
-    if (dump_latency[c] < 0) dump_latency[c] = latency;
-    else if (latency != dump_latency[c])
-      fail($sformatf("chain %0d DUMP_TIME of dump %0d is %0d cycles from its slot, earlier dumps %0d", c, d, latency,
-                     dump_latency[c]));
-    if (first >= rd_lo[0] - cyc_e3 + 1) fail($sformatf("chain %0d DUMP_TIME %0d lies after its read", c, first));
+    note_dump_time(c, first, rd_lo[0], d);
     if (steer > first && (second == first || steer < second)) begin
       if (int'(steer - first) > steer_max) steer_max = int'(steer - first);
       steer_measured++;
@@ -1384,8 +1392,8 @@ module aude_pct_tb;
     end
   endtask
 
-  // lag words from the write history: the word of the last pass closed before the read, or either
-  // of two when a pass closes inside the read window
+  // a lag word must be the one of the last pass closed before the read, or either of two when a
+  // pass closes inside the read window
   task automatic check_lag_word(int c, int lag, logic [31:0] value, longint lo, longint hi);
     bit matched;
     bit any;
@@ -1482,17 +1490,13 @@ module aude_pct_tb;
     for (int n = 0; n < 4; n++) mark_skip_until[n] = cyc + 3 * frame_period;
   endtask
 
-  task automatic stop_chains();
-    mon_state[0] = MON_STOP;
-    mon_state[1] = MON_STOP;
-    write_reg(R_CTRL, 0);
-  endtask
-
   // background checks while the chains run
   int background_turn = 0;
   bit lag_reading = 0;
   int lag_next [2] = '{0, 0};
   int lag_start [2] = '{0, 0};
+  int lag_aims = 0;
+  bit lag_aiming = 0;
 
   function automatic longint dump_event(int c, int d, int offset);
     return mon_c0[c] + 3 * (longint'(d) * dump_length(c) + offset);
@@ -1500,7 +1504,7 @@ module aude_pct_tb;
 
   function automatic int check_offset(int c, int kind);
     if (kind == 0) return 30;
-    return dump_length(c) == 256 ? 203 : 330;
+    return dump_length(c) == 256 ? 203 : 345;
   endfunction
 
   // the record check alternates between the dump results and the boundary steering, on every
@@ -1517,6 +1521,7 @@ module aude_pct_tb;
     int next;
     longint at;
     int frames;
+    bit early;
     done = 0;
     soonest = -1;
     d = slot_now(c) / dump_length(c);
@@ -1527,13 +1532,23 @@ module aude_pct_tb;
     while (next < int'(chain_cfg(c, CH_DUMPS)) && !dump_eligible(c, next)) next++;
     if (next >= int'(chain_cfg(c, CH_DUMPS))) return;
     at = dump_event(c, next, check_offset(c, kind));
+
+    // on long dumps the record check starts just before the handover when that is known
+    early = kind == 0 && dump_length(c) > 256 && dump_latency_known[c] && dump_word(c, next - 1, D_VALID) != 0
+            && (next < 2 || dump_word(c, next - 2, D_VALID) != 0);
+    if (early) begin
+      longint early_at;
+      early_at = mon_c0[c] + 3 * longint'(dump_length(c)) * longint'(next) + dump_latency[c] - 5;
+      if (next > d || cyc <= early_at + 2) at = early_at;
+      else early = 0;
+    end
     if (next > d || cyc < at) begin
       soonest = at;
       return;
     end
 
     // a check that comes late, or would run past the end of this stretch or of the case, is left out
-    frames = kind == 1 ? 6 : dump_length(c) > 256 ? 11 : 7;
+    frames = kind == 1 ? 6 : dump_length(c) > 256 ? 13 : 7;
     if (cyc > at + 60 || slot_now(c) + 300 >= case_slots
         || slot_now(0) + (frames * ring_cycles_in_core(RING_SPACING) + 10) / 3 >= slot_end) begin
       if (kind == 0) dump_checked[c] = d;
@@ -1545,7 +1560,7 @@ module aude_pct_tb;
       bit steering;
       results = dump_length(c) > 256 || d % 2 != steering_parity;
       steering = dump_length(c) > 256 || d % 2 == steering_parity;
-      dump_check(c, d - 1, results, steering);
+      dump_check(c, d - 1, results, steering, early);
       dump_checked[c] = d;
     end else begin
       steer_check(c);
@@ -1569,7 +1584,19 @@ module aude_pct_tb;
           count++;
         end
     if (count == 0) return;
-    avoid_lag_rmw = 1;
+
+    // every fourth batch aims its first read at a read-modify-write of that chain, which the read then
+    // waits for. The pass ends at an unknown fixed offset from the boundary beat, so successive
+    // batches step the aim across 120 cycles around it.
+    avoid_lag_rmw = !lag_aiming || background_turn % 4 != 1;
+    if (!avoid_lag_rmw) begin
+      longint span;
+      longint boundary;
+      span = 3 * longint'(dump_length(chain_of[0]));
+      boundary = mon_c0[chain_of[0]] + span * ((cyc + 120 - mon_c0[chain_of[0]]) / span + 1);
+      while (cyc < boundary - 90 + 5 * (lag_aims % 25)) @(negedge core_clk);
+      lag_aims++;
+    end
     read_batch(count);
     avoid_lag_rmw = 0;
     for (int i = 0; i < count; i++) check_lag_word(chain_of[i], lag_of[i], rd_data[i], rd_lo[i], rd_hi[i]);
@@ -1604,9 +1631,9 @@ module aude_pct_tb;
         longint room;
         case (activity)
           0, 1: frames = 3;
-          2: frames = 5;
+          2: frames = 6;
           3: frames = 1;
-          default: frames = 9;
+          default: frames = !lag_aiming || background_turn % 4 != 1 ? 9 : 19;
         endcase
         room = frames * frame_cycles + 10;
         if ((soonest < 0 || soonest >= cyc + room) && slot_now(0) + room / 3 < slot_end) break;
@@ -1651,12 +1678,22 @@ module aude_pct_tb;
     rd_addr[1] = R_TIME;
     rd_addr[2] = chain_reg(c, O_WPTR);
     rd_addr[3] = chain_reg(c, background_turn % 16 < 8 ? O_DELAY : O_TUSER_ADDR);
-    read_batch(4);
+    rd_addr[4] = chain_reg(c, background_turn % 16 < 8 ? O_PEAK : O_PEAK_POWER);
+    read_batch(5);
     check_status(rd_data[0], rd_lo[0], rd_hi[0]);
     check_time(rd_data[1], rd_lo[1], rd_hi[1]);
     check_wptr(c, rd_data[2], rd_lo[2], rd_hi[2]);
     if (background_turn % 16 < 8) check_delay(c, rd_data[3], rd_lo[3], rd_hi[3]);
     else check_tuser(c, rd_data[3], rd_lo[3], rd_hi[3]);
+    if (mon_state[c] == MON_RUN) begin
+      logic [31:0] power;
+      logic [31:0] peak;
+      bit settled;
+      peak = expected_peak(c, slot_at(c, rd_lo[4]), power, settled);
+      if (settled && rd_data[4] !== (background_turn % 16 < 8 ? peak : power))
+        fail($sformatf("chain %0d %s %08h, expected %08h", c, background_turn % 16 < 8 ? "PEAK" : "PEAK_POWER",
+                       rd_data[4], background_turn % 16 < 8 ? peak : power));
+    end
   endtask
 
   task automatic check_time(logic [31:0] value, longint lo, longint hi);
@@ -1687,9 +1724,9 @@ module aude_pct_tb;
     if (lane_samples_measured == 0) fail("no lane-to-core latency was measured");
     if (dump_checks == 0) fail("no dump record was checked");
     if (steering && steer_measured == 0) fail("no dump-to-steering latency was measured");
-    $display("checks: %0d and %0d beats, %0d reads, %0d dump records, %0d boundaries, %0d steering latencies, %0d Kalman rates, %0d marked samples, %0d lag words",
-             mon_beats[0], mon_beats[1], reads_done, dump_checks, steering_checks, steer_measured, kalman_checks,
-             lane_samples_measured, lag_words_checked);
+    $display("checks: %0d and %0d beats, %0d reads, %0d dump records, %0d early, %0d boundaries, %0d steering latencies, %0d Kalman rates, %0d marked samples, %0d lag words, %0d frames refused after a waiting lag read",
+             mon_beats[0], mon_beats[1], reads_done, dump_checks, early_checks, steering_checks, steer_measured,
+             kalman_checks, lane_samples_measured, lag_words_checked, lag_refusals);
     if (steady) $display("FIGURE cycles_per_output %0d", max_spacing);
     $display("FIGURE lane_to_core_max_ps %0d", lane_max_ps);
     $display("FIGURE lane_to_core_min_ps %0d", lane_min_ps);
@@ -1701,14 +1738,11 @@ module aude_pct_tb;
 
   // resets are changed 2 ns after a falling edge, clear of every sampling edge
   task automatic power_on();
+    logic [31:0] value;
     lane_rst_n = 4'b0000;
     ring_rst_n = 0;
     core_rst_n = 0;
     repeat (10) @(negedge ring_clk);
-    for (int n = 0; n < 4; n++) begin
-      repeat (1 + rand_below(3)) @(negedge lane_clk[n]);
-      #2000 lane_rst_n[n] = 1;
-    end
     @(negedge ring_clk);
     #2000 ring_rst_n = 1;
     ring_checks = 1;
@@ -1719,8 +1753,15 @@ module aude_pct_tb;
     ref_mode = REF_PREFILL;
     while (cyc_e3 < 0) @(negedge core_clk);
 
-    // the node takes frames once it has seen the core out of reset
+    // the node takes frames once it has seen the core out of reset, and the lanes are still in reset
     repeat (5) @(negedge ring_clk);
+    read_reg(R_STATUS, value);
+    if (value !== 32'h000F_0000) fail($sformatf("STATUS %08h with every lane in reset", value));
+    for (int n = 0; n < 4; n++) begin
+      repeat (1 + rand_below(3)) @(negedge lane_clk[n]);
+      #2000 lane_rst_n[n] = 1;
+    end
+    repeat (6) @(negedge core_clk);
   endtask
 
   // bench state that follows the core into reset
@@ -1732,7 +1773,7 @@ module aude_pct_tb;
       ref_reset_seen = 1;
       dump_checked = '{-1, -1};
       steer_checked = '{-1, -1};
-      dump_latency = '{-1, -1};
+      dump_latency_known = '{0, 0};
       groups_seen = '{0, 0};
       mon_spacing_valid = 0;
       lag_reading = 0;
@@ -1875,7 +1916,9 @@ module aude_pct_tb;
     configure_chains(1);
     start_chains();
     mon_spacing_valid = 1;
-    run_until(1300);
+
+    // the resets come about 50 slots after a chain 0 dump, while its Kalman update runs
+    run_until(3 * dump_length(0) - 150);
     collect_slips();
 
     // read in flight when the reset comes is dropped
@@ -1888,7 +1931,7 @@ module aude_pct_tb;
     last_was_read = 0;
     last_read_is_id = 0;
 
-    // frames in core reset are refused and leave no trace; the stream source waits with a beat
+    // frames in core reset are refused and leave no trace, and the stream source waits with a beat
     repeat (4) @(negedge ring_clk);
     ref_mode = REF_PREFILL;
     node_frame(8'h80, chain_reg(0, O_START_POS), 32'hDEAD_0001, r);
@@ -1922,10 +1965,10 @@ module aude_pct_tb;
     configure_chains(0);
     start_chains();
     mon_spacing_valid = 1;
-    run_until(1300);
+    run_until(3 * dump_length(0) - 150);
     collect_slips();
 
-    // write in flight is dropped; a frame with byte 1 at the fourth ring edge after release is accepted
+    // write in flight is dropped, and a frame with byte 1 at the fourth ring edge after release is accepted
     hook_reset = 1;
     hook_byte = -1;
     hook_delay_ns = 3.0;
@@ -1955,9 +1998,6 @@ module aude_pct_tb;
     ring_result_t r;
     logic [31:0] value;
     longint access;
-    logic [31:0] start_pos [2];
-    start_pos[0] = chain_cfg(0, CH_START_POS);
-    start_pos[1] = chain_cfg(1, CH_START_POS);
     power_on();
     configure_chains(0);
     start_chains();
@@ -1983,7 +2023,7 @@ module aude_pct_tb;
     if (rd_data[0] !== 32'h0A5A_0001 || rd_data[1] !== chain_cfg(1, CH_KF + 6))
       fail($sformatf("after a cut write and a lost frame START_POS0 %08h KF_P0 %08h", rd_data[0], rd_data[1]));
 
-    // a write whose request the core has seen completes once; byte 0 at the third edge is refused
+    // a write whose request the core has seen completes once, and byte 0 at the third edge is refused
     hook_reset = 2;
     hook_byte = -1;
     hook_delay_ns = 90.0;
@@ -1999,10 +2039,10 @@ module aude_pct_tb;
     rd_addr[0] = chain_reg(0, O_START_POS);
     rd_addr[1] = chain_reg(1, O_START_POS);
     read_batch(2);
-    if (rd_data[0] !== 32'h0A5A_0003 || rd_data[1] !== start_pos[1])
+    if (rd_data[0] !== 32'h0A5A_0003 || rd_data[1] !== chain_cfg(1, CH_START_POS))
       fail($sformatf("after a completed write and a refused one START_POS %08h %08h", rd_data[0], rd_data[1]));
 
-    // a read in flight loses its data; the first frame at the fourth edge is accepted
+    // a read in flight loses its data, and the first frame at the fourth edge is accepted
     hook_reset = 2;
     hook_byte = -1;
     hook_delay_ns = 70.0;
@@ -2062,6 +2102,7 @@ module aude_pct_tb;
     lag_start = '{0, 0};
     run_until(300);
     lag_reading = 1;
+    lag_aiming = 1;
     cleared = 0;
     while (lag_next[0] < 256 || lag_next[1] < 256 || slot_now(0) < 2 * passes * 256 + 100) begin
       if (lag_next[0] >= 256 && lag_next[1] >= 256) lag_reading = 0;
@@ -2082,6 +2123,7 @@ module aude_pct_tb;
       end
     end
     lag_reading = 0;
+    lag_aiming = 0;
 
     // the upper words again, as the second sweep left them, ahead of the next sweep's writes
     write_reg(chain_reg(0, O_LAG_ADDR), 32'd192);
@@ -2154,6 +2196,7 @@ module aude_pct_tb;
       "lane_reset": case_name = "lane_reset";
       "sweep": case_name = "sweep";
       "steer_range": case_name = "steer_range";
+      "doppler": case_name = "doppler";
       default: fail({"unknown test ", test_name});
     endcase
     wander_on = test_name == "wander";
@@ -2189,15 +2232,20 @@ module aude_pct_tb;
       "ring_reset": test_ring_reset();
       "sweep": test_sweep();
       "steer_range": test_steer_range();
+      "doppler": test_stream(16600, 0);
       default: ;
     endcase
   end
 
-  // watchdog
+  // watchdog, about one and a half times the length of each run
   initial begin
     wait (clocks_on);
-    cycle_limit = 150000;
-    if ($value$plusargs("cycles=%d", cycle_limit)) ;
+    case (test_name)
+      "wander": cycle_limit = 80000;
+      "sweep": cycle_limit = 150000;
+      "doppler": cycle_limit = 95000;
+      default: cycle_limit = 40000;
+    endcase
     while (cyc < cycle_limit) @(negedge core_clk);
     fail("watchdog");
   end

@@ -13,14 +13,14 @@ notes are in `doc/`; the run records are in `runs/`.
 
 ## Targets and results
 
-Figures of the bench come from `signoff run signoff/aude_pct.toml --only design,bench` on commit 0ba461f; placement
+Figures of the bench come from `signoff run signoff/aude_pct.toml --only design,bench` on the commit that adds the large-Doppler run (RTL of commit ffb8681); placement
 figures from run r05 of `runs/` (r05 on the RTL of commit ffb8681, the RTL of 0ba461f).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | canceller spacing, `cycles_per_output` | at most 3 cycles | 3 | bench, workload |
-| lane-to-core latency less deskew, largest | at most 124,995 ps | 33,328 ps | bench, all runs |
-| lane-to-core spread over runs | at most 8,333 ps | 8,314 ps (25,014 to 33,328) | bench, all runs |
+| lane-to-core latency less deskew, largest | at most 124,995 ps | 33,266 ps | bench, all runs |
+| lane-to-core spread over runs | at most 8,333 ps | 8,216 ps (25,050 to 33,266), frame-marked samples | bench, all runs |
 | elastic-buffer slips | 0 | 0 | bench, all runs |
 | dump to steering write | at most 600 cycles | 359 | bench, all runs |
 | starting utilisation | 54% | 54.00% (58.20% over the core less the keep-out) | r05 |
@@ -36,7 +36,7 @@ figures from run r05 of `runs/` (r05 on the RTL of commit ffb8681, the RTL of 0b
 Closed:
 - specification, interface manual, design review table and integration notes (`doc/`);
 - reference model (`model/`), full RTL of every unit with `LAGS_PER_PASS` = 6, and the self-checking top-level
-  testbench with its generated cases, whose eight runs pass on RTL in 19 s;
+  testbench with its generated cases, whose nine runs (a large-Doppler run among them) pass on RTL in 18 s;
 - constraints for `func` and `shift`, the flow through placement with its checks, and the floorplan check, which
   passes 13 of 13 items on the placed database and was seen to fail on a database with a rotated SRAM and a pin on the
   wrong edge;
@@ -51,8 +51,8 @@ Open:
 - the power grid has Metal5 straps over the SRAMs only, and IR drop has not been analysed;
 - scan chains are not stitched, there is no clock tree, routing, GDS or full sign-off run yet, and no scan shift or
   four-state simulation;
-- mutants: the bench catches 18 of 30 drawn mutants (bar 26) and 13 of 20 in control logic (bar 14); the survivors
-  are listed in `signoff/pending` and need better runs; coverage joins CI at RTL freeze.
+- mutants: the bench catches 21 of 30 drawn mutants (bar 26); control logic passes with 15 of 19; the survivors are
+  listed in `signoff/pending` and need an error-injection bench and a test-mode run; coverage joins CI at RTL freeze.
 
 The design is not signed off.
 
