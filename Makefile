@@ -14,9 +14,10 @@ GPLACE_INPUTS = $(STAMPS)/floorplan.sha256 flow/config.mk constraints/func.sdc f
   flow/global_place.tcl flow/scan_stitch.tcl flow/place.tcl flow/checks.tcl
 PLACE_INPUTS = $(STAMPS)/gplace.sha256 flow/detail_place.tcl
 CTS_INPUTS = $(STAMPS)/place.sha256 flow/cts_pre.tcl flow/cts_post.tcl flow/capture_hold.tcl constraints/capture.sdc
-GRT_INPUTS = $(STAMPS)/cts.sha256 flow/grt_pre.tcl
+GRT_INPUTS = $(STAMPS)/cts.sha256 flow/grt_pre.tcl flow/route_layers.tcl
 ROUTE_INPUTS = $(STAMPS)/grt.sha256
-FINAL_INPUTS = $(STAMPS)/route.sha256
+ECO_INPUTS = $(STAMPS)/route.sha256 flow/eco.tcl flow/route_layers.tcl constraints/func.sdc
+FINAL_INPUTS = $(STAMPS)/eco.sha256
 
 # a stage is rebuilt when the hash of its inputs changes or its result is missing; ORFS judges by date, so the
 # results of the stages before are passed as old files (-o) once they are up to date by content, and ORFS then
@@ -42,7 +43,7 @@ KEEP_GRT = $(KEEP_CTS) -o $(RESULTS)/5_1_grt.odb
 KEEP_ROUTE = $(KEEP_GRT) -o $(RESULTS)/5_2_route.odb -o $(RESULTS)/5_3_fillcell.odb -o $(RESULTS)/5_route.odb \
   -o $(RESULTS)/5_route.sdc
 
-.PHONY: synth floorplan global-place place cts grt route final ci-flow check-floorplan
+.PHONY: synth floorplan global-place place cts grt route eco final ci-flow check-floorplan
 
 # synthesis reads only the settings above the floorplan section of the configuration
 synth:
@@ -67,10 +68,25 @@ cts: place
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,$(KEEP_CTS) $(RESULTS)/5_1_grt.odb,$(ORFS) clean_route)
 
+# the router's result is kept as 5_4_routed.odb, and the ECO below writes 5_route.odb, which the final stage reads
 route: grt
-	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(KEEP_GRT) route,rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*)
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_4_routed.odb,$(KEEP_GRT) route,rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route.*,cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb)
 
-final: route
+# repair on the routed database against its extracted parasitics, then routing of the changed nets (flow/eco.tcl)
+ECO_THREADS ?= 8
+eco: route
+	@mkdir -p $(STAMPS)
+	@sha256sum $(ECO_INPUTS) > $(STAMPS)/eco.new
+	@if cmp -s $(STAMPS)/eco.new $(STAMPS)/eco.sha256 && [ -f $(RESULTS)/5_5_eco.odb ]; then \
+	  rm $(STAMPS)/eco.new; echo "eco: inputs unchanged, 5_5_eco.odb kept"; \
+	else \
+	  rm -f $(STAMPS)/eco.sha256 $(RESULTS)/5_5_eco.* && \
+	  RESULTS_DIR=$(RESULTS) ECO_IN=$(RESULTS)/5_4_routed.odb ECO_OUT=$(RESULTS)/5_5_eco.odb ECO_THREADS=$(ECO_THREADS) \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/eco.tcl > $(BUILD)/eco.log 2>&1 && \
+	  cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb && mv $(STAMPS)/eco.new $(STAMPS)/eco.sha256; \
+	fi
+
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(KEEP_ROUTE) finish,$(ORFS) clean_finish)
 
 check-floorplan:

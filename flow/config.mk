@@ -80,7 +80,9 @@ export MATCH_CELL_FOOTPRINT = 0
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# repeaters of the top levels every 200 um: at 100 um (run r07) the core tree had 22 sg13g2_buf_16 stages of about
+# 0.12 ns each, most of them driving under 60 fF, and 3.7 ns of insertion delay at the slow corner
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl

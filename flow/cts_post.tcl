@@ -134,6 +134,54 @@ foreach {mux clock} {u_ring_clk_mux.u_mux ring_clk u_lane0_clk_mux.u_mux lane0_c
   set result [hang_on_tree [list $test_input] $root $target test_clock_tap]
   puts [format "cts_post: %s/A1 %s, target %.3f ns" $mux $result [expr {$target * 1e9}]]
 }
+# wide tree nets
+# the tree builder put 16 leaf buffers straight under the root of each lane tree (run r07), against the Liberty
+# fanout limit of 8; every load of such a net moves behind one of a set of new buffers, eight loads each, so all its
+# sinks see the same added stage
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_index 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= 8} continue
+  set placed {}
+  foreach load $loads {
+    lassign [$load getAvgXY] ok x y
+    lappend placed [list $x $y $load]
+  }
+  set placed [lsort -real -index 0 $placed]
+  set split_groups [expr {int(ceil([llength $placed] / 8.0))}]
+  set size [expr {int(ceil([llength $placed] / double($split_groups)))}]
+  for {set group 0} {$group < $split_groups} {incr group} {
+    set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set name clock_split_${split_index}_$group
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block ${name}_clock]
+    $split_net setSigType CLOCK
+    foreach member $members {
+      set load [lindex $member 2]
+      $load disconnect
+      $load connect $split_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+  }
+  puts "cts_post: [$net getName] split, [llength $loads] loads behind $split_groups buffers"
+  incr split_index
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

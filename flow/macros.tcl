@@ -8,6 +8,11 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set keep_out [expr {[[$block getDieArea] yMax] / double($dbu) / 3.0}]
 set channel 40.0
+# the strip between the keep-out and the window block is the only way from the lane region to the south band, and
+# the lower row's pins face it: at one channel (42 um, run r07) 163 nets between the two regions and the pins filled
+# it, and global routing cleared the overflow by sending 631 nets round the window block (1.07 m of detour, nets of
+# up to 5 mm and 0.57 pF, setup -22.7 ns at the slow corner), so the block stands higher
+set south_strip 140.0
 set column_gap 100.0
 set site [[lindex [$block getRows] 0] getSite]
 set ::site_width [expr {[$site getWidth] / double($dbu)}]
@@ -49,10 +54,10 @@ proc above_on_site {x} {
 
 # window block
 # chain 0 above chain 1 with their pin-free edges facing across one channel, even banks west of the column gap;
-# the block sits one channel above the keep-out, as low as it can, because the south band loses the keep-out's width
+# the block sits the south strip above the keep-out
 set window_width [width_um [dict get $window 0 even]]
 set window_height [height_um [dict get $window 0 even]]
-set lower_y [expr {$core_y0 + ceil(($keep_out + $channel - $core_y0) / $row_height) * $row_height}]
+set lower_y [expr {$core_y0 + ceil(($keep_out + $south_strip - $core_y0) / $row_height) * $row_height}]
 set upper_y [expr {$lower_y + $window_height + $channel}]
 # rounding away from the centre keeps the column gap at least its nominal width
 set even_x [below_on_site [expr {$centre_x - $column_gap / 2.0 - $window_width}]]
