@@ -6,11 +6,15 @@ source [file join [file dirname [info script]] route_layers.tcl]
 # as a failure; the detailed router clears a handful of edges, and its own count is what is judged
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
-# no repair at global route
-# in run r07 the repair at global route added about 200 buffers, and the incremental route after legalising them
-# failed on congestion (GRT-0232) although the first route had no overflow; timing was met after the tree, so the
-# first route stands and the last misses are left to an ECO on the routed database
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# repair at global route
+# the flow repairs slew, capacitance, setup and hold against the global route's parasitics and routes the changed
+# nets again. Its incremental routes are called without -allow_congestion and stopped on a few overflowing edges in
+# run r07 (GRT-0232), so every global route of this stage lets them through to the detailed router
+rename global_route aude_global_route
+proc global_route {args} {
+  if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+  return [aude_global_route {*}$args]
+}
 
 # non-default rules
 # the trunk keeps its double-width, double-spacing rule; the rules that the tree builder gave nets of its own are
