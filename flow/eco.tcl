@@ -42,20 +42,6 @@ write_spef $spef
 read_spef $spef
 eco_report "routed"
 
-# what each net connects, by instance, master, pin and place
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]:[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
-  }
-  return [lsort $pins]
-}
-set signature [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set signature [$net getName] [net_signature $net]
-}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -94,35 +80,17 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-# wires off every net whose pins changed, moved or are new
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr rerouted
-}
-# the detailed router misreads a wire whose path ends on an extended point (DRT-1010, an unsupported non-orthogonal
-# wire, on nets that the ECO had not touched), so those nets are routed again too
-set extended 0
+# every signal wire off
+# the detailed router cannot take up its own wires again: on the routed database of run r07 it misread wires that end
+# on an extended point (DRT-1010), and with the unchanged nets' wires kept its first pass counted 811,306 violations
+# at 80%. The guides stay, those of the changed nets are routed again below, and every net is routed afresh from them
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set found 0
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    if {$op == $odb::dbWireDecoder_POINT_EXT} { set found 1; break }
-  }
-  $decoder -delete
-  if {$found} {
-    odb::dbWire_destroy [$net getWire]
-    incr extended
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-puts "eco: $rerouted nets to route again for the repair, $extended for their extended points"
+puts "eco: wires taken off $destroyed nets"
 global_route -end_incremental -allow_congestion
 
 # detailed routing as in the flow, with its antenna repair rounds
