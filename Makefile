@@ -86,8 +86,15 @@ eco: route
 	  cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb && mv $(STAMPS)/eco.new $(STAMPS)/eco.sha256; \
 	fi
 
+# ECO=0 finishes the router's own database (5_4_routed.odb) without the ECO stage
+ECO ?= 1
+ifeq ($(ECO),0)
+final: route
+	$(call stage,final,$(STAMPS)/route.sha256,$(RESULTS)/6_final.gds,$(KEEP_ROUTE) finish,$(ORFS) clean_finish && rm -f $(RESULTS)/5_5_eco.* $(STAMPS)/eco.sha256 && cp $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.odb)
+else
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(KEEP_ROUTE) finish,$(ORFS) clean_finish)
+endif
 
 check-floorplan:
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(or $(ODB),$(RESULTS)/3_3_place_gp.odb)
