@@ -14,6 +14,8 @@ r04    setup repair on r03                          placement repair      -4.28 
 r05    pipelined RTL, repair across footprints      placement repair      -0.96       -14.8         0.00       not run     not run      1,658,290 + 701,578 um2
 r06    retimed RTL, scan stitched, clock trees      global route stopped  -0.05       -0.08         0.05       151         not run      1,680,170 + 701,578 um2
 r07    r06 placement routed                         detailed route        -19.40      -2,124.86     not read   0           0            not read
+r08    window block raised, no repair at GR         detailed route, cut   -2.33 (GR)  -159.16 (GR)  not read   0           0            not read
+r09    mux at its pin, repair at GR, full run       GDS, full sign-off    -1.47       -37.79        -0.28      0           0            1,592,579 + 701,578 um2
 =====  ===========================================  ====================  ==========  ============  =========  ==========  ===========  ======================
 
 Overflow is that of a global route, DRC the router's count after detailed routing; neither stage has been run on
@@ -21,4 +23,8 @@ r03 to r05. The r05 figures are the flow's own metrics after repair. The r06 set
 slow-corner report on the placed database (ideal clocks), its hold figure the flow's after the clock-tree repair, and
 its overflow that of a scratch route of its clock-tree database without the trunk rule. The r07 timing figures are
 the flow's final report after routing, without the repair at global route. r01 ran on a development top
-that is not part of the design, so its figures are not kept.
+that is not part of the design, so its figures are not kept. The r08 figures are the flow's report after its global
+route (r08 was cut off in the router's antenna rounds). The r09 timing figures are the flow's final report on the
+router's database (no ECO), its hold figure the worst of the slow and fast corners on the same extraction, its area
+the floorplan's cells and SRAMs; the full sign-off run of r09 reads -2.34 ns of setup with its derates and RC
+corners.

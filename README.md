@@ -16,8 +16,10 @@ notes are in `doc/`; the run records are in `runs/`.
 RTL freeze: the RTL of commit 904e68c is frozen. From then on an RTL change needs a reason from a report, a review
 or a failing test.
 
-Figures of the bench come from `signoff run` on commit 08ac8c8 (RTL of 904e68c); layout figures from run r07 (flow of commit
-de2d548 on the frozen RTL), see `runs/`.
+Bench figures come from `signoff run` on commit 08ac8c8 (RTL of 904e68c), and the bench, coverage and mutant
+verdicts were repeated by the full sign-off run of r09. Layout figures come from run r09 (flow of commit a1646ff on
+the frozen RTL, finished on the router's database without the ECO stage, as `make final ECO=0` does), and its full
+`signoff run` in both modes; see `runs/r09_routed_repaired.rst`.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -26,17 +28,19 @@ de2d548 on the frozen RTL), see `runs/`.
 | lane-to-core spread over runs | at most 8,333 ps | 5,365 ps (27,717 to 33,082) | bench, all runs |
 | elastic-buffer slips | 0 | 0 | bench, all runs |
 | dump to steering write | at most 600 cycles | 192 (workload) | bench |
-| line and branch coverage | at least 90% | 97.6% and 97.2% (main bench alone) | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passes | signoff mutants |
-| starting utilisation | 54% | 54.00% (58.21% over the core less the keep-out) | r06, r07 |
-| outline | 3:2 | 2,562.24 x 1,708.56 um | r06, r07 |
-| placed instances | about 31,000 | 124,752 | r06, r07 |
-| placed slow-corner WNS | no worse than -0.42 ns | -0.05 ns (2 endpoints) | r06 |
-| router violations | 0 | 0 after five iterations and two antenna rounds | r07 |
-| setup slack after routing, slow corner | at least 0 | -22.74 ns in func, 864 endpoints (sign-off slack check; no repair at global route) | r07 |
-| core clock skew, insertion delay (slow) | at most 0.6 ns, 2.7 ns | 2.075 ns, 5.497 ns (0.458 ns, 2.671 ns before routing) | r07 (r06) |
-| Gray buses: launch to first stage, spread | at most 6.0 ns, 1.5 ns | write 1.32 ns, read 7.39 ns; spread 0.131 ns | r07 |
-| static IR drop | at most 3% | 1.35% (VDD, the flow's own analysis; sign-off ir not run) | r07 |
+| line and branch coverage | at least 90% | 97.6% and 97.2% (main bench alone) | signoff coverage, r09 |
+| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passes | signoff mutants, r09 |
+| starting utilisation | 54% | 54.00% (58.21% over the core less the keep-out) | r09 floorplan |
+| outline | 3:2 | 2,562.24 x 1,708.56 um | r09 floorplan |
+| standard-cell and macro area at the floorplan | | 1,592,579 um2 and 701,578 um2 | r09 floorplan |
+| router violations | 0 | 0 after six iterations and two antenna rounds | r09 |
+| setup slack after routing, slow corner | at least 0 | -2.34 ns in func, 493 endpoints (sign-off slack check); -1.47 ns in the flow's own report | r09 |
+| hold slack after routing | at least 0 | -0.30 ns in func (54 endpoints); -2.77 ns in shift (545 endpoints, port registers) | r09 |
+| core clock skew, insertion delay (slow) | at most 0.6 ns, 2.7 ns | 1.350 ns, 4.570 ns routed (0.559 ns, 2.197 ns before routing) | r09 |
+| lane clock skew (slow) | at most 0.5 ns | 0.524 to 0.538 ns routed (0.489 ns before routing) | r09 |
+| Gray buses: launch to first stage, spread | at most 6.0 ns, 1.5 ns | write 1.34 ns, read 8.19 ns; spread 0.580 ns | r09 |
+| scan shift through every chain, final netlist | every bit | 8 chains of 1,356 to 1,371 flops, every bit in two runs | r09 |
+| sign-off verdict | SIGNOFF PASS | not signed off; the full run was still in its DRC check at this commit (see the run record) | r09 |
 
 ## Status
 
@@ -50,36 +54,38 @@ Closed:
 - directed tests for the second review's cases: ring and lane resets at every phase of an access, lag power
   restarting per group, a 17-dump lane outage with prediction-only Kalman updates, coarse-delay pauses and bursts,
   and the lag engine at the largest Doppler;
-- placed timing at the slow corner within the 0.42 ns target: -0.05 ns on 2 endpoints (r06); the clock trees
-  meet their skew and insertion targets before routing (r06);
-- scan: eight chains of 1,363 and 1,364 flops stitched by placement, ten lockup latches, checked by the floorplan
-  check; clock trees with SRAM taps, test-clock taps for shift and capture, and a capture-mode hold repair;
-- the project's own checks, each seen to fail once on a bad input, and `make signoff`; a routed database and
-  its netlist (r07; the GDS was still being streamed at the last commit);
-- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME in 17.5 minutes.
+- the first full pass (r09): scan chains, clock trees, global route with repair and no overflow, detailed routing
+  with no router violation and no antenna violation left, fill, GDS, and a full `signoff run` in both modes (`func`,
+  `shift`) at every corner started on it; of its checks, design, bench, coverage, placement, antenna, equiv, grid,
+  macros, corners, power, exceptions, constrained, sdc, rtl, routing, gatesim, ir and lvs pass, and structure,
+  crossings and parasitics have no miss left (their r07 pending rows are removed); its DRC check had not ended
+  at this commit;
+- scan: eight chains of 1,356 to 1,371 flops stitched by placement, ten lockup latches, checked by the floorplan
+  check, and the scan shift simulation passes every chain of the final netlist (r09);
+- the core clock's test mux is fixed beside the `core_clk` pin, and the trunk keeps its double-width,
+  double-spacing rule through global and detailed routing (r09);
+- the project's own checks, each seen to fail once on a bad input, and `make signoff`; on r09 the floorplan check,
+  the four-state simulation and the scan shift simulation pass;
+- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME (30 minutes at commit c2a1a7b).
 
-Open:
+Open (each miss stands in `signoff/pending`):
 - size: the synthesised netlist has about 111,000 logic cells (231,835 with ABC's buffers) against 1.5 times the
-  planned 62,000, so the die is about 2.56 x 1.71 mm instead of 1.9 x 1.3 mm; the sign-off size check fails and is
-  listed in `signoff/pending`;
+  planned 62,000, so the die is about 2.56 x 1.71 mm instead of 1.9 x 1.3 mm; the sign-off size check fails;
 - mutants: 25 of 30 caught (bar 26), control logic passes; the five survivors were traced and found unobservable at
   the ports, or (the chain 1 track gate held open) no observable effect was found, and no proof was run;
-- the clock trunk is routed on the default rule: with the double-width, double-spacing rule the global router
-  failed (run r07), so the specification's trunk rule is not met; the trunk's layers are not constrained to Metal4
-  and Metal5 either;
-- the lag SRAMs, which sit behind their clock gates, are clocked only about 0.4 ns ahead of the register leaves
-  and 0.03 ns behind them in the flow's measure, against about 1 ns planned;
-- the power grid has Metal5 straps over the SRAMs only, and IR drop has not been analysed by a completed sign-off
-  run;
-- run r07 is routed with no router violation, but without the repair at global route, which had made its
-  incremental route fail: setup, slew and clock-tree targets are missed after routing (see `runs/r07_routed.rst`),
-  and an ECO on the routed database is not written yet; the capture-mode check, the Gray-bus check and the clock
-  script fail on it, and the scan shift simulation cannot read its netlist (a tap instance and its net share a
-  name, now fixed in the tree stage for the next run);
-- the full `signoff run` in both modes on the routed database has not completed; of the checks run on the r07
-  database with `--only`, placement, antenna, grid, macros, corners, routing and lvs pass; size, slack, electrical
-  and parasitics fail; structure and crossings cannot read the netlist; drc, power, ir, equiv, rtl and gatesim on
-  the final netlist have not finished; every miss stands in `signoff/pending`;
+- timing after routing (r09, without the ECO): setup -2.34 ns at the slow corner in func (493 endpoints), hold
+  -0.30 ns in func and -2.77 ns in shift at the port registers, 358 slew and 157 capacitance misses; the ECO stage
+  (`flow/eco.tcl`) repaired the routed database to +0.06 ns setup and +0.05 ns hold with 272 cells in its own
+  estimate, but its full reroute did not end in the run, so no ECO result after routing exists;
+- the routed core tree is far slower than the tree stage estimated: skew 1.350 ns and insertion delay 4.570 ns at the
+  slow corner (0.559 and 2.197 ns before routing), from the test mux and trunk buffers driving about 0.3 pF routed
+  nets; lane skew 0.524 to 0.538 ns against 0.5; in shift, the ring_clk port registers spread 2.93 ns (limit 1.2);
+- the Gray read-pointer buses take up to 8.19 ns from launch to their first stage (limit 6.0), most of it the core
+  tree's latency; the capture-mode hold check reads -0.278 ns at the slow corner;
+- the lag SRAMs, which sit behind their clock gates, are clocked only 0.10 and 0.23 ns ahead of the register mean
+  after routing, against about 1 ns planned;
+- the eight `scan_in` ports reach their first scan flops with no buffer between (sign-off electrical check);
+- the power grid has Metal5 straps over the SRAMs only;
 - a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes
   it a host rule, and the RTL has no guard.
 
@@ -95,7 +101,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final ECO=0` finishes the router's own database without the ECO stage |
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff run`, the project's own checks (`scripts/own_checks.sh`), and one summary; it runs outside CI |
 | `make check-floorplan ODB=...` | the floorplan and scan-chain check on a database |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
