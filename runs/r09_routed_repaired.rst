@@ -171,8 +171,11 @@ a0d6188 of the checkout, the pending list of run r07). Its check lines, as print
 parasitics fail only because their pending rows from r07 no longer have a miss under them; the rows are removed
 now, with the scan shift row. The pending list is brought to the r09 figures.
 
-At this commit the run was still in its DRC check (the kit's KLayout decks, 60 minutes in), so the drc, levels,
-goals, faults and record checks and the verdict line had not been printed.
+At this commit the run was still in its DRC check (the kit's KLayout decks, two of them over 90 minutes in), so
+the drc, levels, goals, faults and record checks and the verdict line had not been printed, and the run ended
+unfinished with the working session. It ran in a second checkout of the repository outside the project's usual
+folder, where it found no locked limits to compare (``N/A lock``); an ``--only lock,design`` run on commit 328e857
+passed the lock comparison (2 of 2 items).
 
 The project's own checks (``scripts/own_checks.sh`` on the same database):
 
