@@ -217,3 +217,62 @@ What r09 decides
 - The shift-mode hold misses at the port registers follow from the same latency: in shift every register is on
   ``ring_clk`` through the core trunk's tap, 2.9 ns later at the far registers than at the ring.
 - The eight ``scan_in`` ports need a buffer between the pin and the first scan flop.
+
+
+The full sign-off run, completed
+--------------------------------
+
+The whole ``signoff run signoff/aude_pct.toml -j 12 --record`` was run again on the same finished database, from the
+project's own checkout at commit 9f870a8 (pending list of commit 328e857), and ran to its verdict in 3 hours 5
+minutes, most of it the DRC check (11,047 s: the kit's main decks and its extra rules, the longest of them, the
+front-end extra rules, run flat on one thread). Its check lines, as printed (fail lines shortened to their figures):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        19 of 19 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 137 s
+   OPEN  size         1 of 2 items passed, 137 s
+           fail cells: 1.1112e+05 cells (at most 93000), buffers and ties aside; 62000 planned
+   PASS  placement    3 of 3 items passed, 185 s
+   PASS  coverage     5 of 5 items passed, 201 s
+   PASS  antenna      1 of 1 items passed, 249 s
+   PASS  equiv        6 of 6 items passed, 345 s
+   PASS  crossings    7 of 7 items passed, 348 s
+   PASS  grid         7 of 7 items passed, 429 s
+   PASS  macros       11 of 11 items passed, 490 s
+   OPEN  mutants      1 of 2 items passed, 636 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  parasitics   3 of 3 items passed, 696 s
+   OPEN  electrical   10 of 19 items passed, 697 s
+           slew 358 pins (worst 3.827 ns), capacitance 157 pins (worst 531.2 fF), port_buffers: 8 scan_in ports
+   OPEN  slack        28 of 36 items passed, 704 s
+           setup/func/slow -2.3384 ns (493 endpoints); hold/func -0.30128 ns slow, -0.17376 ns typ,
+           -0.13143 ns fast; hold/shift -2.7663 ns slow (545 endpoints); output_hold/shift/fast -0.001394 ns
+   PASS  corners      12 of 12 items passed, 708 s
+   PASS  gatesim      22 of 22 items passed, 932 s
+   PASS  rtl          6 of 6 items passed, 1126 s
+   PASS  power        8 of 8 items passed, 1160 s
+   PASS  exceptions   3 of 3 items passed, 1293 s
+   OPEN  clocks       20 of 25 items passed, 1293 s
+           slew/func and shift/typ 462.97 ps at u_kalman.pending[1]$_DFF_PN0_/CLK (at most 150);
+           port_skew/shift/ring_clk 2.9288 ns slow, 1.8555 ns typ, 1.2995 ns fast (at most 1.2)
+   PASS  constrained  19 of 19 items passed, 1293 s
+   PASS  sdc          27 of 27 items passed, 1294 s
+   PASS  routing      6 of 6 items passed, 1512 s
+   PASS  ir           2 of 2 items passed, 1514 s
+   PASS  lvs          11 of 11 items passed, 1950 s
+   PASS  drc          3 of 3 items passed, 11047 s
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN aude_pct (not signed off): 24 passed; open: mutants, size, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every failing check is on the pending list, so the verdict is OPEN: not signed off. By class: logic, size and
+mutants; timing, slack, clocks and electrical; layout (drc, lvs, antenna, routing, grid, macros, placement), none.
+The goals over every bench run: 3 cycles per output, largest lane-to-core latency 33,266 ps, spread 8,216 ps
+(limit 8,333), no elastic slip, 359 cycles from dump to steering write. The figures are in ``runs/signoff.csv``,
+which ``--record`` writes.

@@ -16,18 +16,18 @@ notes are in `doc/`; the run records are in `runs/`.
 RTL freeze: the RTL of commit 904e68c is frozen. From then on an RTL change needs a reason from a report, a review
 or a failing test.
 
-Bench figures come from `signoff run` on commit 08ac8c8 (RTL of 904e68c), and the bench, coverage and mutant
-verdicts were repeated by the full sign-off run of r09. Layout figures come from run r09 (flow of commit a1646ff on
+Bench figures come from `signoff run` on commit 08ac8c8 (RTL of 904e68c), and the bench, coverage, mutant and goal
+verdicts were repeated by the full sign-off run of r09 (commit 9f870a8; figures in `runs/signoff.csv`). Layout figures come from run r09 (flow of commit a1646ff on
 the frozen RTL, finished on the router's database without the ECO stage, as `make final ECO=0` does), and its full
 `signoff run` in both modes; see `runs/r09_routed_repaired.rst`.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | canceller spacing, `cycles_per_output` | at most 3 cycles | 3 | bench, workload |
-| lane-to-core latency less deskew, largest | at most 124,995 ps | 33,082 ps | bench, all runs |
-| lane-to-core spread over runs | at most 8,333 ps | 5,365 ps (27,717 to 33,082) | bench, all runs |
+| lane-to-core latency less deskew, largest | at most 124,995 ps | 33,266 ps over every bench run (33,082 ps in the main bench) | signoff goals, r09 |
+| lane-to-core spread over runs | at most 8,333 ps | 8,216 ps over every bench run (5,365 ps in the main bench, 27,717 to 33,082) | signoff goals, r09 |
 | elastic-buffer slips | 0 | 0 | bench, all runs |
-| dump to steering write | at most 600 cycles | 192 (workload) | bench |
+| dump to steering write | at most 600 cycles | 359 over every bench run (192 in the workload) | signoff goals, r09 |
 | line and branch coverage | at least 90% | 97.6% and 97.2% (main bench alone) | signoff coverage, r09 |
 | mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passes | signoff mutants, r09 |
 | starting utilisation | 54% | 54.00% (58.21% over the core less the keep-out) | r09 floorplan |
@@ -40,7 +40,7 @@ the frozen RTL, finished on the router's database without the ECO stage, as `mak
 | lane clock skew (slow) | at most 0.5 ns | 0.524 to 0.538 ns routed (0.489 ns before routing) | r09 |
 | Gray buses: launch to first stage, spread | at most 6.0 ns, 1.5 ns | write 1.34 ns, read 8.19 ns; spread 0.580 ns | r09 |
 | scan shift through every chain, final netlist | every bit | 8 chains of 1,356 to 1,371 flops, every bit in two runs | r09 |
-| sign-off verdict | SIGNOFF PASS | not signed off; the full run was still in its DRC check at this commit (see the run record) | r09 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 24 checks pass; open: mutants, size, slack, clocks, electrical | r09 full run |
 
 ## Status
 
@@ -56,10 +56,11 @@ Closed:
   and the lag engine at the largest Doppler;
 - the first full pass (r09): scan chains, clock trees, global route with repair and no overflow, detailed routing
   with no router violation and no antenna violation left, fill, GDS, and a full `signoff run` in both modes (`func`,
-  `shift`) at every corner started on it; of its checks, design, bench, coverage, placement, antenna, equiv, grid,
-  macros, corners, power, exceptions, constrained, sdc, rtl, routing, gatesim, ir and lvs pass, and structure,
-  crossings and parasitics have no miss left (their r07 pending rows are removed); its DRC check had not ended
-  at this commit;
+  `shift`) at every corner, run to its verdict (3 h 5 min, the kit's extra DRC rules included): SIGNOFF OPEN. Lock,
+  design, bench, structure, placement, coverage, antenna, equiv, crossings, grid, macros, parasitics, corners,
+  gatesim, rtl, power, exceptions, constrained, sdc, routing, ir, lvs, drc and goals pass; mutants, size, slack,
+  clocks and electrical fail and stand on the pending list; the kit's density rules were not checked (the run
+  notes it);
 - scan: eight chains of 1,356 to 1,371 flops stitched by placement, ten lockup latches, checked by the floorplan
   check, and the scan shift simulation passes every chain of the final netlist (r09);
 - the core clock's test mux is fixed beside the `core_clk` pin, and the trunk keeps its double-width,
