@@ -90,6 +90,16 @@ if {$tree_buffers > 0} {
 read_sdc $sdc_file
 source $platform/setRC.tcl
 
+# the estimate gives a clock net its wires only while the clock is propagated: estimated with ideal clocks, the
+# tree's nets carried their pin capacitance alone and run r10's tree read 2.1 ns of mean register arrival against
+# 3.0 ns in the flow's own session, so the clocks are set ahead of the parasitics
+if {$tree_buffers > 0} {
+  set_propagated_clock [all_clocks]
+  puts "clocks: propagated ($tree_buffers clock tree buffers)"
+} else {
+  puts "clocks: IDEAL, the clock tree is not built, so hold across domains is not judged yet"
+}
+
 # parasitics
 if {$spef_file ne ""} {
   read_spef $spef_file
@@ -97,12 +107,6 @@ if {$spef_file ne ""} {
 } else {
   estimate_parasitics -placement
   puts "parasitics: estimated from placement"
-}
-if {$tree_buffers > 0} {
-  set_propagated_clock [all_clocks]
-  puts "clocks: propagated ($tree_buffers clock tree buffers)"
-} else {
-  puts "clocks: IDEAL, the clock tree is not built, so hold across domains is not judged yet"
 }
 
 # functional domain of every register

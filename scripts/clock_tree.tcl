@@ -69,6 +69,11 @@ read_db $odb_file
 read_sdc $sdc_file
 source $platform/setRC.tcl
 
+# the estimate gives a clock net its wires only while the clock is propagated: estimated with ideal clocks, the
+# tree's nets carried their pin capacitance alone and run r10's tree read 2.1 ns of mean register arrival against
+# 3.0 ns in the flow's own session, so the clocks are propagated ahead of the parasitics
+set_propagated_clock [all_clocks]
+
 # parasitics
 if {$spef_file ne ""} {
   read_spef $spef_file

@@ -85,6 +85,25 @@ if {$bad_input} {
   puts "bad input: [$moved getName] moved to the north-east corner, copy in $out_dir/gray_bus_bad.odb"
 }
 
+# clocks
+# Before clock tree synthesis the clock nets are unbuffered, so propagated latency would be meaningless and the
+# clocks stay ideal with zero launch latency.
+set tree_buffers [llength [get_cells -quiet clkbuf_*]]
+if {$clocks eq "auto"} {
+  set clocks [expr {$tree_buffers > 0 ? "propagated" : "ideal"}]
+}
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+  puts "clocks: propagated ($tree_buffers clock tree buffers)"
+} elseif {$clocks eq "ideal"} {
+  puts "clocks: ideal, launch latency counted as 0 ($tree_buffers clock tree buffers)"
+} else {
+  fail "unknown CLOCKS $clocks"
+}
+
+# the estimate gives a clock net its wires only while the clock is propagated: estimated with ideal clocks, the
+# tree's nets carried their pin capacitance alone and run r10's tree read 2.1 ns of mean register arrival against
+# 3.0 ns in the flow's own session, so the clocks are set ahead of the parasitics
 # parasitics
 if {$spef_file ne ""} {
   read_spef $spef_file
@@ -103,21 +122,6 @@ if {$spef_file ne ""} {
   fail "unknown PARASITICS $parasitics"
 }
 
-# clocks
-# Before clock tree synthesis the clock nets are unbuffered, so propagated latency would be meaningless and the
-# clocks stay ideal with zero launch latency.
-set tree_buffers [llength [get_cells -quiet clkbuf_*]]
-if {$clocks eq "auto"} {
-  set clocks [expr {$tree_buffers > 0 ? "propagated" : "ideal"}]
-}
-if {$clocks eq "propagated"} {
-  set_propagated_clock [all_clocks]
-  puts "clocks: propagated ($tree_buffers clock tree buffers)"
-} elseif {$clocks eq "ideal"} {
-  puts "clocks: ideal, launch latency counted as 0 ($tree_buffers clock tree buffers)"
-} else {
-  fail "unknown CLOCKS $clocks"
-}
 
 # The crossing bound in the SDC ignores clock latency, so each bit gets a bound of its own between the two pins.
 # Being more specific, it takes over, and the reported arrival then includes the launch clock latency.
