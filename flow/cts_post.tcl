@@ -102,10 +102,9 @@ set core_mean [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]
 
 # sram early taps
 # each SRAM is clocked about 1 ns ahead of the mean register arrival from its own tree, never below a clock gate
-# that it was not behind. The flow's two-corner session reads the tree about 1.5 times slower than the one-corner
-# report that judges it (run r06: register mean 3.73 ns against 2.40 ns), so the offset is asked for in this
-# session's measure
-set early_offset 1.5e-9
+# that it was not behind. This session's measure came within 0.33 ns of the routed tree in run r09 (register mean
+# 3.33 ns against 3.65 ns), and the 1.5 ns asked for there gave the window SRAMs 1.46 to 1.62 ns
+set early_offset 1.0e-9
 set groups {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -123,14 +122,17 @@ dict for {key pins} $groups {
 # test clock taps
 # in test mode the ring and lane muxes take the clock from a tap of the core tree placed so that their registers
 # see it at about the core registers' mean arrival; the tap must come early by the domain's own tree below its mux
-foreach {mux clock} {u_ring_clk_mux.u_mux ring_clk u_lane0_clk_mux.u_mux lane0_clk u_lane1_clk_mux.u_mux lane1_clk
-                     u_lane2_clk_mux.u_mux lane2_clk u_lane3_clk_mux.u_mux lane3_clk} {
+# (cts_pre.tcl took the A1 pins off the tree, so the search starts at the net they were on, the tree's root)
+set test_clock_domains {u_ring_clk_mux.u_mux ring_clk u_lane0_clk_mux.u_mux lane0_clk u_lane1_clk_mux.u_mux lane1_clk
+                        u_lane2_clk_mux.u_mux lane2_clk u_lane3_clk_mux.u_mux lane3_clk}
+foreach entry $::test_clock_pins {
+  lassign $entry mux net_name
+  set clock [dict get $test_clock_domains $mux]
   set test_input [[$block findInst $mux] findITerm A1]
-  set root [$test_input getNet]
+  set root [$block findNet $net_name]
   set domain_mean [dict get [lindex [::clock_arrival::measure $clock] 2] slow]
   set mux_arrival [sram_clock_arrival $mux/A0]
   set target [expr {$core_mean - $domain_mean + $mux_arrival}]
-  $test_input disconnect
   set result [hang_on_tree [list $test_input] $root $target test_clock_tap]
   puts [format "cts_post: %s/A1 %s, target %.3f ns" $mux $result [expr {$target * 1e9}]]
 }
@@ -181,6 +183,78 @@ foreach net [$block getNets] {
   puts "cts_post: [$net getName] split, [llength $loads] loads behind $split_groups buffers"
   incr split_index
 }
+
+# stray sinks
+# the tree builder left a few registers on upper nets of the tree far from their driver (run r09:
+# u_kalman.pending[1] 730 um below its level-7 buffer, at a clock slew of 463 ps at the typical corner); each register
+# more than 150 um from its driver moves to the nearest leaf net of the same tree that has room under the fanout
+# limit of 8, if its buffer is nearer than the register's own driver
+proc tree_name {net_name} {
+  set name [string range $net_name 7 end]
+  while {[regsub {^(leaf_|f_|[0-9]+_|_)} $name "" name]} {}
+  return $name
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set loads 0
+  set all_sinks 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[string match {sg13g2_buf_*} [$master getName]]} { set all_sinks 0 }
+  }
+  if {$driver eq "" || !$all_sinks || $loads >= 8} continue
+  if {![string match {sg13g2_buf_*} [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] ok x y
+  dict lappend leaves [tree_name [$net getName]] [list $net $x $y $loads]
+}
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  # only nets that also drive buffers of the tree are searched: a leaf net's registers stay where the builder put them
+  set driver ""
+  set drives_buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} { set drives_buffers 1 }
+  }
+  if {$driver eq "" || !$drives_buffers} continue
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set tree [tree_name [$net getName]]
+  if {![dict exists $leaves $tree]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match {sg13g2_*df*} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance / double($dbu) <= 150} continue
+    set best -1
+    set best_distance $distance
+    set index 0
+    foreach leaf [dict get $leaves $tree] {
+      lassign $leaf leaf_net leaf_x leaf_y leaf_loads
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$leaf_loads < 8 && $leaf_net ne $net && $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} continue
+    set leaf [lindex [dict get $leaves $tree] $best]
+    lassign $leaf leaf_net leaf_x leaf_y leaf_loads
+    $iterm disconnect
+    $iterm connect $leaf_net
+    dict set leaves $tree [lreplace [dict get $leaves $tree] $best $best [list $leaf_net $leaf_x $leaf_y [incr leaf_loads]]]
+    puts [format "cts_post: %s moved from %s to %s, %.0f um from its buffer" [[$iterm getInst] getName] \
+      [$net getName] [$leaf_net getName] [expr {$best_distance / double($dbu)}]]
+    incr moved_sinks
+  }
+}
+puts "cts_post: $moved_sinks stray sinks moved to leaf nets"
 
 global_connect
 detailed_placement

@@ -16,6 +16,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
+# test clock inputs
+# the ring and lane test muxes take the shift clock from a tap of the core tree that cts_post.tcl chooses. Left on
+# the tree, the tree builder took their A1 pins as macro sinks and balanced them with chains of 30 and 31 delay
+# buffers (run r09), which brought the lane registers the shift clock 2.9 ns after the core's
+set ::test_clock_pins {}
+foreach mux {u_ring_clk_mux.u_mux u_lane0_clk_mux.u_mux u_lane1_clk_mux.u_mux u_lane2_clk_mux.u_mux
+             u_lane3_clk_mux.u_mux} {
+  set iterm [[$block findInst $mux] findITerm A1]
+  set net [$iterm getNet]
+  lappend ::test_clock_pins [list $mux [$net getName]]
+  $iterm disconnect
+}
+puts "cts_pre: [llength $::test_clock_pins] test clock mux inputs taken off the tree"
+
 # core clock test mux beside its pin
 # the placer put the mux near the middle of the core clock's sinks, about 1.4 mm from the pin (run r08: the pin's
 # net carried 0.37 pF and 0.5 ns of slew into the mux); it stands in the top row under the pin now, fixed, and the
@@ -30,6 +44,52 @@ set mux_x [expr {$row_x + (([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$mux getM
 $mux setOrient [$row getOrient]
 $mux setLocation $mux_x [[$row getBBox] yMin]
 $mux setPlacementStatus FIRM
+
+# root buffer beside the mux
+# the mux (sg13g2_mux2_2, the strongest the library has) drove the root net of 0.31 pF at 0.97 ns of slew, and the
+# tree's first buffer took 0.8 ns from that slope (run r09, 1.48 ns from the pin to the first buffer's output); a
+# sg13g2_buf_16 beside the mux drives the root net now
+set root_net [[$mux findITerm X] getNet]
+set mux_net [odb::dbNet_create $block core_clk_mux_out]
+$mux_net setSigType CLOCK
+[$mux findITerm X] disconnect
+[$mux findITerm X] connect $mux_net
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] u_core_clk_root_buffer]
+$root_buffer setOrient [$row getOrient]
+$root_buffer setLocation [expr {$mux_x + [[$mux getMaster] getWidth]}] [[$row getBBox] yMin]
+$root_buffer setPlacementStatus FIRM
+[$root_buffer findITerm A] connect $mux_net
+[$root_buffer findITerm X] connect $root_net
+puts "cts_pre: u_core_clk_root_buffer drives [$root_net getName] beside the mux"
+
+# scan input buffers
+# the scan inputs came in after the flow buffered the ports and met their first scan flops directly; each gets a
+# buffer beside its pin, placed by the legaliser below
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  if {![llength $loads]} continue
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] input_${name}_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 10 * $dbu, ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr scan_buffers
+}
+puts "cts_pre: $scan_buffers scan inputs buffered"
+global_connect
 detailed_placement
 puts [format "cts_pre: u_core_clk_mux.u_mux at (%.2f, %.2f), core_clk pin at (%.2f, %.2f)" \
   [expr {$mux_x / double($dbu)}] [expr {[[$row getBBox] yMin] / double($dbu)}] \
