@@ -33,3 +33,12 @@ foreach net [[ord::get_db_block] getNets] {
   incr other_nets
 }
 puts "grt_pre: $trunk_nets trunk nets keep the trunk rule, the tree builder's rule taken off $other_nets nets"
+
+# layer capacitance of the global route's estimate
+# the platform's estimate gives Metal5 0.086 fF/um; scripts/layer_cap_fit.py on run r09's routed layout (21,950 nets
+# of 50 um or more) fits 0.188 fF/um on Metal5 and 0.185 fF/um on Metal4 to the extracted parasitics, within 10% of
+# the platform on Metal2 and Metal3. Repair at global route saw 2 slew misses there, and the extracted layout 137,
+# most of them on long Metal5 nets. The resistances stay the platform's
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.854E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.875E-04
+puts "grt_pre: Metal4 and Metal5 capacitance from the fit to run r09's extraction"
