@@ -86,8 +86,10 @@ eco: route
 	  cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb && mv $(STAMPS)/eco.new $(STAMPS)/eco.sha256; \
 	fi
 
-# ECO=0 finishes the router's own database (5_4_routed.odb) without the ECO stage
-ECO ?= 1
+# ECO=0 (the default) finishes the router's own database (5_4_routed.odb) without the ECO stage; ECO=1 runs the
+# ECO stage first. Run r09e's ECO layout broke the minimum-area rules on Metal2 to Metal4 (17,352 on Metal2 by
+# sign-off's routing check), so the ECO stays out of the default build until that is mended
+ECO ?= 0
 ifeq ($(ECO),0)
 final: route
 	$(call stage,final,$(STAMPS)/route.sha256,$(RESULTS)/6_final.gds,$(KEEP_ROUTE) finish,$(ORFS) clean_finish && rm -f $(RESULTS)/5_5_eco.* $(STAMPS)/eco.sha256 && cp $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.odb)

@@ -102,7 +102,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final ECO=0` finishes the router's own database without the ECO stage |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` finishes the router's own database; `make final ECO=1` runs the ECO stage first (its layout broke the minimum-area rules in run r09e, so it is off by default) |
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff run`, the project's own checks (`scripts/own_checks.sh`), and one summary; it runs outside CI |
 | `make check-floorplan ODB=...` | the floorplan and scan-chain check on a database |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
