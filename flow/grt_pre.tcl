@@ -15,6 +15,23 @@ proc global_route {args} {
   if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
   return [aude_global_route {*}$args]
 }
+# the antenna repair reroutes the nets it changes in the same way; in run r10, with a few edges overflowing after
+# timing repair, the global route was gone after it and the flow stopped on EST-0005 when it estimated parasitics
+rename repair_antennas aude_repair_antennas
+proc repair_antennas {args} {
+  if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+  return [aude_repair_antennas {*}$args]
+}
+# should the route still be gone when the flow estimates from it, the whole design is routed globally again first
+rename estimate_parasitics aude_estimate_parasitics
+proc estimate_parasitics {args} {
+  if {[catch {aude_estimate_parasitics {*}$args} message]} {
+    if {"-global_routing" ni $args || ![string match *EST-0005* $message]} { error $message }
+    puts "grt_pre: no global route to estimate from ($message); routing the design again"
+    global_route -allow_congestion
+    aude_estimate_parasitics {*}$args
+  }
+}
 
 # non-default rules
 # the trunk keeps its double-width, double-spacing rule; the rules that the tree builder gave nets of its own are
