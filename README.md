@@ -18,8 +18,12 @@ or a failing test.
 
 Bench figures come from `signoff run` on commit 08ac8c8 (RTL of 904e68c), and the bench, coverage, mutant and goal
 verdicts were repeated by the full sign-off run of r09 (commit 9f870a8; figures in `runs/signoff.csv`). Layout figures come from run r09 (flow of commit a1646ff on
-the frozen RTL, finished on the router's database without the ECO stage, as `make final ECO=0` does), and its full
-`signoff run` in both modes; see `runs/r09_routed_repaired.rst`.
+the frozen RTL, finished on the router's database without the ECO stage, as `make final` does), and its full
+`signoff run` in both modes; see `runs/r09_routed_repaired.rst`. The flow at this commit is that of run r10, which
+rebuilt the clock tree and changed the global route's estimate (`runs/r10_clock_tree.rst`); r10 has not had a
+full sign-off run. Figures that the records give for a clock tree before routing up to r09 were read short by the
+project's clock script (it estimated the tree's wires before propagating the clocks, which leaves them out); that
+is mended, and routed figures were not affected.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -35,10 +39,11 @@ the frozen RTL, finished on the router's database without the ECO stage, as `mak
 | standard-cell and macro area at the floorplan | | 1,592,579 um2 and 701,578 um2 | r09 floorplan |
 | router violations | 0 | 0 after six iterations and two antenna rounds | r09 |
 | setup slack after routing, slow corner | at least 0 | -2.34 ns in func, 493 endpoints (sign-off slack check); -1.47 ns in the flow's own report | r09 |
+| setup and hold after routing, r10 (partial sign-off run) | at least 0 | setup -4.74 ns in func (147 endpoints); functional hold met; shift hold -0.34 ns (from scan_in) | r10 |
 | hold slack after routing | at least 0 | -0.30 ns in func (54 endpoints); -2.77 ns in shift (545 endpoints, port registers) | r09 |
-| core clock skew, insertion delay (slow) | at most 0.6 ns, 2.7 ns | 1.350 ns, 4.570 ns routed (0.559 ns, 2.197 ns before routing) | r09 |
-| lane clock skew (slow) | at most 0.5 ns | 0.524 to 0.538 ns routed (0.489 ns before routing) | r09 |
-| Gray buses: launch to first stage, spread | at most 6.0 ns, 1.5 ns | write 1.34 ns, read 8.19 ns; spread 0.580 ns | r09 |
+| core clock skew, insertion delay (slow) | at most 0.6 ns, 2.7 ns | 1.350 ns, 4.570 ns routed (r09); 1.235 ns, 3.963 ns routed (r10) | r09, r10 |
+| lane clock skew (slow) | at most 0.5 ns | 0.524 to 0.538 ns routed (r09); at most 0.122 ns routed (r10) | r09, r10 |
+| Gray buses: launch to first stage, spread | at most 6.0 ns, 1.5 ns | write 1.34 ns, read 8.19 ns, spread 0.580 ns (r09); at most 4.41 ns, spread 0.641 ns (r10) | r09, r10 |
 | scan shift through every chain, final netlist | every bit | 8 chains of 1,356 to 1,371 flops, every bit in two runs | r09 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 24 checks pass; open: mutants, size, slack, clocks, electrical | r09 full run |
 
@@ -67,25 +72,40 @@ Closed:
   double-spacing rule through global and detailed routing (r09);
 - the project's own checks, each seen to fail once on a bad input, and `make signoff`; on r09 the floorplan check,
   the four-state simulation and the scan shift simulation pass;
-- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME (30 minutes at commit c2a1a7b).
+- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME (40 minutes at commit db512a2, beside
+  other runs).
 
 Open (each miss stands in `signoff/pending`):
 - size: the synthesised netlist has about 111,000 logic cells (231,835 with ABC's buffers) against 1.5 times the
   planned 62,000, so the die is about 2.56 x 1.71 mm instead of 1.9 x 1.3 mm; the sign-off size check fails;
 - mutants: 25 of 30 caught (bar 26), control logic passes; the five survivors were traced and found unobservable at
   the ports, or (the chain 1 track gate held open) no observable effect was found, and no proof was run;
-- timing after routing (r09, without the ECO): setup -2.34 ns at the slow corner in func (493 endpoints), hold
-  -0.30 ns in func and -2.77 ns in shift at the port registers, 358 slew and 157 capacitance misses; the ECO stage
-  (`flow/eco.tcl`) repaired the routed database to +0.06 ns setup and +0.05 ns hold with 272 cells in its own
-  estimate, but its full reroute did not end in the run, so no ECO result after routing exists;
-- the routed core tree is far slower than the tree stage estimated: skew 1.350 ns and insertion delay 4.570 ns at the
-  slow corner (0.559 and 2.197 ns before routing), from the test mux and trunk buffers driving about 0.3 pF routed
-  nets; lane skew 0.524 to 0.538 ns against 0.5; in shift, the ring_clk port registers spread 2.93 ns (limit 1.2);
-- the Gray read-pointer buses take up to 8.19 ns from launch to their first stage (limit 6.0), most of it the core
-  tree's latency; the capture-mode hold check reads -0.278 ns at the slow corner;
+- timing after routing (r09, without the ECO; the sign-off run's figures): setup -2.34 ns at the slow corner in
+  func (493 endpoints), hold -0.30 ns in func and -2.77 ns in shift at the port registers, 358 slew and 157
+  capacitance misses. The ECO stage (`flow/eco.tcl`) ran end to end on r09 (r09e): sign-off's partial run then read
+  setup -1.00 ns (170 endpoints), functional hold -0.04 ns, 44 slew and 72 capacitance misses, but its reroute
+  left out the router's minimum-area patches (17,352 Min_Area misses on Metal2 in sign-off's routing check), so it
+  is off by default and its cause is not found;
+- the global route's estimate of this block moves by several nanoseconds with the route's detours (r10: -0.07 ns
+  at the end of its repair, -4.85 ns in the flow's report after the antenna repair, -1.59 ns from a fresh global
+  route of the same database), so repair at global route does not carry to the routed block; Metal5's estimated
+  capacitance was less than half the extracted one, and is now fitted (r10);
+- the core clock tree: routed r09 skew 1.350 ns and insertion delay 4.570 ns at the slow corner; r10 took the delay
+  buffer chains of the test inputs off, put a buffer beside the mux and hung the test clocks by target:
+  routed r10 reads core skew 1.235 ns, insertion delay 3.963 ns (mean 3.161 ns), lane skew at most 0.122 ns, and
+  the window SRAMs 0.94 to 1.01 ns early (project's clock script, slow corner).
+  The tree is a binary one of 10 to 12 levels of `sg13g2_buf_16` below its clock gates, so insertion delay stays
+  above 2.7 ns until its depth is cut; in r09's shift mode the ring_clk port registers spread 2.93 ns (limit 1.2)
+  and one core register saw a 463 ps clock slew at the typical corner (limit 150 ps); on r10 every item of
+  sign-off's clocks check passes (partial run);
+- the Gray read-pointer buses take up to 8.19 ns from launch to their first stage in r09 (limit 6.0), most of it the
+  core tree's latency, and 4.41 ns in r10, which passes all eight buses (spread at most 0.641 ns); the
+  capture-mode hold check reads -0.278 ns at the slow corner (r09, not run on r10);
 - the lag SRAMs, which sit behind their clock gates, are clocked only 0.10 and 0.23 ns ahead of the register mean
-  after routing, against about 1 ns planned;
-- the eight `scan_in` ports reach their first scan flops with no buffer between (sign-off electrical check);
+  after routing in r09 (0.35 and 0.49 ns in r10), against about 1 ns planned;
+- the eight `scan_in` ports reach their first scan flops with no buffer between in r09 (sign-off electrical check);
+  the flow now puts a buffer beside each pin (r10), and sign-off's port_buffers item passes on r10;
+  in shift, r10's remaining hold misses start at those ports (-0.34 ns slow, 101 endpoints at the fast corner);
 - the power grid has Metal5 straps over the SRAMs only;
 - a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes
   it a host rule, and the RTL has no guard.
