@@ -101,8 +101,11 @@ ECO_THREADS ?= 8
 # estimate; the second repairs what is left on a fresh extraction without repair_design, with the changed nets'
 # estimate scaled (run r12c: +0.14 ns at the scaled slow corner after its reroute, where r12b's second round, with
 # repair_design and the plain estimate, read -0.35 ns at the nominal extraction)
-ECO_SETTINGS ?= ECO_DETOUR=1.0 ECO_REPAIR_DESIGN=1
-ECO_AGAIN_SETTINGS ?= ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0
+# ECO_LIMIT_MARGIN and ECO_LIMIT_FIX set how the pass at the slew and capacitance limits reads and repairs them: the
+# first round keeps run r12c's pass, which repair_design follows; the second, which is the last, reads the limits
+# with 3% more wire capacitance and repairs each net on its driver's side (run r12c left one pin 0.8 fF over)
+ECO_SETTINGS ?= ECO_DETOUR=1.0 ECO_REPAIR_DESIGN=1 ECO_LIMIT_MARGIN=0 ECO_LIMIT_FIX=load
+ECO_AGAIN_SETTINGS ?= ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0.03 ECO_LIMIT_FIX=driver
 eco: route
 	$(call eco_round,eco,$(ECO_INPUTS),5_4_routed,5_5_eco,$(ECO_SETTINGS))
 

@@ -27,7 +27,8 @@ close $handle
 set_wire_rc -signal -resistance [expr {$wire_r * $detour}] -capacitance [expr {$wire_c * $detour}]
 puts "eco: changed nets estimated at $detour times the platform's signal wire RC"
 # the platform keeps these out of synthesis and repair
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use
 # the port budgets count from the built tree's mean register arrival
 set ::clock_tree_built 1
 
@@ -90,7 +91,7 @@ proc changed_nets {} {
 
 # the timer holds the constraints of one mode at a time, so a mode is read afresh with the routed parasitics, and
 # the nets that the ECO has changed are estimated from placement
-proc read_mode {sdc} {
+proc read_mode {sdc {suffix ""}} {
   global spef
   sta::clear_sta
   # the sign-off SDC helper keeps its own record of the input delays that have a reference pin, which clear_sta
@@ -100,8 +101,8 @@ proc read_mode {sdc} {
   }
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  read_spef -corner slow ${spef}_slow.spef
-  read_spef -corner fast ${spef}_fast.spef
+  read_spef -corner slow ${spef}_slow$suffix.spef
+  read_spef -corner fast ${spef}_fast$suffix.spef
   foreach net [changed_nets] {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
   }
@@ -208,11 +209,43 @@ foreach bterm [$block getBTerms] {
 }
 
 # pins over the slew or capacitance limit on the extracted wires
-# repair_design judges a net by its estimate, which misses a routed detour, so a load over the slew limit gets a
-# buffer beside it, and a driver over the capacitance limit has its loads cut at the widest gap in x into two groups
-# behind a buffer each, and a driver of one load gets a buffer halfway to it
-foreach net [changed_nets] {
-  est::estimate_parasitic_net [sta::find_net [$net getName]]
+# ECO_LIMIT_MARGIN reads the extracted wire capacitance that much higher for this pass alone (0.03: 3% more), since
+# sign-off's own extraction reads some nets a little above this flow's (run r12c: u_farrow0.dump_log2_active[0] at
+# 300.8 fF against 300 fF in sign-off, under the limit here). ECO_LIMIT_FIX says how a pin over its limit is
+# repaired:
+# - load (run r12c's pass): a load over the slew limit gets a buffer beside it, a driver over the capacitance limit
+#   has its loads cut at the widest gap in x into two groups behind a buffer each at the group's centre, and a driver
+#   of one load gets a buffer halfway to it. Trial r12d showed both parts wrong for a long net: the buffer beside a
+#   slow load is itself that net's slow load, and the group's buffer at a far load leaves the driver on the long wire.
+# - driver: the net's driver is repaired on its own side. A cell with a stronger size of the same function (its name
+#   with a larger drive number) is resized to the next one, which raises its capacitance limit and its drive;
+#   otherwise the loads are cut by their distance from the driver at the widest gap, the near ones stay on the
+#   driver and the far ones go behind one sg13g2_buf_4 placed beside the driver (a single load: halfway to it); a
+#   buffer or inverter already at its largest size gets an sg13g2_buf_8 halfway to the far loads instead.
+set limit_margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 0.0}]
+set limit_fix [expr {[info exists ::env(ECO_LIMIT_FIX)] ? $::env(ECO_LIMIT_FIX) : "load"}]
+if {$limit_fix ni {load driver}} {
+  utl::error FLW 932 "ECO_LIMIT_FIX is $limit_fix, not load or driver"
+}
+if {$limit_margin > 0} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set handle [open ${spef}_$corner.spef]
+    set text [read $handle]
+    close $handle
+    if {![regsub {\*C_UNIT [0-9.]+ PF} $text "*C_UNIT [expr {$scale * (1.0 + $limit_margin)}] PF" text]} {
+      utl::error FLW 933 "no C_UNIT line in ${spef}_$corner.spef"
+    }
+    set handle [open ${spef}_${corner}_margin.spef w]
+    puts -nonewline $handle $text
+    close $handle
+    unset text
+  }
+  read_mode constraints/func.sdc _margin
+  puts "eco: limits read with the extracted capacitance [expr {100.0 * $limit_margin}]% higher"
+} else {
+  foreach net [changed_nets] {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
 }
 report_check_types -max_slew -max_capacitance -violators -no_line_splits > ${out}_limits.rpt
 set section ""
@@ -242,58 +275,142 @@ proc load_points {net} {
   }
   return $points
 }
+foreach name [concat $slew_pins $cap_pins] {
+  if {![llength [get_pins -quiet $name]]} {
+    utl::error FLW 931 "pin $name of the limit report not found"
+  }
+}
 
 set count 0
-foreach name $slew_pins {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    utl::error FLW 931 "pin $name of the limit report not found"
-  }
-  if {[get_property $pin direction] ne "input"} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slew_$count \
-    -net_name eco_slew_net_$count
-  incr count
-}
-foreach name $cap_pins {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    utl::error FLW 931 "pin $name of the limit report not found"
-  }
-  if {[get_property $pin direction] ne "output"} continue
-  set net [get_nets -of_objects $pin]
-  set loads [load_points $net]
-  if {![llength $loads]} continue
-  # a single load gets its buffer halfway along
-  if {[llength $loads] == 1} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lassign [lindex $loads 0] load_x load_y load_pin
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $load_pin \
-      -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
-      -buffer_name eco_cap_$count -net_name eco_cap_net_$count
+if {$limit_fix eq "load"} {
+  foreach name $slew_pins {
+    set pin [get_pins -quiet $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slew_$count \
+      -net_name eco_slew_net_$count
     incr count
-    continue
   }
-  set loads [lsort -integer -index 0 $loads]
-  set cut 1
-  set widest -1
-  for {set index 1} {$index < [llength $loads]} {incr index} {
-    set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $index
+  foreach name $cap_pins {
+    set pin [get_pins -quiet $name]
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_nets -of_objects $pin]
+    set loads [load_points $net]
+    if {![llength $loads]} continue
+    # a single load gets its buffer halfway along
+    if {[llength $loads] == 1} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lassign [lindex $loads 0] load_x load_y load_pin
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $load_pin \
+        -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
+        -buffer_name eco_cap_$count -net_name eco_cap_net_$count
+      incr count
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+      set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    foreach group [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins [lmap load $group {lindex $load 2}] \
+        -location [list $x $y] -buffer_name eco_cap_$count -net_name eco_cap_net_$count
+      incr count
     }
   }
-  foreach group [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]] {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins [lmap load $group {lindex $load 2}] \
-      -location [list $x $y] -buffer_name eco_cap_$count -net_name eco_cap_net_$count
+} else {
+  # the nets to repair, each once, by the name of its driving pin
+  set drivers [dict create]
+  foreach name [concat $slew_pins $cap_pins] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} {
+      dict set drivers [get_full_name $pin] 1
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name $driver] 1
+    } else {
+      puts "eco: $name is driven by a port or by [llength $driver] pins, left to sign-off"
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      puts "eco: $name drives a clock net, left to sign-off"
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set stronger ""
+    if {[regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+      foreach size {2 4 8 16} {
+        if {$size > $drive && [llength [get_lib_cells -quiet */$stem$size]] && "$stem$size" ni $dont_use} {
+          set stronger $stem$size
+          break
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [get_cells [get_full_name [get_cells -of_objects $pin]]] [lindex [get_lib_cells */$stronger] 0]
+      puts "eco: $name, $master resized to $stronger"
+      incr resized
+      continue
+    }
+    set loads [load_points $net]
+    if {![llength $loads]} continue
+    set lib_cell [lindex [get_lib_cells */$master] 0]
+    set repeater [expr {[$lib_cell is_buffer] || [$lib_cell is_inverter]}]
+    lassign [$iterm getAvgXY] found x y
+    if {[llength $loads] == 1} {
+      lassign [lindex $loads 0] load_x load_y load_pin
+      set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
+      set far [list $load_pin]
+    } else {
+      set loads [lsort -integer -index 3 [lmap load $loads {
+        list {*}$load [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}]
+      }]]
+      set cut 1
+      set widest -1
+      for {set index 1} {$index < [llength $loads]} {incr index} {
+        set gap [expr {[lindex $loads $index 3] - [lindex $loads [expr {$index - 1}] 3]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set cut $index
+        }
+      }
+      set group [lrange $loads $cut end]
+      set far [lmap load $group {lindex $load 2}]
+      # beside the driver, 10 um from it towards the far group's centre; where the driver is itself a buffer or an
+      # inverter at its largest size, the long wire is what is slow, so the buffer goes halfway to that centre
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group])}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+      set length [expr {max(1.0, hypot($centre_x - $x, $centre_y - $y))}]
+      set step [expr {$repeater ? 0.5 : min(1.0, 10.0 * $dbu / $length)}]
+      set location [list [expr {($x + $step * ($centre_x - $x)) / $dbu}] [expr {($y + $step * ($centre_y - $y)) / $dbu}]]
+    }
+    insert_buffer -buffer_cell [expr {$repeater ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -net [get_full_name $net] \
+      -load_pins $far -location $location -buffer_name eco_limit_$count -net_name eco_limit_net_$count
+    puts "eco: $name, [llength $far] of [llength $loads] loads behind a buffer at $location"
     incr count
   }
+  puts "eco: [dict size $drivers] drivers repaired on their side, $resized of them resized"
+}
+if {$limit_margin > 0} {
+  read_mode constraints/func.sdc
 }
 puts "eco: [llength $slew_pins] slew and [llength $cap_pins] capacitance pins over their limits, $count buffers"
 
