@@ -240,6 +240,10 @@ if {$limit_margin > 0} {
     close $handle
     unset text
   }
+  # est::estimate_parasitic_net stops the session with signal 11 until the estimator has run once in it (insert_buffer
+  # or repair_timing do that), and the second round may reach here with neither: one estimate of every net sets it
+  # up, and read_mode then puts the extracted parasitics back on every net that the ECO has not changed
+  estimate_parasitics -placement
   read_mode constraints/func.sdc _margin
   puts "eco: limits read with the extracted capacitance [expr {100.0 * $limit_margin}]% higher"
 } else {
