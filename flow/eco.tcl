@@ -240,10 +240,6 @@ if {$limit_margin > 0} {
     close $handle
     unset text
   }
-  # est::estimate_parasitic_net stops the session with signal 11 until the estimator has run once in it (insert_buffer
-  # or repair_timing do that), and the second round may reach here with neither: one estimate of every net sets it
-  # up, and read_mode then puts the extracted parasitics back on every net that the ECO has not changed
-  estimate_parasitics -placement
   read_mode constraints/func.sdc _margin
   puts "eco: limits read with the extracted capacitance [expr {100.0 * $limit_margin}]% higher"
 } else {
@@ -266,6 +262,13 @@ close $stream
 if {[llength $slew_pins] != [sta::max_slew_violation_count] || [llength $cap_pins] != [sta::max_capacitance_violation_count]} {
   utl::error FLW 930 "limit report read [llength $slew_pins] slew and [llength $cap_pins] capacitance pins, the timer counts\
     [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count]"
+}
+# the extracted parasitics go back before any edit: est::estimate_parasitic_net stops the session with signal 11
+# until the estimator has run once in it (insert_buffer and repair_timing set it up), so no net is estimated
+# between a resize here and the repair below; an estimate of every net to set it up left the estimator in a state
+# that repair_timing then refused (EST-0104)
+if {$limit_margin > 0} {
+  read_mode constraints/func.sdc
 }
 # pins are taken by the timer's names, since the database keeps bus brackets escaped in instance names
 proc load_points {net} {
@@ -412,9 +415,6 @@ if {$limit_fix eq "load"} {
     incr count
   }
   puts "eco: [dict size $drivers] drivers repaired on their side, $resized of them resized"
-}
-if {$limit_margin > 0} {
-  read_mode constraints/func.sdc
 }
 puts "eco: [llength $slew_pins] slew and [llength $cap_pins] capacitance pins over their limits, $count buffers"
 
