@@ -422,11 +422,18 @@ puts "eco: [llength $slew_pins] slew and [llength $cap_pins] capacitance pins ov
 # nets behind new buffers: in run r12b's second round its 6 buffers on 29 nets took the estimated setup slack from
 # -0.44 to -1.33 ns, and one of them (a sg13g2_buf_2 whose loads span 490 x 560 um) read 471 fF once rerouted, on the
 # worst path that sign-off found. Where ECO_REPAIR_DESIGN is 0, the limits rest on the pass above alone.
+# ECO_SIZE_ONLY 1 keeps setup repair to resizing: no new buffer, clone or pin swap, so that no net is added and the
+# nets that move keep their loads, and the round's result depends less on how its new nets are rerouted
+set setup_args {}
+if {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)} {
+  set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap}
+  puts "eco: setup repair by resizing only"
+}
 if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   eco_report "after repair_design"
 }
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_args
 eco_report "after setup repair"
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_report "after hold repair"
@@ -442,7 +449,7 @@ foreach mode {shift capture} {
 # functional timing again, after the test-mode hold buffers
 read_mode constraints/func.sdc
 eco_report "func after the test modes"
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_report "func after repair"
 
