@@ -19,7 +19,7 @@ GRT_INPUTS = $(STAMPS)/cts.sha256 flow/grt_pre.tcl flow/route_layers.tcl
 ROUTE_INPUTS = $(STAMPS)/grt.sha256
 ECO_INPUTS = $(STAMPS)/route.sha256 flow/extract.tcl flow/eco.tcl flow/route_layers.tcl constraints/func.sdc \
   constraints/shift.sdc constraints/capture.sdc
-FINAL_INPUTS = $(STAMPS)/eco_again.sha256
+FINAL_INPUTS = $(STAMPS)/$(if $(filter 1,$(ECO_LAST)),eco_last,eco_again).sha256
 
 # a stage is rebuilt when the hash of its inputs changes or its result is missing; ORFS judges by date, so the
 # results of the stages before are passed as old files (-o) once they are up to date by content, and ORFS then
@@ -45,7 +45,7 @@ KEEP_GRT = $(KEEP_CTS) -o $(RESULTS)/5_1_grt.odb
 KEEP_ROUTE = $(KEEP_GRT) -o $(RESULTS)/5_2_route.odb -o $(RESULTS)/5_3_fillcell.odb -o $(RESULTS)/5_route.odb \
   -o $(RESULTS)/5_route.sdc
 
-.PHONY: synth floorplan global-place place cts grt route eco eco-again final ci-flow check-floorplan
+.PHONY: synth floorplan global-place place cts grt route eco eco-again eco-last final ci-flow check-floorplan
 
 # synthesis reads only the settings above the floorplan section of the configuration
 synth:
@@ -74,7 +74,7 @@ grt: cts
 # detailed routing takes most of the flow's time and runs on more threads than the other stages (pinned here)
 ROUTE_THREADS ?= 10
 route: grt
-	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_4_routed.odb,$(KEEP_GRT) NUM_CORES=$(ROUTE_THREADS) route,rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_6_* $(RESULTS)/5_route.*,cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb)
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_4_routed.odb,$(KEEP_GRT) NUM_CORES=$(ROUTE_THREADS) route,rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_6_* $(RESULTS)/5_7_* $(RESULTS)/5_route.*,cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb)
 
 # repair on a routed database against its extracted parasitics, then routing of the changed nets (flow/eco.tcl); the
 # parasitics come from a session of their own (flow/extract.tcl). Arguments: stamp, inputs, database in, database
@@ -101,11 +101,14 @@ ECO_THREADS ?= 8
 # estimate; the second repairs what is left on a fresh extraction without repair_design, with the changed nets'
 # estimate scaled (run r12c: +0.14 ns at the scaled slow corner after its reroute, where r12b's second round, with
 # repair_design and the plain estimate, read -0.35 ns at the nominal extraction)
-# ECO_LIMIT_MARGIN and ECO_LIMIT_FIX set how the pass at the slew and capacitance limits reads and repairs them: the
-# first round keeps run r12c's pass, which repair_design follows; the second, which is the last, reads the limits
-# with 3% more wire capacitance and repairs each net on its driver's side (run r12c left one pin 0.8 fF over)
+# ECO_LIMIT_MARGIN and ECO_LIMIT_FIX set how the pass at the slew and capacitance limits reads and repairs them, and
+# ECO_SIZE_ONLY keeps setup repair to resizing (flow/eco.tcl). Both rounds keep run r12c's pass, which the full
+# sign-off run of r13 judged: it leaves one pin 0.8 fF over its capacitance limit. Run r13b's second round, with
+# ECO_LIMIT_MARGIN=0.03 ECO_LIMIT_FIX=driver, cleared every limit but ended at -0.249 ns of setup at sign-off, where
+# its own timer had read +0.12 ns before the reroute; runs/r13_clean_rebuild.rst gives both and the third round tried
+# on it
 ECO_SETTINGS ?= ECO_DETOUR=1.0 ECO_REPAIR_DESIGN=1 ECO_LIMIT_MARGIN=0 ECO_LIMIT_FIX=load
-ECO_AGAIN_SETTINGS ?= ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0.03 ECO_LIMIT_FIX=driver
+ECO_AGAIN_SETTINGS ?= ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0 ECO_LIMIT_FIX=load
 eco: route
 	$(call eco_round,eco,$(ECO_INPUTS),5_4_routed,5_5_eco,$(ECO_SETTINGS))
 
@@ -115,14 +118,23 @@ eco-again: eco
 	$(call eco_round,eco_again,$(STAMPS)/eco.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),5_5_eco,5_6_eco,$(ECO_AGAIN_SETTINGS))
 	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/5_route.odb
 
-# ECO=1 (the default) runs both ECO rounds before the finish stage; ECO=0 finishes the router's own database
+# ECO_LAST=1 adds a third round on the second round's database; its settings by default repair setup by resizing
+# alone, so that the round adds no net, and read the limits at a 3% margin and repair them on the driver's side
+# (run r13c, on r13b's second round: setup from -0.25 to +0.11 ns on the corner-scaled extraction, by 5 resizes)
+ECO_LAST ?= 0
+ECO_LAST_SETTINGS ?= ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0.03 ECO_LIMIT_FIX=driver ECO_SIZE_ONLY=1
+eco-last: eco-again
+	$(call eco_round,eco_last,$(STAMPS)/eco_again.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),5_6_eco,5_7_eco,$(ECO_LAST_SETTINGS))
+	cp $(RESULTS)/5_7_eco.odb $(RESULTS)/5_route.odb
+
+# ECO=1 (the default) runs the ECO rounds before the finish stage; ECO=0 finishes the router's own database
 # (5_4_routed.odb) without them
 ECO ?= 1
 ifeq ($(ECO),0)
 final: route
-	$(call stage,final,$(STAMPS)/route.sha256,$(RESULTS)/6_final.gds,$(KEEP_ROUTE) finish,$(ORFS) clean_finish && rm -f $(RESULTS)/5_5_eco* $(RESULTS)/5_6_eco* $(STAMPS)/eco.sha256 $(STAMPS)/eco_again.sha256 && cp $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.odb)
+	$(call stage,final,$(STAMPS)/route.sha256,$(RESULTS)/6_final.gds,$(KEEP_ROUTE) finish,$(ORFS) clean_finish && rm -f $(RESULTS)/5_5_eco* $(RESULTS)/5_6_eco* $(RESULTS)/5_7_eco* $(STAMPS)/eco.sha256 $(STAMPS)/eco_again.sha256 $(STAMPS)/eco_last.sha256 && cp $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.odb)
 else
-final: eco-again
+final: $(if $(filter 1,$(ECO_LAST)),eco-last,eco-again)
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(KEEP_ROUTE) finish,$(ORFS) clean_finish)
 endif
 
