@@ -16,37 +16,37 @@ notes are in `doc/`; the run records are in `runs/`.
 RTL freeze: the RTL of commit 904e68c is frozen. From then on an RTL change needs a reason from a report, a review
 or a failing test.
 
-Figures come from run r12c (`runs/r12c_eco_detour.rst`): r12's routed database of the frozen RTL, finished with the
-two ECO rounds of the flow of commit d892d6e, and one `make signoff SIGNOFF_ARGS=--record` at commit 75f5c22, which
-found every flow stage up to date and started the whole `signoff run`, the project's own checks and the hand-off views
-on that database. Every sign-off check except `drc` had ended when these figures were taken (21:15 UTC, 3 h 34 min
-into the run), so the run has no verdict yet and `runs/signoff.csv` still holds r09's recorded figures. The first ECO round's database was taken from run r12b, whose round-1 code
-path the flow keeps unchanged; the layout was not rebuilt from a clean checkout at that commit.
+Figures come from run r13 (`runs/r13_clean_rebuild.rst`): the frozen RTL built from an empty build folder with the
+flow of commit f7ee4cf (its second ECO round's settings given on the command line, and the defaults from commit
+9bbe746 on), finished by two ECO rounds, and one `make signoff SIGNOFF_ARGS=--record`, which ran the whole
+`signoff run`, the project's own checks and the hand-off views on it in 1 h 38 min. Its final database is byte for byte
+that of run r12c, so r12c's figures, crossing report, pin table and layout picture stand for it; `runs/signoff.csv`
+holds r13's recorded figures. From the empty folder to the verdict took about 4 hours on this machine.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | canceller spacing, `cycles_per_output` | at most 3 cycles | 3 | bench, workload |
-| lane-to-core latency less deskew, largest | at most 124,995 ps | 33,266 ps over every bench run; spread 8,216 ps (at most 8,333) | signoff goals, r12c |
+| lane-to-core latency less deskew, largest | at most 124,995 ps | 33,266 ps over every bench run; spread 8,216 ps (at most 8,333) | signoff goals, r13 |
 | elastic-buffer slips | 0 | 0 | bench, all runs |
-| dump to steering write | at most 600 cycles | 359 over every bench run (192 in the workload) | signoff goals, r12c |
-| line and branch coverage | at least 90% | 98.5% and 97.8% (main bench alone) | r12c coverage check |
-| mutants caught | 26 of 30, 14 of 20 in control | main bench alone 26 of 30, 15 of 20 (m01); sign-off's mutants check passes | m01, r12c |
-| synthesised logic cells | at most 1.5 x 222,000 | 111,120 (size check passes) | r09, r12c |
-| starting utilisation, outline | 54%, 3:2 | 54.00%, 2,562.24 x 1,708.56 um | r12c floorplan check |
-| router violations, antennas, DRC, LVS | 0 | router 0, antenna and routing checks pass, LVS passes (11 of 11); DRC had not ended when these figures were taken (see below) | r12c |
-| setup slack, every mode and corner | at least 0 | +0.137 ns (func, slow_1p08V_125C) | r12c slack check |
-| hold slack, every mode and corner | at least 0 | +0.052 ns (func and shift, fast_1p32V_m40C) | r12c slack check |
-| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 1 capacitance pin over: `u_farrow0.dump_log2_active[0]` 300.8 fF against 300 fF (func and shift, slow); slew, fanout, port buffers pass | r12c electrical check |
-| core clock skew, insertion delay | at most 0.6 ns, 2.7 ns | 0.259 ns, 2.155 ns slow; 0.210 ns, 1.074 ns fast | r12c clock script; clocks check passes |
+| dump to steering write | at most 600 cycles | 359 over every bench run (192 in the workload) | signoff goals, r13 |
+| line and branch coverage | at least 90% | 98.5% and 97.8% (main bench alone) | r12c coverage check; passes in r13 |
+| mutants caught | 26 of 30, 14 of 20 in control | main bench alone 26 of 30, 15 of 20 (m01); sign-off's mutants check passes | m01, r13 |
+| synthesised logic cells | at most 1.5 x 222,000 | 111,120 (size check passes) | r09, r13 |
+| starting utilisation, outline | 54%, 3:2 | 54.00%, 2,562.24 x 1,708.56 um | r13 floorplan check |
+| router violations, antennas, DRC, LVS | 0 | router 0; antenna, routing, DRC (main and extra rules, 3 of 3) and LVS (11 of 11) pass | r13 |
+| setup slack, every mode and corner | at least 0 | +0.137 ns (func, slow_1p08V_125C) | r13 slack check |
+| hold slack, every mode and corner | at least 0 | +0.052 ns (func and shift, fast_1p32V_m40C) | r13 slack check |
+| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 1 capacitance pin over: `u_farrow0.dump_log2_active[0]` 300.8 fF against 300 fF (func and shift, slow); slew, fanout, port buffers pass | r13 electrical check |
+| core clock skew, insertion delay | at most 0.6 ns, 2.7 ns | 0.259 ns, 2.155 ns slow; 0.210 ns, 1.074 ns fast | r12c clock script (r13 passes); clocks check passes in r13 |
 | lane and ring clock skew | at most 0.5 ns, 0.8 ns | lanes at most 0.072 ns, ring 0.023 ns (slow) | r12c clock script |
 | window and lag SRAMs ahead of the register mean | about 1 ns | window 1.049 and 0.927 ns, lag 0.766 and 0.726 ns | r12c clock script |
 | Gray buses: launch to first stage, spread | at most 6.0 ns, 1.5 ns | at most 3.248 ns, at most 0.118 ns | r12c Gray-bus script |
 | clock-domain crossings | at most 6.0 ns | worst functional crossing 2.255 ns, 17 exceptions listed (`runs/crossings.rst`) | r12c crossing report |
 | capture-mode hold | at least 0 | 0.185 ns slow, 0.051 ns fast; crossings 0.185 and 0.068 ns | r12c capture script |
 | scan shift through every chain | every bit | 8 chains of 1,363 and 1,364 flops, every bit in two runs | r12c |
-| static IR drop per rail | at most 3% | VDD 1.23 mV (0.10%), VSS 1.27 mV (0.11%) | r12c ir check |
-| hand-off views | models within a few ps or 1%; LEF as built | all built; largest model difference 7.8 ps; LEF check passes | r12c views |
-| sign-off verdict | SIGNOFF PASS | no verdict: every check except drc had ended, all passing but electrical (1 pin, open); drc's extra decks were still running after 3 h 16 min | r12c |
+| static IR drop per rail | at most 3% | VDD 1.23 mV (0.10%), VSS 1.27 mV (0.11%) | r12c ir check; passes in r13 |
+| hand-off views | models within a few ps or 1%; LEF as built | all built; largest model difference 7.8 ps; LEF check passes | r12c and r13 views |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, electrical open (1 pin) | r13 |
 
 ## Status
 
@@ -59,30 +59,29 @@ Closed:
 - floorplan: the frozen outline with a 250 um column gap in the window block, the 569.52 um keep-out derived and
   checked (CI and every routed run);
 - the core clock tree of the project's own script (`flow/clock_trees.tcl`, `flow/clock_balance.tcl`), passing the
-  clock script at both corners and sign-off's clocks check on r12c;
-- setup and hold in `func` and `shift` at every corner on r12c (sign-off's slack check, 36 of 36 items); the ECO's
+  clock script at both corners and sign-off's clocks check on r12c and r13;
+- setup and hold in `func` and `shift` at every corner on r13 (sign-off's slack check, 36 of 36 items); the ECO's
   second round no longer runs repair_design, whose fanout count includes antenna diodes, and times the nets it
   changes at 1.6 times their placement estimate, the 90th percentile of its own reroutes (r12b read -0.945 ns);
 - capture-mode hold, the Gray buses, the crossings, the scan shift simulation, the four-state simulation and the
-  floorplan check on r12c's database (own checks 4 min 30 s);
-- static IR drop per rail, power, equivalence, gate-level simulation, LVS and every other check of `signoff run` on
-  r12c that had ended (all but `drc`);
+  floorplan check on r13's database (own checks 2 min);
+- every check of `signoff run` on r13 but electrical: DRC with the kit's main and extra rules, LVS, static IR drop
+  per rail, power, equivalence, gate-level simulation, clocks, slack and the rest (28 checks);
+- the layout rebuilds from committed files: r13's final database, built from an empty build folder, is byte for byte
+  r12c's, and `make signoff` on it took 1 h 38 min, about 4 hours from the empty folder on this machine;
 - `make views` builds the hand-off views (GDS, LEF, four Liberty models, netlists, SPEF, SDC) and checks them: on
-  r12c all pass, largest model difference 7.8 ps; `make crossings` generated `runs/crossings.rst` from r12c;
-- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commit 75f5c22 (37 min 42 s).
+  r13 all pass, largest model difference 7.8 ps; `make crossings` generated `runs/crossings.rst` from r12c's
+  database, which is r13's;
+- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commit f7ee4cf (18 min 19 s).
 
 Open (each miss stands in `signoff/pending`):
 - one pin over the capacitance limit: `u_farrow0.dump_log2_active[0]` (Q of an sg13g2_sdfrbpq_1) at 300.8 fF
-  against 300 fF at the slow corner, the same pin as in r12b. The ECO's own limit pass reads that net under the
-  limit on its corner-scaled extraction and keeps no margin;
-- `make signoff` from a clean checkout takes about 8 hours or more on this machine, over the six-hour bound (see
-  `runs/r12c_eco_detour.rst`): the flow takes about 4 h 35 min (placement 41 min, detailed routing 72 min on 10
-  threads, two ECO rounds of about 45 and 40 minutes, the finish stage 18 minutes), and `signoff run` over 3 h 34 min,
-  most of it one of the kit's extra DRC decks, which runs flat on one thread; the own checks and views now run
-  beside it. No check was left out;
-- DRC on r12c: two of the kit's six extra decks, flat on one thread each, had not ended after 3 h 16 min when the
-  work was landed (r09's took 2 h 47 min), so r12c has no DRC result and no verdict; r09's full run passed DRC;
-- no release: the layout has not been rebuilt from a clean checkout at one commit, and the capacitance pin is open;
+  against 300 fF at the slow corner in r13, the same pin as in r12b and r12c. The ECO's limit pass reads that net
+  under the limit on its own corner-scaled extraction. Trial r13b (the second round reading the limits at a 3%
+  margin and resizing the drivers) cleared every limit but lost setup (-0.249 ns at sign-off), and trial r13c (a
+  third round that repairs setup by resizing alone, `ECO_LAST=1`) is described with its sign-off figures in
+  `runs/r13_clean_rebuild.rst`; neither is the flow's default, and neither was built by one `make signoff`;
+- no release: no layout without an open item has been built by one `make signoff` from a clean checkout;
 - a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes
   it a host rule, and the RTL has no guard; a slip right before a frame marker can let a stale beat out (row 24).
 
@@ -98,7 +97,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs two ECO rounds on the routed database and finishes it; `make final ECO=0` finishes the router's own database |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs two ECO rounds on the routed database and finishes it; `make final ECO_LAST=1` adds a third round that repairs by resizing alone; `make final ECO=0` finishes the router's own database |
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` records its figures), with the project's own checks (`scripts/own_checks.sh`) and the hand-off views beside it, each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI |
 | `make views` | the hand-off views of the routed database into `build/views`, with the Liberty and LEF checks (`RESULTS=` names another results folder) |
 | `make crossings`, `make pin-table` | the crossing report `runs/crossings.rst` from the final database, and the integration notes' pin table `doc/pin_table.rst` from the built LEF (both generated and committed) |
