@@ -16,12 +16,13 @@ notes are in `doc/`; the run records are in `runs/`.
 RTL freeze: the RTL of commit 904e68c is frozen. From then on an RTL change needs a reason from a report, a review
 or a failing test.
 
-Figures come from run r13 (`runs/r13_clean_rebuild.rst`): the frozen RTL built from an empty build folder with the
-flow of commit f7ee4cf (its second ECO round's settings given on the command line, and the defaults from commit
-9bbe746 on), finished by two ECO rounds, and one `make signoff SIGNOFF_ARGS=--record`, which ran the whole
-`signoff run`, the project's own checks and the hand-off views on it in 1 h 38 min. Its final database is byte for byte
-that of run r12c, so r12c's figures, crossing report, pin table and layout picture stand for it; `runs/signoff.csv`
-holds r13's recorded figures. From the empty folder to the verdict took about 4 hours on this machine.
+Figures come from run r13 (`runs/r13_clean_rebuild.rst`): the frozen RTL built from an empty build folder up to the
+router's database (`make route`, commit 703a7f7, whose stage inputs equal those of the later commits), the two ECO
+rounds and the finish stage of commit f7ee4cf (second round's settings given on the command line; they are the
+defaults from commit 9bbe746 on), then one `make signoff SIGNOFF_ARGS=--record`, which ran the whole `signoff run`,
+the project's own checks and the hand-off views in 1 h 38 min. From the empty folder to the verdict took about 4
+hours on this machine. The final database is byte for byte that of run r12c, so r12c's figures, crossing report, pin
+table and layout picture stand for r13; `runs/signoff.csv` holds r13's recorded figures.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -78,9 +79,11 @@ Open (each miss stands in `signoff/pending`):
 - one pin over the capacitance limit: `u_farrow0.dump_log2_active[0]` (Q of an sg13g2_sdfrbpq_1) at 300.8 fF
   against 300 fF at the slow corner in r13, the same pin as in r12b and r12c. The ECO's limit pass reads that net
   under the limit on its own corner-scaled extraction. Trial r13b (the second round reading the limits at a 3%
-  margin and resizing the drivers) cleared every limit but lost setup (-0.249 ns at sign-off), and trial r13c (a
-  third round that repairs setup by resizing alone, `ECO_LAST=1`) is described with its sign-off figures in
-  `runs/r13_clean_rebuild.rst`; neither is the flow's default, and neither was built by one `make signoff`;
+  margin and resizing the drivers) cleared every limit but lost setup (-0.249 ns at sign-off). Trial r13c (a third
+  round on r13b that repairs setup by resizing alone, `ECO_LAST=1`) passes every check of `signoff run` that had
+  ended at landing (setup +0.112 ns, hold +0.052 ns, every slew and capacitance limit, LVS), the project's checks and
+  the views; its DRC had not ended. It was built in pieces (`runs/r13_clean_rebuild.rst`): its settings are not yet
+  the flow's defaults, and no `make signoff` from a clean checkout has built it;
 - no release: no layout without an open item has been built by one `make signoff` from a clean checkout;
 - a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes
   it a host rule, and the RTL has no guard; a slip right before a frame marker can let a stale beat out (row 24).
