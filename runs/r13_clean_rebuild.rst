@@ -144,7 +144,7 @@ pending list was emptied (r13c has no open item to list) and whose ``runs/signof
 
 ``drc`` was still running then: two of the six extra decks (flat, one thread each; the main rules had ended)
 had not ended, 1 h 5 min after they started (r13's ``drc`` took 1 h 38 min on a database that differs from r13c's only in
-what the second and third ECO rounds changed: 14 resized cells, pin swaps and about 90 rerouted nets). So r13c has no DRC result and no verdict.
+what their second ECO rounds and r13c's third round changed, a few hundred nets at most). So r13c has no DRC result and no verdict.
 
 Worst slacks from the slack check's reports: setup +0.112 ns (``func``, slow_1p08V_125C), hold +0.052 ns (``func``
 and ``shift``, fast_1p32V_m40C) and +0.199 ns at the slow corner. Static IR drop as in r13 (VDD 1.23 mV, VSS

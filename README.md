@@ -73,7 +73,8 @@ Closed:
 - `make views` builds the hand-off views (GDS, LEF, four Liberty models, netlists, SPEF, SDC) and checks them: on
   r13 all pass, largest model difference 7.8 ps; `make crossings` generated `runs/crossings.rst` from r12c's
   database, which is r13's;
-- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commit f7ee4cf (18 min 19 s).
+- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits f7ee4cf (18 min 19 s) and
+  f59ff92 (17 min 34 s).
 
 Open (each miss stands in `signoff/pending`):
 - one pin over the capacitance limit: `u_farrow0.dump_log2_active[0]` (Q of an sg13g2_sdfrbpq_1) at 300.8 fF
