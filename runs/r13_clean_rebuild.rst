@@ -131,20 +131,19 @@ slow and 0.051 ns fast, 0.068 ns on the crossing pins; SRAM offsets 1.049, 0.927
 four-state and floorplan pass).
 
 A full ``signoff run -j 12`` on r13c's database started at 02:16 UTC, in a scratch checkout of commit 0490523 whose
-pending list was emptied (r13c has no open item to list) and whose ``runs/signoff.csv`` was r13's. Its lines at
-03:30 UTC, when this record was written:
+pending list was emptied (r13c has no open item to list) and whose ``runs/signoff.csv`` was r13's. It ended at 03:55 UTC:
 
 .. code-block:: text
 
    PASS  lock, design, bench (20), structure, size, placement, antenna, coverage, crossings, equiv, grid,
          parasitics, corners (12), macros, constrained (19), clocks (25), exceptions, sdc (27), rtl, power (8),
-         gatesim (24), mutants, routing (6), ir (2), lvs (11)
+         gatesim (24), mutants, routing (6), ir (2), lvs (11), goals (7), record (21)
    PASS  electrical   19 of 19 items passed
    PASS  slack        36 of 36 items passed
-
-``drc`` was still running then: two of the six extra decks (flat, one thread each; the main rules had ended)
-had not ended, 1 h 5 min after they started (r13's ``drc`` took 1 h 38 min on a database that differs from r13c's only in
-what their second ECO rounds and r13c's third round changed, a few hundred nets at most). So r13c has no DRC result and no verdict.
+   PASS  drc          3 of 3 items passed, 5966 s
+   figures: setup_slack_ns=0.11214 hold_slack_ns=0.051687 cell_area_um2=1.7615e+06 wire_length_um=5.8025e+06
+            power_mw=88.173
+   SIGNOFF PASS aude_pct: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Worst slacks from the slack check's reports: setup +0.112 ns (``func``, slow_1p08V_125C), hold +0.052 ns (``func``
 and ``shift``, fast_1p32V_m40C) and +0.199 ns at the slow corner. Static IR drop as in r13 (VDD 1.23 mV, VSS
@@ -155,12 +154,12 @@ What this leaves
 
 r13's layout is the block's result: every check of its full sign-off run passes except one pin 0.8 fF over its
 capacitance limit, which stays open in ``signoff/pending``. The flow's defaults (``ECO_SETTINGS``,
-``ECO_AGAIN_SETTINGS``, ``ECO_LAST`` = 0) build r13. r13c's database passes every check of sign-off that had ended when the work was landed, the capacitance pin
-included, and the project's checks and the views (``make views``: both checks pass, largest model difference 6.0 ps;
-``make crossings``: worst functional crossing 2.256 ns); its ``drc`` had not ended. It was built in pieces (r13b's
-second round in the first build folder, the third round and the finish stage by the scratch script), so the next
-step is to make its settings the flow's defaults (``ECO_AGAIN_SETTINGS`` of r13b, ``ECO_LAST`` = 1) and run one
-``make signoff`` from a clean checkout.
+``ECO_AGAIN_SETTINGS``, ``ECO_LAST`` = 0) build r13. r13c's database passes the whole sign-off run (SIGNOFF PASS), and the project's checks and the views pass on it
+(``make views``: both checks pass, largest model difference 6.0 ps; ``make crossings``: worst functional crossing
+2.256 ns). It was built in pieces (r13b's second round in the first build folder, the third round and the finish
+stage by the scratch script), so it is not the release: the next step is to make its settings the flow's defaults
+(``ECO_AGAIN_SETTINGS`` of r13b, ``ECO_LAST`` = 1, no pending row) and run one ``make signoff`` from a clean
+checkout.
 
 With the flow at about 2 h 35 min and ``signoff run`` at about 1 h 40 min on this machine, one ``make signoff`` from a
 clean checkout with the third round fits in one working session (about 4 h 20 min), which was not the case on the

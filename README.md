@@ -81,10 +81,10 @@ Open (each miss stands in `signoff/pending`):
   against 300 fF at the slow corner in r13, the same pin as in r12b and r12c. The ECO's limit pass reads that net
   under the limit on its own corner-scaled extraction. Trial r13b (the second round reading the limits at a 3%
   margin and resizing the drivers) cleared every limit but lost setup (-0.249 ns at sign-off). Trial r13c (a third
-  round on r13b that repairs setup by resizing alone, `ECO_LAST=1`) passes every check of `signoff run` that had
-  ended at landing (setup +0.112 ns, hold +0.052 ns, every slew and capacitance limit, LVS), the project's checks and
-  the views; its DRC had not ended. It was built in pieces (`runs/r13_clean_rebuild.rst`): its settings are not yet
-  the flow's defaults, and no `make signoff` from a clean checkout has built it;
+  round on r13b that repairs setup by resizing alone, `ECO_LAST=1`) passes the whole `signoff run` (SIGNOFF PASS:
+  setup +0.112 ns, hold +0.052 ns, every slew and capacitance limit, DRC and LVS), the project's checks and the
+  views, but it was built in pieces (`runs/r13_clean_rebuild.rst`): its settings are not yet the flow's defaults,
+  and no `make signoff` from a clean checkout has built it;
 - no release: no layout without an open item has been built by one `make signoff` from a clean checkout;
 - a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes
   it a host rule, and the RTL has no guard; a slip right before a frame marker can let a stale beat out (row 24).
