@@ -102,13 +102,14 @@ ECO_THREADS ?= 8
 # estimate scaled (run r12c: +0.14 ns at the scaled slow corner after its reroute, where r12b's second round, with
 # repair_design and the plain estimate, read -0.35 ns at the nominal extraction)
 # ECO_LIMIT_MARGIN and ECO_LIMIT_FIX set how the pass at the slew and capacitance limits reads and repairs them, and
-# ECO_SIZE_ONLY keeps setup repair to resizing (flow/eco.tcl). Both rounds keep run r12c's pass, which the full
-# sign-off run of r13 judged: it leaves one pin 0.8 fF over its capacitance limit. Run r13b's second round, with
-# ECO_LIMIT_MARGIN=0.03 ECO_LIMIT_FIX=driver, cleared every limit but ended at -0.249 ns of setup at sign-off, where
-# its own timer had read +0.12 ns before the reroute; runs/r13_clean_rebuild.rst gives both and the third round tried
-# on it
+# ECO_SIZE_ONLY keeps setup repair to resizing (flow/eco.tcl). The first round keeps run r12c's pass. The second
+# reads the limits at a 3% margin and repairs them on the driver's side (run r13b): r12c's pass in both rounds left
+# one pin 0.8 fF over its capacitance limit in run r13's full sign-off run. That second round clears every limit but
+# costs setup (-0.249 ns at sign-off in r13b, where its own timer read +0.12 ns before the reroute), which the third
+# round below wins back (run r13c). runs/r13_clean_rebuild.rst gives all three. Run r13's layout is rebuilt with
+# ECO_AGAIN_SETTINGS="ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0 ECO_LIMIT_FIX=load" ECO_LAST=0
 ECO_SETTINGS ?= ECO_DETOUR=1.0 ECO_REPAIR_DESIGN=1 ECO_LIMIT_MARGIN=0 ECO_LIMIT_FIX=load
-ECO_AGAIN_SETTINGS ?= ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0 ECO_LIMIT_FIX=load
+ECO_AGAIN_SETTINGS ?= ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0.03 ECO_LIMIT_FIX=driver
 eco: route
 	$(call eco_round,eco,$(ECO_INPUTS),5_4_routed,5_5_eco,$(ECO_SETTINGS))
 
@@ -118,10 +119,10 @@ eco-again: eco
 	$(call eco_round,eco_again,$(STAMPS)/eco.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),5_5_eco,5_6_eco,$(ECO_AGAIN_SETTINGS))
 	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/5_route.odb
 
-# ECO_LAST=1 adds a third round on the second round's database; its settings by default repair setup by resizing
+# ECO_LAST=1 (the default) adds a third round on the second round's database; its settings repair setup by resizing
 # alone, so that the round adds no net, and read the limits at a 3% margin and repair them on the driver's side
-# (run r13c, on r13b's second round: setup from -0.25 to +0.11 ns on the corner-scaled extraction, by 5 resizes)
-ECO_LAST ?= 0
+# (run r13c, on r13b's second round: setup from -0.25 to +0.11 ns at sign-off, by 5 resizes and 40 nets rerouted)
+ECO_LAST ?= 1
 ECO_LAST_SETTINGS ?= ECO_DETOUR=1.6 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0.03 ECO_LIMIT_FIX=driver ECO_SIZE_ONLY=1
 eco-last: eco-again
 	$(call eco_round,eco_last,$(STAMPS)/eco_again.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),5_6_eco,5_7_eco,$(ECO_LAST_SETTINGS))
