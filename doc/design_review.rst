@@ -41,13 +41,13 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The window macro needs 6.56 ns from clock to data at the slow corner and 6.93 ns with 5% OCV. With 0.32 ns of setup and 0.25 ns of uncertainty, 0.83 ns remained at the macro pin. A Farrow register 850 um away, or three correlator registers 1.2 mm away, missed by up to 0.06 ns with ideal clocks.
      - serious
      - Each data output bit goes into a capture register beside the macro with no logic in front, and SRAM reads take two cycles. The SRAM clock pins are scheduled about 1 ns early, which the macros' late input window (setup −0.74 ns, hold 0.85 ns) allows.
-     - routed timing at the slow corner in run r09's full sign-off run. The worst SRAM output path to its capture register has +1.935 ns of setup slack (``u_window1.u_even.u_mem/B_DOUT[31]``), the worst path into an SRAM input +0.537 ns (``u_farrow1.running`` to ``B_MEN`` of ``u_window1.u_even``), and SRAM input hold is at least +0.070 ns at the fast corner. The block's setup still fails elsewhere (−2.338 ns, ``u_kalman`` to ``u_nco0``), which this finding does not cover. Run r12c's full sign-off run passes setup and hold in both modes at every corner (setup +0.137 ns in ``func`` at the slow corner, hold +0.052 ns at the fast corner), SRAM paths included; the SRAM path figures above are r09's and were not broken out again.
+     - routed timing at the slow corner in run r09's full sign-off run. The worst SRAM output path to its capture register has +1.935 ns of setup slack (``u_window1.u_even.u_mem/B_DOUT[31]``), the worst path into an SRAM input +0.537 ns (``u_farrow1.running`` to ``B_MEN`` of ``u_window1.u_even``), and SRAM input hold is at least +0.070 ns at the fast corner. The block's setup still fails elsewhere (−2.338 ns, ``u_kalman`` to ``u_nco0``), which this finding does not cover. Run r12c's full sign-off run passes setup and hold in both modes at every corner (setup +0.137 ns in ``func`` at the slow corner, hold +0.052 ns at the fast corner), SRAM paths included; the SRAM path figures above are r09's and were not broken out again. Release 1.0's full sign-off run (run r14) passes them too: setup +0.112 ns in ``func`` at the slow corner, hold +0.052 ns at the fast corner.
      - closed
    * - 6
      - In ``shift`` each domain took the ``ring_clk`` pin through its own mux. Ring sinks saw the clock after about 0.4 ns and core sinks after about 1.7 ns, and the port registers on ring and scan paths lay farther from the mean arrival than the port-register rule allows.
      - serious
      - In ``shift``, ``ring_clk`` passes the core test mux and the core trunk, and the ring and lane test muxes take it from a trunk tap. Scan chains begin and end on core flops.
-     - ``shift`` timing in the full sign-off run, and the scan shift simulation (``scripts/scan_shift_sim.py``) on the stitched netlist. The scan shift simulation passes every chain of run r09's final netlist. Run r09's full sign-off run fails in ``shift``: the ``ring_clk`` port registers spread 2.929 ns from the mean arrival (limit 1.2 ns) and hold misses by 2.766 ns at 545 endpoints, because the test clock inputs hung at the ends of delay buffer chains. Run r10 takes them from the whole core tree, and its partial sign-off run passes every clocks item, the port skew in ``shift`` included, but ``shift`` hold still misses by 0.344 ns at the slow corner and 0.231 ns at the fast corner on paths from the ``scan_in`` ports. Run r12c (the project's own core tree, the test clock taken from it, the ECO's hold repair in ``shift``) passes sign-off's clocks check, port skew in ``shift`` included, and its slack check in ``shift`` at every corner (hold +0.052 ns at the fast corner, +0.199 ns at the slow one); the scan shift simulation passes every bit of its eight chains.
+     - ``shift`` timing in the full sign-off run, and the scan shift simulation (``scripts/scan_shift_sim.py``) on the stitched netlist. The scan shift simulation passes every chain of run r09's final netlist. Run r09's full sign-off run fails in ``shift``: the ``ring_clk`` port registers spread 2.929 ns from the mean arrival (limit 1.2 ns) and hold misses by 2.766 ns at 545 endpoints, because the test clock inputs hung at the ends of delay buffer chains. Run r10 takes them from the whole core tree, and its partial sign-off run passes every clocks item, the port skew in ``shift`` included, but ``shift`` hold still misses by 0.344 ns at the slow corner and 0.231 ns at the fast corner on paths from the ``scan_in`` ports. Run r12c (the project's own core tree, the test clock taken from it, the ECO's hold repair in ``shift``) passes sign-off's clocks check, port skew in ``shift`` included, and its slack check in ``shift`` at every corner (hold +0.052 ns at the fast corner, +0.199 ns at the slow one); the scan shift simulation passes every bit of its eight chains. Release 1.0 (run r14) passes the same checks, hold in ``shift`` +0.052 ns at the fast corner and +0.199 ns at the slow one, and the scan shift simulation on its final netlist.
      - closed
    * - 7
      - With the window SRAMs along the south edge, the keep-out (406 um), a 20 um halo, two macros of 685.49 um and a 40 um channel needed 1,832 um against a core 1,796 um wide at 0.45 mm2 of cells, and left only 27 um at 0.60 mm2.
@@ -107,7 +107,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) clocks every domain from ``ring_clk``. The former crossings become single-clock paths whose hold neither ``func`` nor ``shift`` checks.
      - serious
      - A capture-mode timing check of the project's own: ``constraints/capture.sdc`` (``test_mode`` 1, ``scan_en`` 0, every domain on ``ring_clk``) and ``scripts/capture_timing.tcl``, which checks setup and hold at both corners on every path and hold separately on the paths between domains, and fails on any negative slack. Hold repair keeps the 6.0 ns crossing bound and the 1.5 ns Gray spread.
-     - The check found -3.29 ns of hold on the ring and lane crossings of run r06, whose ring and lane test muxes took ``ring_clk`` at the root of the core tree. The tree stage now feeds those muxes from taps of the core tree timed to the core mean, and the flow repairs hold for a capture pulse at both corners (run r07: 61 endpoints from -3.43 ns to +0.05 ns with 383 buffers). On the routed database of run r07 the check still failed by 1.198 ns, mostly on scan-data pins inside a domain and on one lane synchroniser, and on that of run r09 it fails by 0.278 ns of hold at the slow corner. It was not run on run r10. On run r12c, whose ECO repairs hold with the capture constraints at both corners, the check passes: hold +0.185 ns at the slow corner and +0.051 ns at the fast one on every path, +0.185 and +0.068 ns on the 187 crossing pins.
+     - The check found -3.29 ns of hold on the ring and lane crossings of run r06, whose ring and lane test muxes took ``ring_clk`` at the root of the core tree. The tree stage now feeds those muxes from taps of the core tree timed to the core mean, and the flow repairs hold for a capture pulse at both corners (run r07: 61 endpoints from -3.43 ns to +0.05 ns with 383 buffers). On the routed database of run r07 the check still failed by 1.198 ns, mostly on scan-data pins inside a domain and on one lane synchroniser, and on that of run r09 it fails by 0.278 ns of hold at the slow corner. It was not run on run r10. On run r12c, whose ECO repairs hold with the capture constraints at both corners, the check passes: hold +0.185 ns at the slow corner and +0.051 ns at the fast one on every path, +0.185 and +0.068 ns on the 187 crossing pins. Release 1.0 (run r14) reads the same figures.
      - closed
    * - 17
      - With ``START_POS`` below one sample (integer part 0), the first Farrow read of the sample behind the position takes window address 1,023, which has not been written. The start condition checks only the position and the Farrow span ahead of it.
@@ -119,19 +119,19 @@ The plan was reviewed before design work by working concrete cases through it: a
      - With a binary tree over clusters of 8 and repeaters every 200 um, the core tree had 10 to 12 levels of sg13g2_buf_16 below its clock gates. Routed at the slow corner in run r10, the core clock's insertion delay was 3.963 ns and its skew 1.235 ns, against limits of 2.7 ns and 0.6 ns.
      - serious
      - The tree branches up to 8 ways at every level, since the kit's Liberty limits every net to a fanout of 8. About 10,300 core registers then need about 1,290 leaf drivers, 161 above them, 21 above those and 3 below the root buffer, so every path from the pin passes the test mux, the root buffer, four driver levels and the register. Repeaters are added only where a segment is longer than the useful reach of its layer.
-     - the project's clock script (``scripts/clock_tree.tcl``) at the slow and fast corners on the routed database, and sign-off's clocks check in the full sign-off run. Run r10, still with the binary tree, fails the clock script at the slow corner by the figures above. Run r11 builds the tree of the fix with the project's own script, with one band buffer more on the root net: at the tree stage its core skew is 0.199 ns and insertion delay 2.315 ns at the slow corner (0.195 ns and 1.125 ns fast), but a global route of the same database reads 0.640 ns and 2.895 ns, and r11 was not routed. The finding stays open until a routed run with the new tree passes the clock script at both corners. Routed run r12c passes the clock script at both corners: core skew 0.259 ns and insertion delay 2.155 ns at the slow corner, 0.210 ns and 1.074 ns at the fast one; lanes at most 0.072 ns of skew, the ring 0.023 ns; sign-off's clocks check passes (25 of 25).
+     - the project's clock script (``scripts/clock_tree.tcl``) at the slow and fast corners on the routed database, and sign-off's clocks check in the full sign-off run. Run r10, still with the binary tree, fails the clock script at the slow corner by the figures above. Run r11 builds the tree of the fix with the project's own script, with one band buffer more on the root net: at the tree stage its core skew is 0.199 ns and insertion delay 2.315 ns at the slow corner (0.195 ns and 1.125 ns fast), but a global route of the same database reads 0.640 ns and 2.895 ns, and r11 was not routed. The finding stays open until a routed run with the new tree passes the clock script at both corners. Routed run r12c passes the clock script at both corners: core skew 0.259 ns and insertion delay 2.155 ns at the slow corner, 0.210 ns and 1.074 ns at the fast one; lanes at most 0.072 ns of skew, the ring 0.023 ns; sign-off's clocks check passes (25 of 25). Release 1.0 (run r14) reads the same figures at both corners, and its clocks check passes (25 of 25).
      - closed
    * - 19
      - sg13g2_slgcp_1 (0.3 pF maximum load) takes 0.74 ns with 0.80 ns of slew into eight buf_16 inputs, and 1.40 ns into a 0.28 pF level net, where a buf_16 takes 0.20 ns and 0.25 ns. As a fanout-8 level of the tree, a gate delays its registers by 0.7 to 1.5 ns against the ungated ones. Skew and the port-register windows then fail, fast-corner hold between gated and ungated registers fails, and a lag SRAM on a gate output sees more than its 0.595 ns ``A_CLK`` slew limit. Cloning does not help, because each copy carries the same load.
      - serious
      - Each gate, and each clone of it, drives one sg13g2_buf_16 placed beside it, and every ungated branch at that level passes a matching sg13g2_buf_16 stage, so gated and ungated registers see the same stages. A lag SRAM clock pin takes the gated clock through that buffer, never from the gate output.
-     - as 18, with the arrivals of gated and ungated registers reported apart, and fast-corner hold in the full sign-off run. The clock script now reports the registers behind each gate and the ungated ones apart: in run r11 at the tree stage their means lie within 0.08 ns of each other (slow corner), and no routed run with the new tree exists yet. The finding stays open until a routed run with the new tree passes the clock script at both corners. On routed run r12c at the slow corner the five gates' register groups have means of 1.956 to 2.052 ns and the ungated registers 2.023 ns (core skew 0.259 ns), the lag SRAMs are clocked 0.766 and 0.726 ns ahead of the register mean through their gates' buffers, and fast-corner hold passes in sign-off's full run (+0.052 ns).
+     - as 18, with the arrivals of gated and ungated registers reported apart, and fast-corner hold in the full sign-off run. The clock script now reports the registers behind each gate and the ungated ones apart: in run r11 at the tree stage their means lie within 0.08 ns of each other (slow corner), and no routed run with the new tree exists yet. The finding stays open until a routed run with the new tree passes the clock script at both corners. On routed run r12c at the slow corner the five gates' register groups have means of 1.956 to 2.052 ns and the ungated registers 2.023 ns (core skew 0.259 ns), the lag SRAMs are clocked 0.766 and 0.726 ns ahead of the register mean through their gates' buffers, and fast-corner hold passes in sign-off's full run (+0.052 ns). Release 1.0 (run r14) reads the same arrivals and passes fast-corner hold (+0.052 ns).
      - closed
    * - 20
      - Before routing, the flow estimates clock nets at about 2.49 ohm/um and 0.145 fF/um, four times the resistance of Metal4. An 854 um trunk segment with 0.29 pF below it then reads 0.76 ns with 1.7 ns of slew instead of 0.22 ns, and a 1.9 ns budget reads about 2.8 ns. The delay-optimal spacing of buf_16 repeaters is about 1.29 mm on Metal4 but 0.64 mm on Metal2 and 0.79 mm on Metal3, so one repeater rule does not fit every level.
      - medium
      - The estimate before routing uses the resistance and capacitance of the layers that the tree's nets route on, or the tree is judged after global routing. Repeaters are spaced by the layer of each level. The budget before routing is about 2.2 ns of insertion delay and 0.4 ns of skew, which leaves room for what routing, sign-off's maximum RC corner and the 5% net derate add.
-     - the clock-tree stage record, with the estimate and the routed figures side by side. Run r10's record gives them for the binary tree (3.736 ns and 0.854 ns on the tree database, 3.963 ns and 1.235 ns routed, slow corner). From run r11 on, the tree stage estimates the nets above the leaves at Metal4's resistance and fitted capacitance, and the global route keeps those nets on Metal4 and Metal5; r11's record gives the tree-stage and global-route figures side by side (0.199 and 0.640 ns of skew), and no routed figure yet. The finding stays open until a routed run with the new tree passes the clock script at both corners. Routed run r12c reads 0.259 ns of skew and 2.155 ns of insertion delay at the slow corner with the project's clock script, within the limits with room for sign-off's maximum RC corner, whose clocks check passes.
+     - the clock-tree stage record, with the estimate and the routed figures side by side. Run r10's record gives them for the binary tree (3.736 ns and 0.854 ns on the tree database, 3.963 ns and 1.235 ns routed, slow corner). From run r11 on, the tree stage estimates the nets above the leaves at Metal4's resistance and fitted capacitance, and the global route keeps those nets on Metal4 and Metal5; r11's record gives the tree-stage and global-route figures side by side (0.199 and 0.640 ns of skew), and no routed figure yet. The finding stays open until a routed run with the new tree passes the clock script at both corners. Routed run r12c reads 0.259 ns of skew and 2.155 ns of insertion delay at the slow corner with the project's clock script, within the limits with room for sign-off's maximum RC corner, whose clocks check passes. Release 1.0 (run r14) reads the same figures.
      - closed
    * - 21
      - The plan gave the keep-out as about 430 um, a third of the first estimate's die height of 1,290 um. On the frozen outline the side is 1,708.56 / 3 = 569.52 um. A 430 um blockage would let cells, Metal1 to Metal5 wires and lane pins into a 139.5 um band of the SoC's keep-out.

@@ -567,7 +567,7 @@ Gray bus, launch to first stage            6.0 ns
 Gray bus, bit-to-bit spread                1.5 ns
 =========================================  ==================================================
 
-Skew is taken over the clock's flip-flops and latches. The SRAMs' early offset is reported beside it. The targets are measured by a project script on the routed database at the slow and fast corners.
+Skew is taken over the clock's flip-flops and latches. The SRAMs' early offset is reported beside it. The targets are measured by a project script on the routed database at the slow and fast corners. On the released database (release 1.0, run r14) the script reads, at the slow corner, a ``core_clk`` skew of 0.259 ns over 10,299 registers with 2.155 ns of insertion delay, lane clock skews of 0.050 to 0.072 ns with at most 1.094 ns of insertion, and a ``ring_clk`` skew of 0.023 ns with 0.972 ns; at the fast corner 0.210 ns and 1.074 ns for ``core_clk``. The window SRAMs run ahead of the registers' mean arrival by 1.049 and 0.927 ns, the lag SRAMs by 0.766 and 0.726 ns. The Gray buses read at most 3.248 ns from launch to first stage and at most 0.118 ns of spread.
 
 The testbench prints these figures, which the sign-off limits hold:
 
@@ -590,7 +590,7 @@ Signals route on Metal1 to Metal5. The grid as built has Metal1 follow-pin rails
 
 Static IR drop is at most 3% per rail, measured from the TopMetal1 pins. With no Metal5 straps over the cells, the rails reach the TopMetal1 straps only through the via stacks at their crossings.
 
-Run r12c's full sign-off run analysed both rails on its finished database, and both pass. Each rail was fed as an ideal supply at its 34 TopMetal1 straps, and the cell powers came from the sign-off power analysis of the workload testbench run at the typical corner, without glitch power. The worst drops, read from the analysis's voltage files, are:
+The full sign-off run of release 1.0 (run r14) analysed both rails on its finished database, and both pass; run r12c had read the same figures. Each rail was fed as an ideal supply at its 34 TopMetal1 straps, and the cell powers came from the sign-off power analysis of the workload testbench run at the typical corner, without glitch power. The worst drops, read from the analysis's voltage files, are:
 
 ====  ==========  ========  ==========  ===========  ========================================================
 Rail  Worst drop  Of 1.2 V  Limit       Average      Worst point

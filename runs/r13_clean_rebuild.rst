@@ -164,3 +164,6 @@ checkout.
 With the flow at about 2 h 35 min and ``signoff run`` at about 1 h 40 min on this machine, one ``make signoff`` from a
 clean checkout with the third round fits in one working session (about 4 h 20 min), which was not the case on the
 previous machine (over 8 hours, run r12c's record).
+
+Run r14 (``runs/r14_release.rst``) made these settings the flow's defaults (commit 164a7bd) and ran that ``make
+signoff`` from a clean checkout; its final database is byte for byte r13c's.

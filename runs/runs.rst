@@ -27,6 +27,7 @@ r12c   r12b round 1, second ECO round reworked      GDS, sign-off no DRC  +0.14 
 r13    r12c rebuilt from an empty folder            GDS, full sign-off    +0.14       0.00          +0.05       0           0            1,592,579 + 701,578 um2
 r13b   second round on the drivers' side            GDS, partial run      -0.25       -0.43         +0.05       0           0            1,592,579 + 701,578 um2
 r13c   r13b, third round by resizing alone          GDS, full sign-off    +0.11       0.00          +0.05       0           0            1,592,579 + 701,578 um2
+r14    release 1.0: make signoff, clean checkout    GDS, full sign-off    +0.11       0.00          +0.05       0           0            1,592,579 + 701,578 um2
 =====  ===========================================  ====================  ==========  ============  ==========  ==========  ===========  =======================
 
 Overflow is that of a global route, DRC the router's count after detailed routing; neither stage has been run on
@@ -50,4 +51,5 @@ corner); its area is that of the floorplan, since the placement is the same netl
 sign-off run's lines (``make signoff`` at commit 75f5c22, ``runs/r12c_eco_detour.rst``), which had every check but
 ``drc`` when it was stopped. The r13 figures are its full sign-off run's, on a database byte for byte r12c's; r13b's
 are sign-off's partial run's (``runs/r13_clean_rebuild.rst``) and r13c's those of its full sign-off run (SIGNOFF PASS).
-``runs/signoff.csv`` holds the figures that r13's full sign-off run wrote with ``--record``.
+The r14 figures are those of release 1.0's ``make signoff`` at commit 164a7bd (``runs/r14_release.rst``), on a
+database byte for byte r13c's; ``runs/signoff.csv`` holds the figures that it wrote with ``--record``.

@@ -6,48 +6,53 @@ canceller a received sample and its replica once per three core cycles on each c
 on IHP SG13G2: a 120 MHz core with four 40 MHz lane clocks and a 25 MHz register ring, six SRAMs, full scan and coarse
 clock gating.
 
-![routed block](runs/routed.png)
+![routed block of release 1.0](runs/routed.png)
+
+*Release 1.0 as routed (run r14): standard cells in grey-blue, the six SRAMs in blue (the four window SRAMs in the
+middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
+upper nets in green, and the southwest keep-out hatched.*
 
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
 notes are in `doc/`; the run records are in `runs/`.
 
+## Release 1.0
+
+Release 1.0 is commit 164a7bd: the RTL frozen at commit 904e68c and the flow whose defaults build the released
+layout. Its figures come from run r14 (`runs/r14_release.rst`): one `make signoff SIGNOFF_ARGS=--record` in a clean
+checkout of that commit with an empty build folder, which built the block from RTL to GDS (2 h 57 min), ran the whole
+`signoff run`, the project's own checks and the hand-off views (1 h 35 min, beside one another), and ended **SIGNOFF PASS** (29 checks passed; `record` is not applicable in a run that writes the record), with the own checks and the views passing; 4 h 32 min in all.
+`signoff run --release` on the same database ended SIGNOFF PASS as well (30 checks, 47 min with 3 jobs, `runs/r14_release.rst`; at a release of over 10,000 cells the tool runs the kit's main DRC rules and leaves out the extra ones, which the `make signoff` run checked). `runs/signoff.csv` holds r14's recorded figures. Later
+commits change only documents and run records.
+
 ## Targets and results
 
-RTL freeze: the RTL of commit 904e68c is frozen. From then on an RTL change needs a reason from a report, a review
-or a failing test.
-
-Figures come from run r13 (`runs/r13_clean_rebuild.rst`): the frozen RTL built from an empty build folder up to the
-router's database (`make route`, commit 703a7f7, whose stage inputs equal those of the later commits), the two ECO
-rounds and the finish stage of commit f7ee4cf (second round's settings given on the command line; they are the
-defaults from commit 9bbe746 on), then one `make signoff SIGNOFF_ARGS=--record`, which ran the whole `signoff run`,
-the project's own checks and the hand-off views in 1 h 38 min. From the empty folder to the verdict took about 4
-hours on this machine. The final database is byte for byte that of run r12c, so r12c's figures, crossing report, pin
-table and layout picture stand for r13; `runs/signoff.csv` holds r13's recorded figures.
+Every figure below is from run r14 unless the source names another run.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | canceller spacing, `cycles_per_output` | at most 3 cycles | 3 | bench, workload |
-| lane-to-core latency less deskew, largest | at most 124,995 ps | 33,266 ps over every bench run; spread 8,216 ps (at most 8,333) | signoff goals, r13 |
+| lane-to-core latency less deskew, largest | at most 124,995 ps | 33,266 ps over every bench run; spread 8,216 ps (at most 8,333) | signoff goals |
 | elastic-buffer slips | 0 | 0 | bench, all runs |
-| dump to steering write | at most 600 cycles | 359 over every bench run (192 in the workload) | signoff goals, r13 |
-| line and branch coverage | at least 90% | 98.5% and 97.8% (main bench alone) | r12c coverage check; passes in r13 |
-| mutants caught | 26 of 30, 14 of 20 in control | main bench alone 26 of 30, 15 of 20 (m01); sign-off's mutants check passes | m01, r13 |
-| synthesised logic cells | at most 1.5 x 222,000 | 111,120 (size check passes) | r09, r13 |
-| starting utilisation, outline | 54%, 3:2 | 54.00%, 2,562.24 x 1,708.56 um | r13 floorplan check |
-| router violations, antennas, DRC, LVS | 0 | router 0; antenna, routing, DRC (main and extra rules, 3 of 3) and LVS (11 of 11) pass | r13 |
-| setup slack, every mode and corner | at least 0 | +0.137 ns (func, slow_1p08V_125C) | r13 slack check |
-| hold slack, every mode and corner | at least 0 | +0.052 ns (func and shift, fast_1p32V_m40C) | r13 slack check |
-| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | 1 capacitance pin over: `u_farrow0.dump_log2_active[0]` 300.8 fF against 300 fF (func and shift, slow); slew, fanout, port buffers pass | r13 electrical check |
-| core clock skew, insertion delay | at most 0.6 ns, 2.7 ns | 0.259 ns, 2.155 ns slow; 0.210 ns, 1.074 ns fast | r12c clock script (r13 passes); clocks check passes in r13 |
-| lane and ring clock skew | at most 0.5 ns, 0.8 ns | lanes at most 0.072 ns, ring 0.023 ns (slow) | r12c clock script |
-| window and lag SRAMs ahead of the register mean | about 1 ns | window 1.049 and 0.927 ns, lag 0.766 and 0.726 ns | r12c clock script |
-| Gray buses: launch to first stage, spread | at most 6.0 ns, 1.5 ns | at most 3.248 ns, at most 0.118 ns | r12c Gray-bus script |
-| clock-domain crossings | at most 6.0 ns | worst functional crossing 2.255 ns, 17 exceptions listed (`runs/crossings.rst`) | r12c crossing report |
-| capture-mode hold | at least 0 | 0.185 ns slow, 0.051 ns fast; crossings 0.185 and 0.068 ns | r12c capture script |
-| scan shift through every chain | every bit | 8 chains of 1,363 and 1,364 flops, every bit in two runs | r12c |
-| static IR drop per rail | at most 3% | VDD 1.23 mV (0.10%), VSS 1.27 mV (0.11%) | r12c ir check; passes in r13 |
-| hand-off views | models within a few ps or 1%; LEF as built | all built; largest model difference 7.8 ps; LEF check passes | r12c and r13 views |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, electrical open (1 pin) | r13 |
+| dump to steering write | at most 600 cycles | 359 over every bench run (192 in the workload) | signoff goals |
+| line and branch coverage | at least 90% | 98.5% and 97.8% (main bench alone) | coverage check |
+| mutants caught | 26 of 30, 14 of 20 in control | main bench alone 26 of 30, 15 of 20 (run record m01); mutants check passes | mutants check |
+| synthesised logic cells | at most 1.5 x 222,000 | 111,120 (size check passes) | size check |
+| starting utilisation, outline | 54%, 3:2 | 54.00%, 2,562.24 x 1,708.56 um | floorplan check |
+| router violations, antennas, DRC, LVS | 0 | router 0; antenna, routing, DRC (the kit's main and extra rules, 3 of 3) and LVS (11 of 11) pass | sign-off |
+| setup slack, every mode and corner | at least 0 | +0.112 ns (func, slow_1p08V_125C) | slack check |
+| hold slack, every mode and corner | at least 0 | +0.052 ns (func and shift, fast_1p32V_m40C); +0.199 ns at the slow corner | slack check |
+| slew, capacitance, fanout, port buffers | Liberty limits, fanout 8 | every limit met (19 of 19); least slew margin 19 ps (`u_window0.u_even.u_mem/A_DIN[10]`, slow) | electrical check |
+| core clock skew, insertion delay | at most 0.6 ns, 2.7 ns | 0.259 ns, 2.155 ns slow; 0.210 ns, 1.074 ns fast | clock script; clocks check (25 of 25) |
+| lane and ring clock skew | at most 0.5 ns, 0.8 ns | lanes at most 0.072 ns, ring 0.023 ns (slow) | clock script |
+| window and lag SRAMs ahead of the register mean | about 1 ns | window 1.049 and 0.927 ns, lag 0.766 and 0.726 ns | clock script |
+| Gray buses: launch to first stage, spread | at most 6.0 ns, 1.5 ns | at most 3.248 ns, at most 0.118 ns | Gray-bus script |
+| clock-domain crossings | at most 6.0 ns | worst functional crossing 2.256 ns, 17 exceptions listed (`runs/crossings.rst`) | crossing report, crossings check |
+| capture-mode hold | at least 0 | 0.185 ns slow, 0.051 ns fast; crossings 0.185 and 0.068 ns | capture script |
+| scan shift through every chain | every bit | 8 chains of 1,363 and 1,364 flops, every bit in two runs | scan shift simulation |
+| static IR drop per rail | at most 3% | VDD 1.23 mV (0.10%), VSS 1.27 mV (0.11%) | ir check |
+| power, workload at 120 MHz | (recorded) | 88.2 mW | power check |
+| hand-off views | models within a few ps or 1%; LEF as built | all built; largest model difference 7.8 ps (0.7%); LEF check passes | views checks |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--release`: SIGNOFF PASS, 30 checks) | sign-off |
 
 ## Status
 
@@ -60,37 +65,24 @@ Closed:
 - floorplan: the frozen outline with a 250 um column gap in the window block, the 569.52 um keep-out derived and
   checked (CI and every routed run);
 - the core clock tree of the project's own script (`flow/clock_trees.tcl`, `flow/clock_balance.tcl`), passing the
-  clock script at both corners and sign-off's clocks check on r12c and r13;
-- setup and hold in `func` and `shift` at every corner on r13 (sign-off's slack check, 36 of 36 items); the ECO's
-  second round no longer runs repair_design, whose fanout count includes antenna diodes, and times the nets it
-  changes at 1.6 times their placement estimate, the 90th percentile of its own reroutes (r12b read -0.945 ns);
-- capture-mode hold, the Gray buses, the crossings, the scan shift simulation, the four-state simulation and the
-  floorplan check on r13's database (own checks 2 min);
-- every check of `signoff run` on r13 but electrical: DRC with the kit's main and extra rules, LVS, static IR drop
-  per rail, power, equivalence, gate-level simulation, clocks, slack and the rest (28 checks);
-- the layout rebuilds from committed files: r13's final database, built from an empty build folder, is byte for byte
-  r12c's, and `make signoff` on it took 1 h 38 min, about 4 hours from the empty folder on this machine;
-- `make views` builds the hand-off views (GDS, LEF, four Liberty models, netlists, SPEF, SDC) and checks them: on
-  r13 all pass, largest model difference 7.8 ps; `make crossings` generated `runs/crossings.rst` from r12c's
-  database, which is r13's;
-- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits f7ee4cf (18 min 19 s) and
-  f59ff92 (17 min 34 s).
+  clock script at both corners and sign-off's clocks check;
+- closure on the routed database by three scripted ECO rounds (`flow/eco.tcl`): the router's result repaired on its
+  extracted parasitics; a second round that reads the slew and capacitance limits at a 3% margin and resizes their
+  drivers; a third that wins back setup by resizing alone; each rerouting only the nets it changed;
+- release 1.0 (run r14): SIGNOFF PASS in `func` and `shift` at every corner from one `make signoff` in a clean
+  checkout, with the project's own checks (floorplan, four-state, scan shift through all eight chains, Gray buses,
+  clock trees at both corners, capture-mode hold at both corners) and the hand-off views (GDS, LEF, four Liberty
+  models, netlists, SPEF, SDC) and their checks passing; the crossing report, pin table and layout picture are from
+  its final database, which is byte for byte the one that the flow's defaults rebuild (runs r13c and r14);
+- the whole build and sign-off in one working session: 4 h 32 min on this 15-core machine (flow 2 h 57 min,
+  `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
+- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commit 164a7bd (17 min 26 s).
 
-Open (each miss stands in `signoff/pending`):
-- one pin over the capacitance limit: `u_farrow0.dump_log2_active[0]` (Q of an sg13g2_sdfrbpq_1) at 300.8 fF
-  against 300 fF at the slow corner in r13, the same pin as in r12b and r12c. The ECO's limit pass reads that net
-  under the limit on its own corner-scaled extraction. Trial r13b (the second round reading the limits at a 3%
-  margin and resizing the drivers) cleared every limit but lost setup (-0.249 ns at sign-off). Trial r13c (a third
-  round on r13b that repairs setup by resizing alone, `ECO_LAST=1`) passes the whole `signoff run` (SIGNOFF PASS:
-  setup +0.112 ns, hold +0.052 ns, every slew and capacitance limit, DRC and LVS), the project's checks and the
-  views, but it was built in pieces (`runs/r13_clean_rebuild.rst`): its settings are not yet the flow's defaults,
-  and no `make signoff` from a clean checkout has built it;
-- no release: no layout without an open item has been built by one `make signoff` from a clean checkout;
-- a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes
-  it a host rule, and the RTL has no guard; a slip right before a frame marker can let a stale beat out (row 24).
-
-The design is not signed off.
-
+Open (findings of the design review that the frozen RTL leaves, not sign-off items):
+- a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes it
+  a host rule, and the RTL has no guard;
+- a slip right before a frame marker can let a stale beat out (design review row 24); slips are outside the
+  specification, and the bench checks that none occur.
 
 ## Building and testing
 
@@ -101,7 +93,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs two ECO rounds on the routed database and finishes it; `make final ECO_LAST=1` adds a third round that repairs by resizing alone; `make final ECO=0` finishes the router's own database |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
 | `make signoff` | everything from a clean checkout to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` records its figures), with the project's own checks (`scripts/own_checks.sh`) and the hand-off views beside it, each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI |
 | `make views` | the hand-off views of the routed database into `build/views`, with the Liberty and LEF checks (`RESULTS=` names another results folder) |
 | `make crossings`, `make pin-table` | the crossing report `runs/crossings.rst` from the final database, and the integration notes' pin table `doc/pin_table.rst` from the built LEF (both generated and committed) |
