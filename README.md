@@ -73,10 +73,11 @@ Closed:
   checkout, with the project's own checks (floorplan, four-state, scan shift through all eight chains, Gray buses,
   clock trees at both corners, capture-mode hold at both corners) and the hand-off views (GDS, LEF, four Liberty
   models, netlists, SPEF, SDC) and their checks passing; the crossing report, pin table and layout picture are from
-  its final database, which is byte for byte the one that the flow's defaults rebuild (runs r13c and r14);
+  its final database, which is byte for byte that of trial r13c (built in pieces before its settings were the
+  flow's defaults);
 - the whole build and sign-off in one working session: 4 h 32 min on this 15-core machine (flow 2 h 57 min,
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
-- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commit 164a7bd (17 min 26 s).
+- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s).
 
 Open (findings of the design review that the frozen RTL leaves, not sign-off items):
 - a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes it
