@@ -194,10 +194,13 @@ crossings:
 	python3 scripts/crossings.py --odb $(RESULTS)/6_final.odb --spef $(CROSSINGS)/6_final_slow.spef \
 	  --out $(CROSSINGS) --report runs/crossings.rst --label "$(CROSSINGS_LABEL)"
 
+# release 1.1's patched RTL and bench run after release 1.0's checks, on the copies that eco-src makes
 ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_ci_eco
 
 # hand-off views
 # built from the routed database alone, so that RESULTS can name any finished run; each OpenROAD session loads one
@@ -254,3 +257,18 @@ check-lef:
 	@FLOW_HOME=$(FLOW_HOME) openroad -python -no_init -no_splash -exit scripts/check_lef.py $(VIEWS)/aude_pct.lef \
 	  $(RESULTS)/6_final.odb $(VIEWS)/aude_pct.gds > $(VIEWS)/check/lef.log 2>&1; \
 	grep -E "^(PASS|FAIL)" $(VIEWS)/check/lef.log; tail -n 1 $(VIEWS)/check/lef.log | grep -q "^PASS lef check"
+
+# release 1.1: the ECO's sources are release 1.0's RTL, bench and cases with the patches of eco/ applied to a copy
+# under build/eco/src; ECO_RTL=0 leaves the RTL patch out, so that the patched bench runs on release 1.0's RTL
+ECO_SRC = build/eco/src
+ECO_RTL ?= 1
+ECO_CONFIG = signoff/aude_pct_eco.toml
+
+.PHONY: eco-src
+
+eco-src:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	$(if $(filter 1,$(ECO_RTL)),patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch)
+	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
+	@echo "eco-src: $(ECO_SRC) with $(if $(filter 1,$(ECO_RTL)),the RTL patch and ,release 1.0's RTL and )the bench patch"

@@ -61,7 +61,17 @@ Bits     Field       Format
 [15:0]   replica Q   16-bit signed
 =======  ==========  ================================================
 
-A chain sends one beat in each running slot in which its aligner delivered a pair. ``cancelN_valid`` for the beat of a slot is high exactly 15 core cycles after the first cycle of that slot, which is the cycle in which the aligner delivers the pair. In steady state the beats are therefore exactly three cycles apart. ``cancelN_valid`` is 0 while the core is in reset, before the chain starts, after ``chain_en`` is cleared and while the chain's lanes are unaligned or in reset. A beat still in the datapath when the chain loses alignment or ``chain_en`` is cleared does not leave. The canceller must take every beat.
+A chain sends one beat in each running slot in which its aligner delivered a pair. ``cancelN_valid`` for the beat of a slot is high exactly 15 core cycles after the first cycle of that slot, which is the cycle in which the aligner delivers the pair. In steady state the beats are therefore exactly three cycles apart. ``cancelN_valid`` is 0 while the core is in reset, before the chain starts, after ``chain_en`` is cleared and while the chain's lanes are unaligned or in reset. A beat still in the datapath when ``chain_en`` is cleared does not leave. The canceller must take every beat.
+
+When the chain leaves ALIGNED, no beat of a slot that began before the loss leaves, even one that reaches the port after the chain has aligned again. Every pair delivered after the realignment leaves as its beat 15 cycles after its slot's first cycle, the first one included. The loss cycle L is the first cycle in which ``STATUS.aligned`` of the chain is 0. ``cancelN_valid`` can still be high in cycle L, for the slot that began in cycle L − 15, and it is 0 from cycle L + 1 until the first beat after the realignment. The Aude-PCT specification, Canceller stream, derives the 15-cycle hold-off that does this.
+
+============================  ==================================================
+Event                         Loss cycle L and outcome
+============================  ==================================================
+slip                          L is the cycle after the one in which the aligner slips, and ``SLIPS`` shows the slip from cycle L on. The chain aligns again at the next frame marker on both lanes, which can follow the slip at once.
+``laneN_rst_n`` falls         L begins at the fourth rising ``core_clk`` edge after the fall, or the fifth after a late synchroniser sample, so ``cancelN_valid`` is 0 from the fifth (sixth) edge on. The chain aligns again after the release (see Resets at the ports).
+``lane_en`` bit cleared       L begins at the first rising ``core_clk`` edge after the edge that loads ``CTRL``, so ``cancelN_valid`` is 0 from the second edge on. The chain aligns again at the first frame marker on both lanes after both bits are set again.
+============================  ==================================================
 
 Register ring
 -------------
@@ -184,7 +194,7 @@ time   [31:0]  RO      0      core cycles since the core reset released, wrappin
 STATUS (0x03)
 ~~~~~~~~~~~~~
 
-The bits are defined in the Aude-PCT specification, Status bits. An event in the same cycle as a clearing write leaves the bit set. A lane_in_reset bit is 1 while the core holds that lane's FIFO read side cleared, and Resets at the ports gives when it clears.
+The bits are defined in the Aude-PCT specification, Status bits. An event in the same cycle as a clearing write leaves the bit set. A lane_in_reset bit is 1 while the core holds that lane's FIFO read side cleared, and Resets at the ports gives when it rises after a lane reset and when it clears.
 
 ========================  =========  ======  =====  ==================================================
 Field                     Bits       Access  Reset  Meaning
@@ -235,11 +245,13 @@ The tables below apply to each chain at its base B. Fields are read at the chain
 START_POS (B+0x00)
 ''''''''''''''''''
 
-=========  ======  ======  =====  ===========================================
+=========  ======  ======  =====  ==================================================
 Field      Bits    Access  Reset  Meaning
-=========  ======  ======  =====  ===========================================
-start_pos  [31:0]  RW      0      window position at the start, 10.22 samples
-=========  ======  ======  =====  ===========================================
+=========  ======  ======  =====  ==================================================
+start_pos  [31:0]  RW      0      window position at the start, 10.22 samples, applied clamped to at least 0x00400000 (one sample)
+=========  ======  ======  =====  ==================================================
+
+The register reads back the value written, as ``STEP``, ``FREQ`` and ``RATE`` do, and the clamp applies wherever the chain reads it: in the start condition, for the start slot's Farrow addresses and as the value that ``POS`` takes at the start. A value below one sample therefore starts the chain at exactly one sample once 4 samples have been written. The clamp keeps the Farrow reads inside words written since the core reset, and it does not cover the lag engine's reads, which the written count does not hold back. For them the host keeps int(pos) + lag_base at 0 or above during the first 1,024 samples after a core reset while ``lag_en`` is set, which at the reset lag_base of −128 is a position of at least 128 samples. Otherwise the lag power is undefined (Aude-PCT specification, Lag engine).
 
 STEP (B+0x01)
 '''''''''''''
@@ -247,7 +259,7 @@ STEP (B+0x01)
 =====  ======  ======  ==========  ==================================================
 Field  Bits    Access  Reset       Meaning
 =====  ======  ======  ==========  ==================================================
-step   [31:0]  RW      0x00400000  unsigned timing step, 10.22 samples per slot, also the base of each Kalman step and of host steering
+step   [31:0]  RW      0x00400000  unsigned timing step, 10.22 samples per slot, also the base of each Kalman step and of host steering, applied clamped to 0x003FC000 .. 0x00404000
 =====  ======  ======  ==========  ==================================================
 
 FREQ (B+0x02)
@@ -256,7 +268,7 @@ FREQ (B+0x02)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-freq   [31:0]  RW      0      signed frequency, 2^-32 cycle per slot, also used by host steering
+freq   [31:0]  RW      0      signed frequency, 2^-32 cycle per slot, also used by host steering, applied clamped to −2^28 .. 2^28 − 1
 =====  ======  ======  =====  ==================================================
 
 RATE (B+0x03)
@@ -265,7 +277,7 @@ RATE (B+0x03)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-rate   [31:0]  RW      0      signed frequency rate, 2^-48 cycle per slot squared, also the base of each Kalman rate and of host steering
+rate   [31:0]  RW      0      signed frequency rate, 2^-48 cycle per slot squared, also the base of each Kalman rate and of host steering, applied clamped to −2^24 .. 2^24 − 1
 =====  ======  ======  =====  ==================================================
 
 DUMP_CFG (B+0x04)
@@ -348,7 +360,7 @@ POS (B+0x10)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-pos    [31:0]  RO      0      position used in the last dump boundary slot, after its steering, 10.22 (``START_POS`` until the first boundary)
+pos    [31:0]  RO      0      position used in the last dump boundary slot, after its steering, 10.22 (``START_POS`` as clamped until the first boundary)
 =====  ======  ======  =====  ==================================================
 
 ACT_STEP (B+0x11)
@@ -543,9 +555,9 @@ The block leaves the following to the host, and its behaviour is specified only 
 * Frames for the node start at least 16 ``ring_clk`` cycles apart (byte 0 to byte 0). A frame that follows a ``LAG_DATA`` read starts at least 20 cycles after it, or the host checks accepted in the returning byte 1 and repeats a refused frame. The worst case of a ``LAG_DATA`` handshake (2L + 14 core cycles in the lag engine and a late sample at each synchroniser) leaves the node idle 17 cycles after byte 0 of the read.
 * The ``KF_*`` registers of a chain are written only while its ``chain_en`` is 0. The Kalman engine reads them during every update, so a write to a running chain takes effect at whatever step of an update reads the register next. The reference model reads them once at the chain start.
 * ``LANEn_DESKEW`` is written only while ``lane_en[n]`` is 0. The deskews of the two lanes of a chain bring their frame markers within one sample of each other at the aligner. A skew of one sample either way aligns at every lane phase, and a larger one can leave the chain unaligned.
-* A chain is enabled only once at least int(``START_POS``) + 4 samples of its reference have been written. A start at exactly int(``START_POS``) + 3 written samples has a window delay of 3 and sets ``STATUS.underrun``.
+* A chain is enabled only once at least int(``START_POS``) + 4 samples of its reference have been written, 5 for a ``START_POS`` below one sample. A start at exactly int(``START_POS``) + 3 written samples (4 below one sample) has a window delay of 3 and sets ``STATUS.underrun``.
 * ``START_POS`` is written only while ``chain_en`` of its chain is 0. The start threshold is taken from a register of it, so a write within one cycle of a start slot would use the old value.
-* ``START_POS`` is at least one sample (0x00400000). A smaller value can make the start slot read one unwritten window word (Aude-PCT specification, Reference ingress and window).
+* While ``lag_en`` is set, the lag engine's condition on int(pos) + lag_base in the first 1,024 samples after a core reset, given with ``START_POS``, is kept. The clamp of ``START_POS`` to one sample covers only the Farrow reads.
 
 Requests that meet
 ------------------
@@ -590,8 +602,8 @@ Case                                                   Outcome
 first reference beat after a core reset                ``ref_tready`` and TIME become 1 at the third rising ``core_clk`` edge. A beat offered in the next cycle transfers at the fourth edge (TIME 1) and is sample 0 of its chain, written to window address 0.
 first canceller beat after a core reset                None until the host enables the chain and its lanes and the chain starts.
 first lane word after a core reset                     ``lane_en`` is 0 after the reset. Once the host sets ``lane_en[N]``, the first word written into the FIFO is the one sampled at the fourth, or after a late synchroniser sample the fifth, rising ``laneN_clk`` edge after the core edge that loads ``CTRL``.
-``STATUS.lane_in_reset`` after a core or lane reset    The bit is 1 from the assertion. It clears 14 to 18 core cycles after the later release while the lane clock runs, or up to 4 cycles later after late synchroniser samples.
-ring access in flight when ``core_rst_n`` is asserted  Dropped. A write not yet performed is lost, and one already performed is overwritten by the reset. The next accepted read returns rdata_valid = 0. This includes a frame whose byte 1 reached the node before the node saw the reset, which can be reported accepted.
+``STATUS.lane_in_reset`` after a core or lane reset    After ``core_rst_n`` falls the bit is 1 at once. After ``laneN_rst_n`` falls it rises at the third rising ``core_clk`` edge, or the fourth after a late synchroniser sample, because the core sees the cleared write side through a two-flop synchroniser whose reset value is 1. A ``STATUS`` read performed before that edge still returns the bit as it was, 0 for a lane that was running. The bit clears 14 to 18 core cycles after the later release while the lane clock runs, or up to 4 cycles later after late synchroniser samples.
+ring access in flight when ``core_rst_n`` is asserted  Dropped. A write not yet performed is lost, and one already performed is overwritten by the reset. The next accepted read returns rdata_valid = 0. This includes a frame whose byte 1 reached the node before the node saw the reset, which can be reported accepted. A read that the core has already acknowledged is the exception. Its completion edge is the rising ``ring_clk`` edge at which the node would take the read data and set read_data_valid. When ``core_rst_n`` falls within two ``ring_clk`` periods before that edge, or three after a late synchroniser sample, either outcome is correct: the read is dropped as above, or it completes and the first accepted read after the reset returns the data that the core read before the reset, with rdata_valid = 1.
 core reset with no ring access in flight               The node keeps the data of its last read. If the last accepted access before the reset was a read that completed, the first accepted read after the reset returns that data with rdata_valid = 1.
 first ring frame after a core reset                    The core becomes ready for the node at the fifth rising ``core_clk`` edge after ``core_rst_n`` rises. A frame for the node whose byte 1 is sampled at the fourth rising ``ring_clk`` edge after that core edge, or later, is accepted, and at the third either outcome is correct. Earlier frames for the node are refused, and other frames pass.
 ``ring_rst_n`` asserted                                ``ring_out_data`` and ``ring_out_frame`` fall to 0, and the bytes of a frame passing through are lost. Registers keep their values.

@@ -131,7 +131,7 @@ Chain alignment
 * WAIT_FILL. When both FIFOs hold at least two words, the pair is popped at the next slot start and the state becomes ALIGNED.
 * ALIGNED. One pair is popped at each slot start and delivered as ``rx_valid`` with ``rx_i``, ``rx_q`` and ``rx_frame``.
 
-The pair is popped in the last cycle of a slot, and ``rx_valid`` is high in the first cycle of the next slot, which is the slot of that pair. In ALIGNED, a pop with either FIFO empty, a popped pair whose frame bits differ and a push into a full FIFO are slips. A slip increments the chain's 16-bit saturating ``SLIPS`` count, sets ``STATUS.slip``, flushes both FIFOs and returns to UNALIGNED, and a pair whose frame bits differ is not delivered. A push into a full FIFO in UNALIGNED or WAIT_FILL flushes both FIFOs and returns to UNALIGNED without counting a slip. Either lane in reset, or ``lane_en`` of either lane at 0, holds the chain UNALIGNED with both FIFOs empty.
+The pair is popped in the last cycle of a slot, and ``rx_valid`` is high in the first cycle of the next slot, which is the slot of that pair. In ALIGNED, a pop with either FIFO empty, a popped pair whose frame bits differ and a push into a full FIFO are slips. A slip increments the chain's 16-bit saturating ``SLIPS`` count, sets ``STATUS.slip``, flushes both FIFOs and returns to UNALIGNED, and a pair whose frame bits differ is not delivered. A push into a full FIFO in UNALIGNED or WAIT_FILL flushes both FIFOs and returns to UNALIGNED without counting a slip. Either lane in reset, or ``lane_en`` of either lane at 0, holds the chain UNALIGNED with both FIFOs empty. Every exit from ALIGNED starts the canceller's hold-off (see Canceller stream).
 
 The two words of one lane arrive three core cycles apart at a phase that changes by less than a cycle, so popping at slot starts after a fill of two keeps one to three words in each FIFO. After alignment each lane can drift by less than one sample period (25 ns) either way from its phase at alignment before the aligner slips. An I and Q frame-marker skew of up to one sample either way aligns at every lane phase. The deskew trims a fixed difference between the lanes, and it must bring the two lanes of a chain within one sample of each other at the aligner.
 
@@ -143,10 +143,10 @@ Each aligner FIFO holds 0 to 4 words, and no input sequence brings its count to 
 Chain start and dumps
 ---------------------
 
-A chain is running from its start slot until ``CTRL.chain_en[c]`` is cleared. It starts in the first slot in which ``chain_en[c]`` is 1, the aligner delivers a pair whose frame bit is 1, and the chain's written count is at least int(``START_POS``) + 3. That slot is slot n = 0 and its pair is rx[0]. At the start:
+A chain is running from its start slot until ``CTRL.chain_en[c]`` is cleared. It starts in the first slot in which ``chain_en[c]`` is 1, the aligner delivers a pair whose frame bit is 1, and the chain's written count is at least int(clamp_start(``START_POS``)) + 3. That slot is slot n = 0 and its pair is rx[0]. At the start:
 
-* pos = ``START_POS``, step = clamp_step(``STEP``), F = clamp_freq(``FREQ``), Ffrac = 0, rate = clamp_rate(``RATE``), phase = 0
-* ``POS`` takes ``START_POS``, because the start counts as a boundary for it
+* pos = clamp_start(``START_POS``), step = clamp_step(``STEP``), F = clamp_freq(``FREQ``), Ffrac = 0, rate = clamp_rate(``RATE``), phase = 0
+* ``POS`` takes clamp_start(``START_POS``), because the start counts as a boundary for it
 * the chain's Kalman state is reset (see Kalman update)
 * the lag engine begins pass 0 of a new group, and the dump count is 0
 * ``DUMP_CFG.dump_log2`` is latched, and the dump length holds until the next start
@@ -169,12 +169,12 @@ The window delay is (wptr − int(pos)) mod 1024, with wptr as it stands in the 
 
 The modulator changes a chain's coarse delay only by pausing that chain's beats or by sending them in a burst, as one contiguous sample sequence. The read position is absolute in the window and continues undisturbed. A pause of P samples therefore lowers the window delay by P, and a burst of B extra samples raises it by B, while the tracked echo delay stays where it was. The operating delay is 512 samples. One pause or burst moves the delay by at most 256 samples, and the modulator keeps the delay within 256 to 768 samples. This leaves 252 samples of margin to each Farrow limit, and keeps the lag engine's reads inside written samples (see Lag engine). Within these limits the read position, the replica, the dump results and the lag words are exactly as without the change, and only ``DELAY`` and ``WPTR`` show it. A burst runs at up to one beat per cycle, shared by both chains.
 
-A chain starts only once int(``START_POS``) + 3 samples have been written. A start at exactly that count gives a window delay of 3 in the start slot and sets ``STATUS.underrun[c]``, so a start without the flag needs one sample more. The start condition covers the position and the Farrow span ahead of it, but not the sample k−1 behind it. ``START_POS`` must therefore be at least one sample (0x00400000). With int(``START_POS``) = 0 the first read of k−1 takes window address 1,023, which is not written until 1,024 samples have been written since the core reset, so the start slot reads one unwritten word. The RTL does not guard against this.
+A chain starts only once int(clamp_start(``START_POS``)) + 3 samples have been written. A start at exactly that count gives a window delay of 3 in the start slot and sets ``STATUS.underrun[c]``, so a start without the flag needs one sample more. The start condition covers the position and the Farrow span ahead of it, and the clamp covers the sample k−1 behind it. With an integer part of 0, the first read of k−1 would take window address 1,023, which is not written until 1,024 samples have been written since the core reset. A ``START_POS`` below one sample (0x00400000) is therefore read as exactly one sample wherever the chain reads it: in the start condition, for the start slot's Farrow addresses and as the pos and ``POS`` of the start. Such a value starts the chain at one sample once 4 samples have been written, and no value of ``START_POS`` makes a Farrow read of a word not written since the core reset. The register reads back the value written, as ``STEP``, ``FREQ`` and ``RATE`` do. The clamp does not hold back the lag engine's reads, which have a condition of their own (see Lag engine).
 
 Timing accumulator and Farrow
 -----------------------------
 
-pos and step are 32-bit unsigned numbers in 10.22 format, with pos[31:22] the window address and pos[21:0] the fraction. In each running slot the boundary actions are done first (see Steering application), then pos(n) is used, and then pos(n+1) = (pos(n) + step) mod 2^32. clamp_step limits step to 0x003FC000 to 0x00404000, which is 1 ± 1/256 samples per slot.
+pos and step are 32-bit unsigned numbers in 10.22 format, with pos[31:22] the window address and pos[21:0] the fraction. In each running slot the boundary actions are done first (see Steering application), then pos(n) is used, and then pos(n+1) = (pos(n) + step) mod 2^32. clamp_step limits step to 0x003FC000 to 0x00404000, which is 1 ± 1/256 samples per slot. clamp_start raises a value below one sample (0x00400000) to exactly one sample and leaves any other value unchanged.
 
 With k = pos[31:22] and m = pos[21:10] (12 bits), the samples are xm1 = w[k−1], x0 = w[k], x1 = w[k+1] and x2 = w[k+2], with addresses mod 1024. For each 16-bit signed component, I and Q::
 
@@ -188,7 +188,7 @@ With k = pos[31:22] and m = pos[21:10] (12 bits), the samples are xm1 = w[k−1]
 
 This is the cubic Hermite interpolator in Farrow form. ">>>" is an arithmetic shift that rounds toward minus infinity, and satN saturates to N-bit two's complement. A chain gives no output before it starts.
 
-With s the first cycle of a slot, the window is read at s+1 for k−1 and k and at s+2 for k+1 and k+2, and the interpolated sample of the slot is ready at s+11. The start slot takes its addresses from ``START_POS`` directly.
+With s the first cycle of a slot, the window is read at s+1 for k−1 and k and at s+2 for k+1 and k+2, and the interpolated sample of the slot is ready at s+11. The start slot takes its addresses from clamp_start(``START_POS``) directly.
 
 NCO and rotators
 ----------------
@@ -348,14 +348,33 @@ The scaling fits a group of 16 sweeps into 32 bits. Each accumulator stays below
 
 ``DUMP_CFG[31:28]`` sets the sweeps per group (0 means 16), and the engine takes it at pass 0 of each sweep. During the last sweep of a group the engine tracks the largest final word, and only a strictly greater word replaces the candidate. The lowest lag thus wins a tie. At the end of each group it writes the lag number to ``PEAK[7:0]`` and the word to ``PEAK_POWER``, increments the group count in ``PEAK[31:16]`` and sets ``STATUS.group_done[c]``, 3 cycles after the group's last SRAM write. The next sweep begins a new group. ``PEAK_POWER`` is therefore the final word of the peak lag, which is the sum of that lag's powers over the sweeps of that group only.
 
-A reference read is registered, issued to port A one or two cycles later in a cycle without a write to its bank, and answered two cycles after the issue. The reads are not held back by the written count. The newest word of a pass lies lag_base + pL + L − 1 samples ahead of the tracked position int(pos(n0)) + j, which in the last pass of a sweep is R = lag_base + L·ceil(256 / L) − 1 samples. At L = 6 that is lag_base + 257, or 129 samples with lag_base at −128. At the lowest step the position falls behind the reads by up to ceil((N − 1) / 256) samples over a dump, 16 at N = 4,096. A full sweep therefore needs a window delay of at least R + 17 = 146 samples with 4,096-slot dumps and R + 2 = 131 samples with 256-slot dumps, at the reset lag_base. The oldest word read lies lag_base + L − 1 samples from int(pos(n0)) + j, 123 samples behind it at L = 6 and the reset lag_base, and the window delay must stay below about 870 samples so that this word is not yet overwritten. The operating range of 256 to 768 samples meets both ends. In the first 1,024 samples after a core reset, int(pos) + lag_base must also not fall below 0. Lag power outside these conditions is undefined.
+A reference read is registered, issued to port A one or two cycles later in a cycle without a write to its bank, and answered two cycles after the issue. The reads are not held back by the written count. The newest word of a pass lies lag_base + pL + L − 1 samples ahead of the tracked position int(pos(n0)) + j, which in the last pass of a sweep is R = lag_base + L·ceil(256 / L) − 1 samples. At L = 6 that is lag_base + 257, or 129 samples with lag_base at −128. At the lowest step the position falls behind the reads by up to ceil((N − 1) / 256) samples over a dump, 16 at N = 4,096. A full sweep therefore needs a window delay of at least R + 17 = 146 samples with 4,096-slot dumps and R + 2 = 131 samples with 256-slot dumps, at the reset lag_base. The oldest word read lies lag_base + L − 1 samples from int(pos(n0)) + j, 123 samples behind it at L = 6 and the reset lag_base, and the window delay must stay below about 870 samples so that this word is not yet overwritten. The operating range of 256 to 768 samples meets both ends. In the first 1,024 samples after a core reset, int(pos) + lag_base must also not fall below 0, which at the reset lag_base of −128 needs a position of at least 128 samples. The ``START_POS`` clamp does not cover this. With ``START_POS`` = 0 and ``lag_en`` set, the chain starts at one sample with 4 samples written, and at the reset lag_base pass 0 reads window address 902 + j in slot j (base 897 at L = 6), for j = 0 to 121, while only 4 + j samples have been written. Lag power outside these conditions is undefined.
 
 A ring read of ``LAG_DATA`` returns the word at ``LAG_ADDR`` and then increments ``LAG_ADDR`` mod 256. It does not start while a pass is closing, from the close to the last SRAM write, and is never served inside a read-modify-write. It answers 4 cycles after its request when no pass is closing, and at most 2L + 14 cycles (26 at L = 6) after it. A word not written since reset reads as the SRAM holds it, which is undefined.
 
 Canceller stream
 ----------------
 
-``cancel_out`` sends each beat of its chain as ``cancelN_valid`` high for one cycle with ``cancelN_data`` = {rx I, rx Q, replica I, replica Q}. The beat of the slot whose first cycle is s leaves with ``cancelN_valid`` high in cycle s+15, so in steady state the beats of a chain are three cycles apart. Valid is 0 during the core reset, before the chain starts, and while the chain's lanes are unaligned or in reset. A beat still in the datapath when the chain loses alignment or ``chain_en`` is cleared is dropped. The data holds its last value between beats and is 0 after reset. The stream has no ready, and the canceller must take every beat.
+``cancel_out`` sends each beat of its chain as ``cancelN_valid`` high for one cycle with ``cancelN_data`` = {rx I, rx Q, replica I, replica Q}. The beat of the slot whose first cycle is s leaves with ``cancelN_valid`` high in cycle s+15, so in steady state the beats of a chain are three cycles apart. Valid is 0 during the core reset, before the chain starts, and while the chain's lanes are unaligned or in reset. A beat still in the datapath when ``chain_en`` is cleared is dropped, because the datapath's pulses are qualified by running, and a beat still in the datapath when the chain loses alignment is dropped by the hold-off below. The data holds its last value between beats and is 0 after reset. The stream has no ready, and the canceller must take every beat.
+
+Hold-off after alignment loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let L be the first cycle in which the chain's aligned flag (``STATUS.aligned``) is 0 after the aligner leaves ALIGNED, whether by a slip, a lane reset or a cleared ``lane_en``. ``cancel_out`` drops every beat that reaches it in cycles L to L + D − 1, with D = 15, so that no beat of a slot from before the loss leaves, even when the chain aligns again within the depth of the datapath. Each ``cancel_out`` holds a copy of the aligned flag one cycle late and a 4-bit down-counter, both cleared by the core reset. The counter is loaded with D − 1 = 14 at the end of cycle L, in which the flag is 0 and its copy 1, and it counts down to 0. A beat is sent only in a cycle in which the flag is 1 and the counter is 0. A loss during a count reloads the counter. It is loaded only at the loss and not again while the chain stays unaligned, because a count running from the realignment would drop the first new beat.
+
+D follows from the datapath as built. A beat reaches ``cancel_out`` 14 cycles after the first cycle s of its slot:
+
+==================================================================  ============================================
+Step                                                                Cycle
+==================================================================  ============================================
+aligner pops the pair                                               s − 1, the last cycle of the slot before
+``rx_valid``, slot tag into stage 0 of the rotator's slot pipeline  s, loaded at its end
+slot pipeline stages 1 to 4, one step at each slot's first cycle    loaded at the ends of s+3, s+6, s+9 and s+12
+beat pulse from stage 4, loaded in the slot's second cycle          s + 14, at ``cancel_out``
+``cancelN_valid``                                                   s + 15
+==================================================================  ============================================
+
+The aligner decides a loss in cycle L − 1 and loads UNALIGNED at its end, and it delivers no pair in that cycle. The last pair from before the loss is therefore popped in cycle L − 2 at the latest, its slot begins in cycle L − 1, and its beat reaches ``cancel_out`` by cycle L + 13. The loss flushes both FIFOs, so the first word of each lane is pushed in cycle L at the soonest, and the aligner reaches WAIT_FILL in cycle L + 2. The second word of a lane follows three cycles after the first, or two after a late synchroniser sample in the lane receiver. The earliest pop of a new pair is therefore in cycle L + 3, its slot begins in cycle L + 4, and its beat reaches ``cancel_out`` in cycle L + 18 (L + 19 when the words are three cycles apart). Any D from 14 to 18 drops every stale beat and no new one. D = 15 is the depth from a slot's first cycle to its beat on the port. It leaves one cycle of margin against the last stale beat and three against the first new one, and its counter load of 14 fits in 4 bits.
 
 Register ring
 -------------
@@ -372,12 +391,12 @@ Each domain has an active-low asynchronous reset pin, synchronised in that domai
 ==============  ==============================================================================================================
 Reset alone     Effect
 ==============  ==============================================================================================================
-core_rst_n      Every core register takes its reset value, including the configuration, TIME, the window write pointers and written counts, the chain and Kalman state, the status and the lane overflow counts. ``ref_tready``, ``cancel0_valid`` and ``cancel1_valid`` are 0. The lane FIFO read sides are cleared at once, and each write side is cleared when its lane sees the read side not ready. An access in flight on the ring is dropped, and the node refuses frames until the core reports ready again. SRAM contents are kept but count as unwritten. The node keeps the data of its last completed read.
+core_rst_n      Every core register takes its reset value, including the configuration, TIME, the window write pointers and written counts, the chain and Kalman state, the status and the lane overflow counts. ``ref_tready``, ``cancel0_valid`` and ``cancel1_valid`` are 0. The lane FIFO read sides are cleared at once, and each write side is cleared when its lane sees the read side not ready. An access in flight on the ring is dropped, except that a read whose acknowledge has already reached the node's synchronisers can still complete with the data the core read before the reset (Aude-PCT interface, Resets at the ports). The node refuses frames until the core reports ready again. SRAM contents are kept but count as unwritten. The node keeps the data of its last completed read.
 ring_rst_n      The ring node and its side of the handshake are cleared, and ``ring_out_data`` and ``ring_out_frame`` are 0. Registers keep their values and the core runs on. An access whose request the core has seen completes once, and otherwise it is not performed. The held read data is lost.
 laneN_rst_n     The lane's write side is cleared at once, and the core clears its read side when it sees the write side not ready. The FIFO is empty, and the lane's overflow count is kept. The chain is held UNALIGNED and its canceller stream stops, including beats still in the datapath. The chain stays running, its timing accumulator and NCO advance, its dumps are timed and invalid, and its Kalman updates are predictions only. The window keeps draining, and the other chain is not affected. The chain resumes at the next frame marker on both its lanes after the release.
 ==============  ==============================================================================================================
 
-The lane FIFO is cleared as a whole when either its lane or the core is in reset. The core's read side sends a ready level to the lane, and the lane's write side sends one back, each through a two-flop synchroniser. A core reset clears the read side and its ready level. The lane clears its write side when it sees that level low and reports the cleared write side back, and the core makes its read side ready only after that report. A lane reset clears the write side and its ready level, and the core clears its read side when it sees that level low. Both pointers therefore leave reset together, and a core reset reaches every lane however short it is. ``STATUS.lane_in_reset`` is 1 while the core holds a read side cleared, which covers both resets and the handshake cycles after them.
+The lane FIFO is cleared as a whole when either its lane or the core is in reset. The core's read side sends a ready level to the lane, and the lane's write side sends one back, each through a two-flop synchroniser. A core reset clears the read side and its ready level. The lane clears its write side when it sees that level low and reports the cleared write side back, and the core makes its read side ready only after that report. A lane reset clears the write side and its ready level, and the core clears its read side when it sees that level low. Both pointers therefore leave reset together, and a core reset reaches every lane however short it is. ``STATUS.lane_in_reset`` is 1 while the core holds a read side cleared, which covers both resets and the handshake cycles after them. After a lane reset alone the bit rises only once the core has seen the cleared write side through its synchroniser, a few cycles after the assertion (Aude-PCT interface, Resets at the ports).
 
 The ring node works the same way. After a core reset the core takes no access until the node has answered with its own ready level low and no request is raised, so an access accepted before the reset is dropped and never performed. The core then raises its ready level, and the node accepts frames once it sees it. A ring reset withdraws the node's request. An access the core has already started completes once, and the core lowers its ready level until it has, so the node refuses frames until that access is finished. A started register access therefore always finishes, and the address and data it uses are never cleared under it. The cycle-level outcome of an access at each reset boundary is given in the Aude-PCT interface, Resets at the ports.
 

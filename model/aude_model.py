@@ -6,6 +6,7 @@ MASK32 = 0xFFFFFFFF
 LAG_COUNT = 256
 STEP_MIN = 0x003FC000
 STEP_MAX = 0x00404000
+START_MIN = 0x00400000
 
 
 # integer helpers
@@ -42,6 +43,16 @@ def clamp_freq(value):
 
 def clamp_rate(value):
     return clamp(value, -(1 << 24), (1 << 24) - 1)
+
+
+def clamp_start(value):
+    """START_POS as the chain reads it: a value below one sample is taken as exactly one sample."""
+    return max(value & MASK32, START_MIN)
+
+
+def start_count(start_pos):
+    """Samples written since the core reset that a start needs, at the least."""
+    return (clamp_start(start_pos) >> 22) + 3
 
 
 # sine and cosine
@@ -386,16 +397,17 @@ class ChainModel:
     """Slot-level model of one running chain.
 
     reference[m] is the reference sample (i, q) of stream index m, held at window address
-    m mod 1024. reference_start is the stream index at address int(START_POS) when the chain
-    starts, so reference_start % 1024 must equal START_POS >> 22. Slot 0 is the start slot.
+    m mod 1024. START_POS is clamped to one sample first, and reference_start is the stream index
+    at address int(START_POS) when the chain starts, so reference_start % 1024 must equal the
+    clamped START_POS >> 22. Slot 0 is the start slot.
     Call step(rx) once per running slot with the delivered 12-bit pair or None."""
 
     def __init__(self, config, reference, reference_start, trace=False):
         self.config = config
         self.reference = [(int(v[0]), int(v[1])) for v in reference]
-        start_pos = config.start_pos & MASK32
+        start_pos = clamp_start(config.start_pos)
         if reference_start % 1024 != start_pos >> 22:
-            raise ValueError("reference_start must sit at window address START_POS[31:22]")
+            raise ValueError("reference_start must sit at window address START_POS[31:22], after the clamp")
 
         # STEP is unsigned, FREQ and RATE signed, each clamped over its full 32 bits
         self.step_reg = config.step & MASK32

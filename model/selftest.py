@@ -10,9 +10,9 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from aude_model import (SINE_TABLE, ChainConfig, ChainModel, correlate, delay_error, derotate,
+from aude_model import (SINE_TABLE, ChainConfig, ChainModel, clamp_start, correlate, delay_error, derotate,
                         dump_cfg_word, farrow, kalman_block, kf_div, kf_mul, lag_power, lag_sums,
-                        nco_sincos, phase_error, position_to_start, replica, sat24, steering)
+                        nco_sincos, phase_error, position_to_start, replica, sat24, start_count, steering)
 from stimulus import make_echo, make_reference
 
 failures = []
@@ -260,6 +260,28 @@ def open_loop():
           model.dumps[2].upos == (300 << 22) + (1 << 20) + 256 * 0x00400000 + 256 * 0x00400100)
 
 
+def start_clamp():
+    check("START_POS clamp and start count",
+          [clamp_start(v) for v in (0, 0x00200000, 0x003FFFFF, 0x00400000, 0x02000000)]
+          == [0x00400000, 0x00400000, 0x00400000, 0x00400000, 0x02000000]
+          and [start_count(v) for v in (0, 0x003FFFFF, 0x00400000, 0x00600000, 0x02000000)] == [4, 4, 4, 4, 11])
+
+    # a start below one sample reads stream indices 0 to 3 and reports one sample in POS
+    reference = make_reference(2000, 13)
+    below = ChainModel(ChainConfig(start_pos=0x00200000), reference, 1, trace=True).run([(0, 0)] * 512)
+    exact = ChainModel(ChainConfig(start_pos=0x00400000), reference, 1, trace=True).run([(0, 0)] * 512)
+    check("a start below one sample runs as a start at one sample",
+          below.dumps[0].pos == 0x00400000 and below.dumps[0].upos == 1 << 22
+          and [s.rep for s in below.trace] == [s.rep for s in exact.trace]
+          and [d.pos for d in below.dumps] == [d.pos for d in exact.dumps])
+    try:
+        ChainModel(ChainConfig(start_pos=0), reference, 0)
+        refused = False
+    except ValueError:
+        refused = True
+    check("reference_start is checked against the clamped START_POS", refused)
+
+
 def throughput():
     reference = make_reference(40000, 11)
     rx = make_echo(reference, 40000, 500.0, doppler=1e-5, amplitude=0.08, noise=20.0, seed=12)
@@ -285,6 +307,7 @@ def main():
     open_loop()
     closed_loop()
     lag_sweep()
+    start_clamp()
     throughput()
     print(f"{len(failures)} failed, {time.perf_counter() - begin:.1f} s")
     return 1 if failures else 0

@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--out", default="build/four_state")
     parser.add_argument("--rtl", default="rtl", help="RTL folder, for a modified copy")
     parser.add_argument("--bad-input", action="store_true", help="run on a copy with one control reset removed")
+    parser.add_argument("--start-pos", type=lambda text: int(text, 0), default=None,
+                        help="chain 0's START_POS, for example 0x00200000 for a start below one sample")
     parser.add_argument("--traffic-cycles", type=int, default=4000)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -181,16 +183,24 @@ def main():
     image = out / "four_state.vvp"
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(image), "-s", "four_state_tb", f"-I{out}",
          str(TESTBENCH), *map(str, models), *map(str, files)], out / "iverilog.log", args.timeout)
-    output = run(["vvp", "-n", str(image), f"+traffic_cycles={args.traffic_cycles}"], out / "vvp.log",
-                 args.timeout)
+    plusargs = [f"+traffic_cycles={args.traffic_cycles}"]
+    if args.start_pos is not None:
+        if not 0 <= args.start_pos <= 0xFFFFFFFF:
+            fail(f"START_POS 0x{args.start_pos:x} is not a 32-bit value")
+        plusargs.append(f"+start_pos0={args.start_pos:08x}")
+        print(f"chain 0 starts at START_POS 0x{args.start_pos:08x}")
+    output = run(["vvp", "-n", str(image), *plusargs], out / "vvp.log", args.timeout)
 
     outputs = {}
+    windows = {}
     unknown_registers = {"settle": [], "end": []}
     seen_registers = {"settle": 0, "end": 0}
     done = False
     for line in output.splitlines():
         if match := re.fullmatch(r"OUTPUT (\w+) samples (\d+) unknown (\d+) first (-?[\d.]+)", line):
             outputs[match.group(1)] = (int(match.group(2)), int(match.group(3)), float(match.group(4)))
+        elif match := re.fullmatch(r"WINDOW ([01]) farrow_unwritten (\d+) first (-?[\d.]+) lag_unwritten (\d+)", line):
+            windows[int(match.group(1))] = (int(match.group(2)), float(match.group(3)), int(match.group(4)))
         elif match := re.fullmatch(r"REGISTER (settle|end) (\S+) ([01])", line):
             seen_registers[match.group(1)] += 1
             if match.group(3) == "1":
@@ -221,6 +231,20 @@ def main():
         passed &= verdict == "PASS"
         where = f", first at {first:.3f} ns" if unknown else ""
         print(f"{verdict} output {name}: {samples} beats with valid high, {unknown} unknown{where}")
+
+    # the lag engine's reads are not held back by the written count, and this stimulus keeps the window delay far
+    # below the lag engine's range, so its reads of unwritten words are reported and not judged
+    for chain in [0, 1]:
+        if chain not in windows:
+            print(f"FAIL window {chain}: reads never reported")
+            passed = False
+            continue
+        farrow, first, lag = windows[chain]
+        verdict = "PASS" if farrow == 0 else "FAIL"
+        passed &= verdict == "PASS"
+        where = f", first at {first:.3f} ns" if farrow else ""
+        print(f"{verdict} window {chain}: {farrow} Farrow reads of a word not written since the core reset{where}")
+        print(f"INFO window {chain}: {lag} lag engine reads of a word not written since the core reset")
 
     for stage in ["settle", "end"]:
         if seen_registers[stage] != len(registers):

@@ -160,6 +160,46 @@ module four_state_tb;
     end
   end
 
+  // window reads of words not written since the core reset
+  // A Farrow read in the cycle of the write to its address receives the written word, so the writes of a cycle are
+  // marked before its reads are checked. An unknown read enable or address counts as a read of an unwritten word.
+  logic [1023:0] written [2];
+  int unsigned farrow_unwritten [2];
+  int unsigned lag_unwritten [2];
+  real first_farrow_unwritten [2];
+
+  task automatic watch_window(input int chain, input logic write_enable, input logic [9:0] write_address,
+                              input logic farrow_read, input logic [8:0] even_address, input logic [8:0] odd_address,
+                              input logic lag_issue, input logic [9:0] lag_address);
+    if (write_enable === 1'b1) begin
+      written[chain][write_address] = 1'b1;
+    end
+    if ((farrow_read !== 1'b0) && ((written[chain][{even_address, 1'b0}] !== 1'b1) ||
+                                   (written[chain][{odd_address, 1'b1}] !== 1'b1))) begin
+      if (farrow_unwritten[chain] == 0) begin
+        first_farrow_unwritten[chain] = $realtime;
+      end
+      farrow_unwritten[chain]++;
+    end
+    if ((lag_issue !== 1'b0) && (written[chain][lag_address] !== 1'b1)) begin
+      lag_unwritten[chain]++;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    if (dut.core_rst_sync_n !== 1'b1) begin
+      written[0] = '0;
+      written[1] = '0;
+    end else begin
+      watch_window(0, dut.u_window0.write_enable, dut.u_window0.write_address, dut.u_window0.farrow_read,
+                   dut.u_window0.farrow_even_address, dut.u_window0.farrow_odd_address, dut.u_window0.lag_issue,
+                   dut.u_window0.lag_pending_address);
+      watch_window(1, dut.u_window1.write_enable, dut.u_window1.write_address, dut.u_window1.farrow_read,
+                   dut.u_window1.farrow_even_address, dut.u_window1.farrow_odd_address, dut.u_window1.lag_issue,
+                   dut.u_window1.lag_pending_address);
+    end
+  end
+
   // lane streams
   // Every lane marks the same sample index, so the I and Q lanes of a chain align.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_source
@@ -216,9 +256,12 @@ module four_state_tb;
   localparam logic [31:0] CTRL_ALL = 32'h0000_0F3F;
   localparam logic [31:0] START_POS = 32'h0200_0000;
 
-  // a start position of 8 samples keeps the first Farrow reads inside the written window
+  // a start position of 8 samples keeps the first Farrow reads inside the written window, and +start_pos0 gives
+  // chain 0 another one, such as a start below one sample
+  logic [31:0] start_position_0 = START_POS;
+
   task automatic start_chains();
-    ring_write(8'h20, START_POS);
+    ring_write(8'h20, start_position_0);
     ring_write(8'h60, START_POS);
     ring_write(8'h01, CTRL_ALL);
   endtask
@@ -226,6 +269,7 @@ module four_state_tb;
 
   initial begin
     void'($value$plusargs("traffic_cycles=%d", traffic_cycles));
+    void'($value$plusargs("start_pos0=%h", start_position_0));
 
     #1.0;
     core_rst_n = 1'b0;
@@ -282,6 +326,10 @@ module four_state_tb;
     for (int index = 0; index < OUTPUTS; index++) begin
       $display("OUTPUT %s samples %0d unknown %0d first %0.3f", output_name[index], samples[index], unknowns[index],
                first_unknown[index]);
+    end
+    for (int chain = 0; chain < 2; chain++) begin
+      $display("WINDOW %0d farrow_unwritten %0d first %0.3f lag_unwritten %0d", chain, farrow_unwritten[chain],
+               first_farrow_unwritten[chain], lag_unwritten[chain]);
     end
     $display("DONE %0.3f", $realtime);
     $finish;
