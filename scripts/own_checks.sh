@@ -1,9 +1,12 @@
 #!/bin/sh
 # usage: scripts/own_checks.sh [RESULTS_DIR]
 # runs the project's own checks on the final layout and prints one verdict line each; exits 1 if any fails
+# for release 1.1's ECO: FLOORPLAN_ODB names release 1.0's floorplan database, FOUR_STATE_ARGS the patched RTL and
+# its start below one sample, OWN_CHECKS_LOGS another log folder
 
 results=${1:-build/flow/results/ihp-sg13g2/aude_pct/base}
-logs=build/own_checks
+floorplan_odb=${FLOORPLAN_ODB:-$results/2_floorplan.odb}
+logs=${OWN_CHECKS_LOGS:-build/own_checks}
 mkdir -p "$logs"
 rm -f "$logs"/*.verdict
 
@@ -23,8 +26,8 @@ check() {
 }
 
 spef=$results/6_final.spef
-check floorplan 3600 openroad -python -no_init -no_splash -threads 1 -exit scripts/check_floorplan.py "$results/6_final.odb" "$results/2_floorplan.odb"
-check four_state 3600 python3 scripts/four_state_sim.py --out build/four_state
+check floorplan 3600 openroad -python -no_init -no_splash -threads 1 -exit scripts/check_floorplan.py "$results/6_final.odb" "$floorplan_odb"
+check four_state 3600 python3 scripts/four_state_sim.py --out "$logs/four_state" $FOUR_STATE_ARGS
 check scan_shift 3600 python3 scripts/scan_shift_sim.py --netlist "$results/6_final.v" --chains "$results/scan_chains.txt"
 check gray_bus 3600 env ODB="$results/6_final.odb" SPEF="$spef" openroad -no_init -no_splash -threads 2 -exit scripts/gray_bus.tcl
 check clock_tree_slow 3600 env ODB="$results/6_final.odb" SPEF="$spef" CORNER=slow openroad -no_init -no_splash -threads 2 -exit scripts/clock_tree.tcl
