@@ -1,7 +1,7 @@
 Aude-PCT design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Findings 1 to 10 come from that review and findings 11 to 16 from a second review of the plan. Findings 17, 23 and 24 are weaknesses of the design as built. Findings 18 to 22 come from the review of the clock tree change and the corrected size, held after RTL freeze once the routed runs had shown the depth of the core tree. Each fix is part of the Aude-PCT specification. A finding is closed when the test or run that covers it exists and passes, and open otherwise. Testbench runs are named by their ``+test=`` value.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Findings 1 to 10 come from that review and findings 11 to 16 from a second review of the plan. Findings 17, 23 and 24 are weaknesses of the design as built, and release 1.1 closes 17 and 24. Findings 25 to 29 come from the review of release 1.1 given below the table. Findings 18 to 22 come from the review of the clock tree change and the corrected size, held after RTL freeze once the routed runs had shown the depth of the core tree. Each fix is part of the Aude-PCT specification. A finding is closed when the test or run that covers it exists and passes, and open otherwise. Testbench runs are named by their ``+test=`` value.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +112,9 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - 17
      - With ``START_POS`` below one sample (integer part 0), the first Farrow read of the sample behind the position takes window address 1,023, which has not been written. The start condition checks only the position and the Farrow span ahead of it.
      - minor
-     - None in the RTL yet. The specification makes it a host rule that ``START_POS`` is at least one sample.
-     - none. The testbench and the four-state simulation start every chain at 8 samples or more.
-     - open
+     - Release 1.1 clamps ``START_POS`` to one sample (0x00400000) wherever the chain reads it: the start condition, the start slot's Farrow addresses and the value that ``POS`` takes at the start. A start below one sample then waits for 4 written samples. The register reads back what was written. Release 1.0's RTL keeps the host rule.
+     - ``+test=core_reset`` restarts chain 1 at ``START_POS`` 0x00200000. On release 1.1's RTL it starts on lane sample 64 with 4 samples written, ``POS`` reads 0x00400000 and 1,439 replicas match the bench's own computation. On release 1.0's RTL the run fails, because the chain starts on lane sample 0 with 3 samples written. The four-state simulation with a start of 0x00200000 or 0 passes on release 1.1's RTL with no Farrow read of an unwritten word, and fails on release 1.0's (1,456 of 2,647 ``cancel0_data`` beats unknown, 2,919 Farrow reads of unwritten words).
+     - closed in release 1.1
    * - 18
      - With a binary tree over clusters of 8 and repeaters every 200 um, the core tree had 10 to 12 levels of sg13g2_buf_16 below its clock gates. Routed at the slow corner in run r10, the core clock's insertion delay was 3.963 ns and its skew 1.235 ns, against limits of 2.7 ns and 0.6 ns.
      - serious
@@ -154,8 +154,39 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - 24
      - A slip drops the beats still in the datapath only while the aligner is unaligned when they reach ``cancel_out``. If a frame-marked pair follows the slip at once, the chain is aligned again within the 15 cycles that a beat spends in the datapath, and the last beats from before the slip leave, although the Aude-PCT interface (Canceller stream) says that they do not. With both chain 1 lanes running 181 ps a period fast, the aligner slipped every few hundred slots, and after one slip the beats of lane samples 1,462 to 1,465 were dropped but that of 1,466 left.
      - minor
-     - None in the RTL. A slip needs a lane frequency offset or a wrong deskew, both outside the specification.
-     - none. It was seen with a trial version of ``+test=control`` whose chain 1 lanes ran fast (seed 1). The run as committed keeps every lane frequency-locked, because whether a slip falls just before a frame marker depends on the seed.
-     - open
+     - Release 1.1 adds a hold-off to ``cancel_out``: whenever the aligner leaves ALIGNED (a slip, a lane reset or a cleared ``lane_en``), every beat that reaches ``cancel_out`` in the next 15 cycles is dropped. The Aude-PCT specification (Hold-off after alignment loss) derives the length: stale beats arrive until L + 13 and the first realigned beat at L + 18 at the soonest, so 14 to 18 cycles serve.
+     - stress run ``+test=slip`` of release 1.1's sign-off configuration: 24 slips, each 2 or 3 samples before a frame marker at six lane phases, one lane reset and one cleared ``lane_en``, with chain 1 as a mirrored reference. It passes on release 1.1's RTL and fails on release 1.0's, where the beat of lane sample 1,228 leaves after the slip at sample 1,229. The main bench allows no slip, so a hold-off that is shortened but not removed is caught only by this run, and on the ECO's netlist the fix rests on the equivalence check.
+     - closed in release 1.1
 
-The power grid without Metal5 straps over the cells and the ready handshakes at the resets came after the first review and have had no review of their own yet. The outline derived from the measured area and its keep-out were reviewed with findings 18 to 22.
+   * - 25
+     - The main bench already has the twelve runs that sign-off allows, and every main-bench run fails on a slip, so the directed tests of release 1.1 did not fit. The stress bench does not count at a release, gate-level simulation runs only the main bench, and release 1.0's main bench caught exactly the 26 of 30 mutants that a release needs, so a surviving mutant in the new logic would fail release 1.1.
+     - medium
+     - The start below one sample joins the restart of ``+test=core_reset``, and the slip test is the stress run ``+test=slip`` of release 1.1's configuration. The fix of row 17 is simulated on the ECO's netlist by the gate-level runs, and the fix of row 24 rests there on the equivalence check.
+     - the mutants check on release 1.1's RTL, where the main bench alone catches 26 of 30 and 15 of 20 in control logic (the one mutant drawn in the hold-off, caught by ``+test=lane_reset``); release 1.1's full sign-off run at the release bars.
+     - open until release 1.1's release run
+   * - 26
+     - With ``START_POS`` 0 clamped to one sample and ``lag_en`` set, the chain starts at a written count of 4, and the first lag pass reads window addresses 902 + j (1 − 128 mod 1,024) for j = 0 to 121 while only 4 + j samples are written. Any start below 128 samples does the same at the reset lag_base, so the clamp does not keep every read inside written words.
+     - minor
+     - The clamp is stated for the Farrow reads only. The lag engine keeps its host rule, given beside the clamp in the Aude-PCT interface (``START_POS``): in the first 1,024 samples after a core reset, int(pos) + lag_base does not fall below 0.
+     - the interface manual's ``START_POS`` row; the four-state simulation with a start below one sample, which fails on any Farrow read of an unwritten word and reports the lag engine's reads of unwritten words without failing on them
+     - closed
+   * - 27
+     - Release 1.0's ``ir`` check fed each rail along the whole length of its 34 TopMetal1 straps. A strap is about 16 ohm (0.021 ohm per square over 1,678 um at 2.2 um) and carries about 2.16 mA, so feeding it at its ends alone adds 4.3 mV, 3.5 times the reported 1.23 mV, and 17 mV from one end. The integration notes also gave the whole 3% to the block, while the chip's drop to the block's pins adds to it.
+     - medium
+     - Release 1.1's configuration feeds each rail at the TopVia2 points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch stated in the integration notes, and the notes split the 3% between the block and the chip.
+     - the ``ir`` check of release 1.1's full sign-off run
+     - open until that run
+   * - 28
+     - The core acknowledges a read and the node's first stage samples it at ring edge Ra. If ``core_rst_n`` falls between Ra and Ra + 1, both second stages still load 1, the read completes and the node sets read_data_valid, and the next accepted read returns the data with rdata_valid 1. The interface said that an access in flight at a core reset is dropped, and ``+test=core_reset`` reset 3 to 5 ns after the request, never in this window.
+     - minor
+     - The Aude-PCT interface (Requests that meet) gives both outcomes as correct when the core reset falls within two ring periods before the node's completion edge, three after a late synchroniser sample.
+     - ``+test=core_reset`` sweeps 32 core resets from 0.5 to 6 ring periods after a read's request edge, over plain frames and ``START_POS1`` and ``LAG_DATA1`` reads. Every outcome is one of the two, a reset before the window drops the read and one after it completes it, and no access is replayed. On both RTLs: before the window 6 dropped and 0 completed, in it 5 and 16, after it 0 and 5.
+     - closed
+   * - 29
+     - A lane reset clears write_ready at once, the core sees it through a two-flop synchroniser whose reset value is 1, and ``STATUS.lane_in_reset`` rises at the third core edge, or the fourth after a late sample. A ``STATUS`` read in the first two or three cycles after ``laneN_rst_n`` falls returned 0, where the interface said 1 from the assertion.
+     - minor
+     - The Aude-PCT interface (Requests that meet) gives the rise at the third rising ``core_clk`` edge after ``laneN_rst_n`` falls, or the fourth after a late synchroniser sample.
+     - ``+test=core_reset`` times 20 ``STATUS`` reads against lane resets of each lane, sampling 1 to 5 core edges after the fall. The bit reads 0 after edges 1 and 2 and 1 after edges 3 to 5 (4 of 4 lanes each), on both RTLs. The simulation has no wire delay and never samples late, so the fourth-edge case is accepted but not seen.
+     - closed
+
+Findings 25 to 29 come from a review of the plan for release 1.1 and of the two changes that release 1.0 made after the first review, the power grid without Metal5 straps over the cells and the ready handshakes at the resets. Power-up and release in any order, overlapping and short resets, stopped lane clocks, resets in scan and a frame in the first cycle after each reset were worked through the handshakes, and no other fault was found. No run checks electromigration on the Metal1 rails and the via stacks. The review's estimate from the technology LEF's current limits gives them a wide margin.
