@@ -607,7 +607,7 @@ Power grid and routing
 
 Signals route on Metal1 to Metal5. The grid as built has Metal1 follow-pin rails and TopMetal1 vertical straps over the core, 2.2 um wide at a 75.6 um pitch, and the rails connect directly to the straps. The TopMetal1 straps are the block's VDD and VSS pins, and TopMetal2 is left to the chip. Metal5 horizontal straps, 2.0 um wide at a 20 um pitch, run over the SRAMs only. They cross every macro, join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins (``VDD!`` and ``VDDARRAY!`` both to VDD) and connect up to TopMetal1. The plan had Metal5 straps over the whole core, but the grid generator could not repair the SRAM channels with them, so Metal2 to Metal5 carry no supply over the standard cells. No shape on Metal1 to Metal5 enters the keep-out, and the rows end at its edge.
 
-Static IR drop is at most 3% per rail, measured from the TopMetal1 pins. With no Metal5 straps over the cells, the rails reach the TopMetal1 straps only through the via stacks at their crossings.
+Static IR drop is at most 3% per rail from the chip's supply to the cell and SRAM supply pins. The block's share is 1% (12 mV), from the TopVia2 points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, and the chip keeps 2% for its own grid up to those points. The Aude-PCT integration notes give the TopMetal2 grid that sets the points. With no Metal5 straps over the cells, the rails reach the TopMetal1 straps only through the via stacks at their crossings.
 
 The full sign-off run of release 1.0 (run r14) analysed both rails on its finished database, and both pass; run r12c had read the same figures. Each rail was fed as an ideal supply at its 34 TopMetal1 straps, and the cell powers came from the sign-off power analysis of the workload testbench run at the typical corner, without glitch power. The worst drops, read from the analysis's voltage files, are:
 
@@ -618,7 +618,7 @@ VDD   1.23 mV     0.10%     3% (36 mV)  0.25 mV      (1176.5, 903.4) um, a fill 
 VSS   1.27 mV     0.11%     3% (36 mV)  0.25 mV      (1375.7, 824.0) um, a fill cell in the window block's column gap
 ====  ==========  ========  ==========  ===========  ========================================================
 
-Both worst points lie in the window block's column gap near the centre of the die; the cause of their place was not analysed. Run r09, with the binary clock tree of that run, had read 4.45 mV (0.37%) on VDD and 3.61 mV (0.30%) on VSS, under core clock buffers in the same gap.
+Both worst points lie in the window block's column gap near the centre of the die; the cause of their place was not analysed. These figures leave out the TopMetal1 straps. Fed at the TopVia2 points instead, the same database reads 1.30 mV (0.11%) on VDD and 1.37 mV (0.11%) on VSS (``ir`` check on release 1.0's database rebuilt for release 1.1, byte for byte run r14's). Run r09, with the binary clock tree of that run, had read 4.45 mV (0.37%) on VDD and 3.61 mV (0.30%) on VSS, under core clock buffers in the same gap.
 
 Status bits
 -----------
