@@ -163,13 +163,45 @@ bench:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
-# the whole sign-off from a clean checkout: the layout to GDS, every check of signoff run, the project's own
-# checks, the hand-off views, and one summary of their verdicts. The own checks and the views run beside signoff
-# run, whose last three hours are one single-threaded DRC deck; each step's wall time goes to build/signoff_times.log
+# the whole sign-off from a clean checkout: release 1.0's layout rebuilt to GDS and checked against run r14's, the ECO
+# of release 1.1 on it, every check of signoff run on the ECO's configuration, the project's own checks on the ECO's
+# database, its hand-off views, and one summary of their verdicts. The own checks and the views run beside signoff
+# run, whose longest check is one single-threaded DRC deck; each step's wall time goes to build/signoff_times.log
 SIGNOFF_CORES ?= 12
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: final
+# release 1.0's final database as run r14 built it
+RELEASE_SHA256 = ba623f39fa4cebc990ba352c04783192323c5a1756d585a6323f490ca330b199
+ECO_RESULTS = build/eco/layout
+ECO_FOUR_STATE = --rtl $(ECO_SRC)/rtl --start-pos 0x00200000
+
+.PHONY: release-check signoff-release-1.0
+
+release-check: final
+	@date -u +"%F %T release 1.0 rebuilt" >> build/signoff_times.log
+	@echo "$(RELEASE_SHA256)  $(RESULTS)/6_final.odb" | sha256sum --check --quiet \
+	  && echo "release-check: 6_final.odb equals run r14's ($(RELEASE_SHA256))"
+
+signoff:
+	@mkdir -p build && date -u +"%F %T start" > build/signoff_times.log
+	$(MAKE) --no-print-directory release-check
+	$(MAKE) --no-print-directory eco-layout
+	@date -u +"%F %T eco done, signoff start" >> build/signoff_times.log
+	-{ signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(ECO_CONFIG) > build/signoff_run.log 2>&1; \
+	   date -u +"%F %T signoff run done" >> build/signoff_times.log; } & \
+	 { FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FOUR_STATE_ARGS="$(ECO_FOUR_STATE)" \
+	     scripts/own_checks.sh $(ECO_RESULTS) > build/own_checks.log 2>&1; \
+	   date -u +"%F %T own checks done" >> build/signoff_times.log; \
+	   $(MAKE) --no-print-directory views RESULTS=$(CURDIR)/$(ECO_RESULTS) > build/views.log 2>&1; \
+	   date -u +"%F %T views done" >> build/signoff_times.log; } ; wait
+	@echo "sign-off: $$(tail -n 1 build/signoff_run.log)"
+	@cat build/own_checks.log
+	@echo "hand-off views: $$(tail -n 1 build/views.log)"
+	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/own_checks.log | grep -q "PASS" \
+	  && tail -n 1 build/views.log | grep -q "PASS"
+
+# release 1.0's own sign-off, as run r14 ran it on its rebuilt database
+signoff-release-1.0: final
 	@date -u +"%F %T signoff start" > build/signoff_times.log
 	-{ signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) > build/signoff_run.log 2>&1; \
 	   date -u +"%F %T signoff run done" >> build/signoff_times.log; } & \
@@ -272,3 +304,124 @@ eco-src:
 	$(if $(filter 1,$(ECO_RTL)),patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch)
 	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
 	@echo "eco-src: $(ECO_SRC) with $(if $(filter 1,$(ECO_RTL)),the RTL patch and ,release 1.0's RTL and )the bench patch"
+
+# release 1.1 layout
+# the patched RTL goes through the release's own synthesis into build/eco/flow; the cones that the patch changes
+# are copied into release 1.0's final database in stages under build/eco/layout, each a database of its own that a
+# change of its inputs' content redoes: the patch and placement, the reroute of the changed nets, the release's ECO
+# rounds and the finish. ECO_START names another routed database of the release (its 5_4_routed.odb, say) for a
+# trial run
+ECO_FLOW = build/eco/flow
+ECO_LAYOUT = build/eco/layout
+ECO_STAMPS = $(ECO_LAYOUT)/stamps
+RELEASE_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/aude_pct/base
+ECO_START ?= $(RELEASE_RESULTS)/6_final.odb
+ECO_SYNTH = $(ECO_FLOW)/results/ihp-sg13g2/aude_pct/base/1_2_yosys.v
+ECO_SYNTH_RTL ?= $(ECO_SRC)/rtl/*.sv
+# threads of every ECO step, pinned so that a run repeats exactly
+ECO_LAYOUT_THREADS ?= 4
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_LAYOUT_THREADS) -exit
+
+# a step is redone when the hash of its inputs or its settings changes or its result is missing; each step's wall
+# time goes to $(ECO_LAYOUT)/times.log. Arguments: stamp, inputs, result, command, settings
+define eco_step
+	@mkdir -p $(ECO_STAMPS)
+	@{ sha256sum $(2); echo "settings: $(5)"; } > $(ECO_STAMPS)/$(1).new
+	@if cmp -s $(ECO_STAMPS)/$(1).new $(ECO_STAMPS)/$(1).sha256 && [ -f $(3) ]; then \
+	  rm $(ECO_STAMPS)/$(1).new; echo "$(1): inputs unchanged, $(notdir $(3)) kept"; \
+	else \
+	  rm -f $(ECO_STAMPS)/$(1).sha256 && start=$$(date +%s) && $(4) && \
+	  echo "$$(date -u '+%F %T') $(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LAYOUT)/times.log && \
+	  mv $(ECO_STAMPS)/$(1).new $(ECO_STAMPS)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: eco-synth eco-cones eco-patch eco-route eco-rounds eco-finish eco-check eco-layout
+
+eco-synth:
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_FLOW) RTL_FILES='$(ECO_SYNTH_RTL)' NUM_CORES=$(ECO_LAYOUT_THREADS)
+
+# registers whose cones the patch changes, new registers, and the patch of new cones (scripts/eco_cones.py)
+eco-cones: eco-synth
+	@mkdir -p $(ECO_LAYOUT)/cones
+	$(call eco_step,cones,$(RELEASE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) scripts/eco_cones.py,$(ECO_LAYOUT)/eco.patch,\
+	  TMPDIR=/tmp python3 scripts/eco_cones.py $(RELEASE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) --patch $(ECO_LAYOUT)/eco.patch \
+	    --report $(ECO_LAYOUT)/cones.txt --work $(ECO_LAYOUT)/cones > $(ECO_LAYOUT)/cones.log 2>&1)
+	@grep "^eco_cones\|^changed endpoints by" $(ECO_LAYOUT)/cones.txt
+
+# the new cones, registers, scan and clock connections into a copy of the start database, placed with every
+# released cell locked
+eco-patch: eco-cones
+	$(call eco_step,patch,$(ECO_STAMPS)/cones.sha256 $(ECO_START) $(dir $(ECO_START))scan_chains.txt flow/eco_patch.tcl,\
+	  $(ECO_LAYOUT)/eco_1_patched.odb,\
+	  ECO_IN=$(ECO_START) ECO_PATCH=$(ECO_LAYOUT)/eco.patch ECO_CHAINS_IN=$(dir $(ECO_START))scan_chains.txt \
+	    ECO_CHAINS_OUT=$(ECO_LAYOUT)/scan_chains.txt ECO_NETS=$(ECO_LAYOUT)/eco_1_nets.txt \
+	    ECO_OUT=$(ECO_LAYOUT)/eco_1_patched.odb ECO_THREADS=$(ECO_LAYOUT_THREADS) \
+	    $(ECO_OPENROAD) flow/eco_patch.tcl > $(ECO_LAYOUT)/eco_1_patched.log 2>&1)
+	@grep "^eco_patch: figures" $(ECO_LAYOUT)/eco_1_patched.log
+
+# the changed nets routed again around the kept wires of every other net
+eco-route: eco-patch
+	$(call eco_step,route,$(ECO_STAMPS)/patch.sha256 flow/eco_route.tcl flow/route_layers.tcl,\
+	  $(ECO_LAYOUT)/eco_2_routed.odb,\
+	  ECO_IN=$(ECO_LAYOUT)/eco_1_patched.odb ECO_NETS=$(ECO_LAYOUT)/eco_1_nets.txt \
+	    ECO_OUT=$(ECO_LAYOUT)/eco_2_routed.odb ECO_THREADS=$(ECO_LAYOUT_THREADS) \
+	    $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_LAYOUT)/eco_2_routed.log 2>&1)
+	@grep "^eco_route: .* nets rerouted" $(ECO_LAYOUT)/eco_2_routed.log
+
+# the release's three ECO rounds with its own settings, on extracted parasitics (eco_round above)
+ECO_ROUNDS = eco-round1 eco-round2 eco-round3
+$(ECO_ROUNDS): RESULTS = $(CURDIR)/$(ECO_LAYOUT)
+$(ECO_ROUNDS): BUILD = $(ECO_LAYOUT)
+$(ECO_ROUNDS): STAMPS = $(CURDIR)/$(ECO_STAMPS)
+$(ECO_ROUNDS): ECO_THREADS = $(ECO_LAYOUT_THREADS)
+.PHONY: $(ECO_ROUNDS)
+
+# a round's wall time is logged when it ran
+define eco_timed_round
+	@date +%s > $(ECO_STAMPS)/$(1).start
+	$(call eco_round,$(1),$(2),$(3),$(4),$(5))
+	@if [ $(ECO_STAMPS)/$(1).sha256 -nt $(ECO_STAMPS)/$(1).start ]; then \
+	  echo "$$(date -u '+%F %T') $(1): $$(( $$(date +%s) - $$(cat $(ECO_STAMPS)/$(1).start) )) s" | tee -a $(ECO_LAYOUT)/times.log; fi
+	@grep -E "^eco: (routed|after routing, corner extraction)" -A 3 $(ECO_LAYOUT)/$(1).log | grep -E "^eco:|^worst slack|^tns" || true
+endef
+
+eco-round1: eco-route
+	$(call eco_timed_round,round1,$(ECO_STAMPS)/route.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_2_routed,eco_3_round1,$(ECO_SETTINGS))
+
+# the second round repairs setup by resizing alone: with the release's settings its repair_timing stopped with
+# signal 11 in a buffer removal (rsz::Resizer::stitchTrees) on the ECO's first round
+ECO_LAYOUT_AGAIN_SETTINGS ?= $(ECO_AGAIN_SETTINGS) ECO_SIZE_ONLY=1
+eco-round2: eco-round1
+	$(call eco_timed_round,round2,$(ECO_STAMPS)/round1.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_3_round1,eco_4_round2,$(ECO_LAYOUT_AGAIN_SETTINGS))
+
+eco-round3: eco-round2
+	$(call eco_timed_round,round3,$(ECO_STAMPS)/round2.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_round2,eco_5_round3,$(ECO_LAST_SETTINGS))
+
+eco-rounds: eco-round3
+
+# the finish of the release (the flow's final report, netlist, parasitics and GDS) on the last round's database,
+# with the release's own constraints; the floorplan database is the release's, for the floorplan check
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk MATCH_CELL_FOOTPRINT=0 \
+  WORK_HOME=$(CURDIR)/$(ECO_LAYOUT)/work RESULTS_DIR=$(CURDIR)/$(ECO_LAYOUT) LOG_DIR=$(CURDIR)/$(ECO_LAYOUT)/logs \
+  REPORTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/objects NUM_CORES=$(ECO_LAYOUT_THREADS)
+eco-finish: eco-rounds
+	$(call eco_step,finish,$(ECO_STAMPS)/round3.sha256 $(RELEASE_RESULTS)/5_route.sdc,$(ECO_LAYOUT)/6_final.gds,\
+	  rm -f $(ECO_LAYOUT)/6_* && cp $(ECO_LAYOUT)/eco_5_round3.odb $(ECO_LAYOUT)/5_route.odb && \
+	  cp $(RELEASE_RESULTS)/5_route.sdc $(ECO_LAYOUT)/5_route.sdc && \
+	  cp $(RELEASE_RESULTS)/2_floorplan.odb $(RELEASE_RESULTS)/clock_period.txt $(ECO_LAYOUT)/ && \
+	  $(ECO_ORFS) do-finish do-gds > $(ECO_LAYOUT)/finish.log 2>&1)
+
+# the final netlist against the patched synthesis on every functional endpoint (random vectors and ABC's cec), a
+# quick look ahead of sign-off's equivalence check
+eco-check: eco-finish
+	@mkdir -p $(ECO_LAYOUT)/check
+	TMPDIR=/tmp python3 scripts/eco_cones.py $(ECO_SYNTH) $(ECO_LAYOUT)/6_final.v --check --work $(ECO_LAYOUT)/check \
+	  > $(ECO_LAYOUT)/check.log 2>&1; status=$$?; tail -n 1 $(ECO_LAYOUT)/check.log; exit $$status
+
+# the ECO's figures against the start database
+eco-layout: eco-check
+	openroad -python -no_init -no_splash -threads 1 -exit scripts/eco_figures.py $(ECO_START) $(ECO_LAYOUT)/6_final.odb \
+	  > $(ECO_LAYOUT)/figures.txt 2>&1
+	@grep "^eco figures" $(ECO_LAYOUT)/figures.txt
+	@cat $(ECO_LAYOUT)/times.log

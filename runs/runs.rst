@@ -28,6 +28,7 @@ r13    r12c rebuilt from an empty folder            GDS, full sign-off    +0.14 
 r13b   second round on the drivers' side            GDS, partial run      -0.25       -0.43         +0.05       0           0            1,592,579 + 701,578 um2
 r13c   r13b, third round by resizing alone          GDS, full sign-off    +0.11       0.00          +0.05       0           0            1,592,579 + 701,578 um2
 r14    release 1.0: make signoff, clean checkout    GDS, full sign-off    +0.11       0.00          +0.05       0           0            1,592,579 + 701,578 um2
+r15    release 1.1 ECO on r14, first round          ECO round 1, partial  -0.54       -1.12         -0.02       not kept    0            not measured           
 =====  ===========================================  ====================  ==========  ============  ==========  ==========  ===========  =======================
 
 Overflow is that of a global route, DRC the router's count after detailed routing; neither stage has been run on
@@ -52,4 +53,6 @@ sign-off run's lines (``make signoff`` at commit 75f5c22, ``runs/r12c_eco_detour
 ``drc`` when it was stopped. The r13 figures are its full sign-off run's, on a database byte for byte r12c's; r13b's
 are sign-off's partial run's (``runs/r13_clean_rebuild.rst``) and r13c's those of its full sign-off run (SIGNOFF PASS).
 The r14 figures are those of release 1.0's ``make signoff`` at commit 164a7bd (``runs/r14_release.rst``), on a
-database byte for byte r13c's; ``runs/signoff.csv`` holds the figures that it wrote with ``--record``.
+database byte for byte r13c's; ``runs/signoff.csv`` holds the figures that it wrote with ``--record``. The r15 figures are sign-off's partial run on the first ECO round's database of release 1.1
+(``runs/r15_eco.rst``); its hold figure is the scan-out port hold in ``shift`` at the fast corner (register hold
++0.047 ns), its DRC count the router's after the ECO's reroute, and its area was not measured.

@@ -1,4 +1,4 @@
-include = ["signoff/aude_pct.limits.toml", "signoff/aude_pct_eco_power.toml"]
+include = ["signoff/aude_pct.limits.toml", "signoff/aude_pct_eco_power.toml", "signoff/aude_pct_eco_frozen.toml"]
 design = "designs/aude_pct_eco.json"
 patience = 3
 
@@ -77,3 +77,23 @@ reason = "the program counter holds at OP_END and every jump targets a listed wo
 module = "discriminator"
 text = ["default: angle = 16'd0;"]
 reason = "the CORDIC steps only while the count is at most its last step, 13, so the angle index never reaches 14 or 15"
+
+# the ECO's own bounds, set from the cone comparison of the two syntheses before the layout was changed: 1,632 cells
+# in the new cones (1,809 with their buffers, the 10 new flops and 3 leaf buffers) and 1,593 in the released cones
+# of the 256 changed endpoints; the margins are for the repair of the release's ECO rounds
+[[goal]]
+figure = "cells_added"
+max = 2500
+
+[[goal]]
+figure = "cells_removed"
+max = 1600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5000
+
+# the block's share of the specification's 3%, as the integration notes split it with the chip
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0

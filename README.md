@@ -15,18 +15,42 @@ upper nets in green, and the southwest keep-out hatched.*
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
 notes are in `doc/`; the run records are in `runs/`.
 
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 closes the two weaknesses that release 1.0 left in the design review table, as a functional ECO on release
+1.0's routed layout. A `START_POS` below one sample is now clamped to one sample wherever the chain reads it, so no
+start reads an unwritten window word (row 17). `cancel_out` drops every beat that reaches it in the 15 cycles after
+the aligner leaves ALIGNED, so no stale beat leaves after a slip that a frame marker follows at once (row 24). The
+interface manual also gives both outcomes of a core reset late in a ring read and the rise of
+`STATUS.lane_in_reset` (rows 28 and 29), and sign-off's IR analysis feeds each rail at the TopVia2 points of an
+assumed chip TopMetal2 grid (row 27). Release 1.0's RTL, bench and cases stay as they are: the RTL and bench changes are
+the patches `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy, and release 1.1 has its own
+sign-off configuration, `signoff/aude_pct_eco.toml`, with the locked limits, a [frozen] table against release 1.0's
+database and the ECO's own bounds.
+
+Run r15 (`runs/r15_eco.rst`, at commit 8909428 with the ECO scripts of this commit) rebuilt release 1.0's final
+database byte for byte (SHA-256 ba623f39..., 2 h 58 min) and applied the ECO to it: 256 changed endpoints and
+10 new flops, 1,809 cells added and 1,032 removed, 2,929 nets rerouted with no router violation. On the first ECO
+round's database, sign-off's equivalence check proves the ECO netlist against the resynthesised patched RTL (10,920
+registers) and its rtl check against the patched RTL, and the routing, antenna, crossings, clocks and constraint
+checks pass. Setup (-0.54 ns), one capacitance pin (300.3 fF), the scan-out hold in `shift` at the fast corner
+(-0.017 ns) and two released buffers moved by the round are still open there, and the later rounds, DRC, LVS and
+the rest of sign-off have not been run on the ECO's database. The directed tests fail on release 1.0's RTL and pass
+on the patched RTL (table in the record).
+
 ## Release 1.0
 
 Release 1.0 is commit 164a7bd: the RTL frozen at commit 904e68c and the flow whose defaults build the released
 layout. Its figures come from run r14 (`runs/r14_release.rst`): one `make signoff SIGNOFF_ARGS=--record` in a clean
 checkout of that commit with an empty build folder, which built the block from RTL to GDS (2 h 57 min), ran the whole
 `signoff run`, the project's own checks and the hand-off views (1 h 35 min, beside one another), and ended **SIGNOFF PASS** (29 checks passed; `record` is not applicable in a run that writes the record), with the own checks and the views passing; 4 h 32 min in all.
-`signoff run --release` on the same database ended SIGNOFF PASS as well (30 checks, 47 min with 3 jobs, `runs/r14_release.rst`; at a release of over 10,000 cells the tool runs the kit's main DRC rules and leaves out the extra ones, which the `make signoff` run checked). `runs/signoff.csv` holds r14's recorded figures. Later
-commits change only documents and run records.
+`signoff run --release` on the same database ended SIGNOFF PASS as well (30 checks, 47 min with 3 jobs, `runs/r14_release.rst`; at a release of over 10,000 cells the tool runs the kit's main DRC rules and leaves out the extra ones, which the `make signoff` run checked). `runs/signoff.csv` holds r14's recorded figures. Release 1.0's
+flow files have not changed since, and run r15 rebuilt its final database byte for byte. `make signoff-release-1.0`
+repeats its sign-off; `make signoff` now signs off release 1.1.
 
 ## Targets and results
 
-Every figure below is from run r14 unless the source names another run.
+The table gives release 1.0's figures. Every figure below is from run r14 unless the source names another run.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -57,7 +81,7 @@ Every figure below is from run r14 unless the source names another run.
 ## Status
 
 Closed:
-- specification, interface manual, design review table (24 findings, each with its status and covering test or
+- specification, interface manual, design review table (29 findings, each with its status and covering test or
   run) and integration notes with the pin table from the built LEF (`doc/`);
 - reference model, RTL with `LAGS_PER_PASS` = 6 frozen at commit 904e68c, the self-checking top-level testbench
   (twelve runs) and the error-injection bench; the main bench alone meets the mutant bars that a release counts
@@ -79,11 +103,28 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s).
 
-Open (findings of the design review that the frozen RTL leaves, not sign-off items):
-- a `START_POS` below one sample reads one unwritten window word (design review row 17); the specification makes it
-  a host rule, and the RTL has no guard;
-- a slip right before a frame marker can let a stale beat out (design review row 24); slips are outside the
-  specification, and the bench checks that none occur.
+Closed for release 1.1 (run r15 and the tests on both RTLs):
+- the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
+  cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails on release 1.0's
+  RTL and passes on the patched RTL; the main bench alone still catches 26 of 30 mutants and 15 of 20 in control logic;
+- design review rows 17, 24, 26, 28 and 29 closed, rows 25 and 27 open until release 1.1's sign-off run;
+- release 1.0's final database rebuilt byte for byte from its flow (run r15, `make release-check`);
+- the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `make eco-layout`) through the
+  first ECO round, whose netlist sign-off proves equivalent to the patched RTL;
+- the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
+  integration notes; fed at those points, release 1.0's database reads VDD 1.30 mV and VSS 1.37 mV.
+
+Open:
+- release 1.1's layout: the second and third ECO rounds and the finish, then setup (-0.54 ns after the first round),
+  one capacitance pin, the scan-out hold in `shift` at the fast corner and the [frozen] placement (two released buffers
+  that the first round resized and moved) on the finished database; `signoff/pending` lists them with their figures;
+- release 1.1's sign-off: no `make signoff` of release 1.1 has run, so DRC, LVS, gate-level simulation, power, IR on
+  the ECO's database, the project's own checks on it, the views, the crossing report and the pin table of release 1.1
+  are still to come, and the README's figures are release 1.0's. A `make signoff` of release 1.1 takes about 3 hours
+  for release 1.0's rebuild, about 1.5 hours for the ECO with its three rounds and about 1.6 hours for sign-off, which
+  is over six hours; the ECO's rounds and the DRC deck with the extra rules dominate after the rebuild;
+- the plan gives a hold-off of 14 to 19 cycles, and the specification's derivation allows 14 to 18 (a lane word can
+  arrive two cycles after the previous one after a late synchroniser sample); the RTL uses 15.
 
 ## Building and testing
 
@@ -93,9 +134,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
-| `make signoff` | everything from a clean checkout to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` records its figures), with the project's own checks (`scripts/own_checks.sh`) and the hand-off views beside it, each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), the ECO (`make eco-layout`), the whole `signoff run` of `signoff/aude_pct_eco.toml` (`SIGNOFF_ARGS=--record` records its figures), with the project's own checks (`scripts/own_checks.sh`) and the hand-off views of the ECO's database beside it, each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did |
+| `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
+| `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout`; a step is redone when its inputs' content changes, and `make eco-layout` prints the ECO's figures and each step's wall time |
 | `make views` | the hand-off views of the routed database into `build/views`, with the Liberty and LEF checks (`RESULTS=` names another results folder) |
 | `make crossings`, `make pin-table` | the crossing report `runs/crossings.rst` from the final database, and the integration notes' pin table `doc/pin_table.rst` from the built LEF (both generated and committed) |
 | `make check-floorplan ODB=...` | the floorplan and scan-chain check on a database |
