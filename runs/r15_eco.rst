@@ -115,6 +115,7 @@ cone comparison                   3 min
 patch and placement               1 min          1,809 cells added, 1,032 removed, chains 1,363 to 1,372
 reroute of the changed nets       14 min         router 0 violations after 5 iterations
 ECO round 1                       30 min         setup -0.54 ns at the slow corner after its reroute
+ECO round 2                       32 min         setup +0.06 ns (second attempt, resizing alone)
 ================================  =============  ==================================================
 
 Sign-off of the first round's database
@@ -154,9 +155,52 @@ is of the kind that release 1.0's second round repairs on the driver's side. The
 release 1.0 that the round resized and legalised again, which the [frozen] placement item does not allow: the ECO's
 rounds must keep every released cell in place, and resize a released cell only where it fits.
 
+The second round
+----------------
+
+The second round first stopped with signal 11 in ``repair_timing`` (``rsz::UnbufferMove``, in the slack estimate
+after a buffer removal), and was run again with setup repair by resizing alone (``ECO_SIZE_ONLY=1``), which removes no
+buffer. It resized three drivers on their side for the limits, rerouted 77 nets and read +0.06 ns of setup and
++0.04 ns of hold on its corner extraction (32 min). A partial ``signoff run`` on its database (``--only`` frozen,
+slack, electrical, antenna, routing, clocks) gave:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  frozen       4 of 5 items passed
+           fail placement: 9 changes: _230110_ (was 1748.16 1508.22 MX, is 1747.2 1508.22 MX), _248312_ (was 1844.64 1523.34 MX, is 1843.68 1523.34 MX), _440444_ (was 1299.84 1028.16 R0, is 1302.72 1028.16 R0), fanout38195 (was 1403.52 438.48 R0, is 1401.6 442.26 MX), place29437 (was 1802.88 684.18 MX, is 1801.92 684.18 MX) and 4 more
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _398545_/Y 321.3 fF (at most 300)
+   FAIL  slack        35 of 36 items passed
+           pass setup/func/slow_1p08V_125C: 0.063571 ns, u_nco0.factor_phase[2]$_DFF_PN0_/Q to u_nco0.product_high_2[17]$_DFF_PN0_/D
+           pass hold/func/fast_1p32V_m40C: 0.03756 ns
+           fail output_hold/shift/fast_1p32V_m40C: -0.01109 ns, u_lag0.g_lag[0].chain_next[1]$_DFF_PN0_/Q to scan_out[2]; 4 of 132 endpoints miss
+
+So setup is met after the second round, as in release 1.0. Three items remain. The rounds resize released cells and
+legalise them again, and the [frozen] placement item counts each move, so the ECO's rounds must hold every released
+cell in place and size one only where it fits. A capacitance pin over its limit moved to another driver. The scan-out
+hold in ``shift`` at the fast corner misses by 11 ps on four ports, at the end of a chain that the ECO changed. The
+rounds repair hold on register pins only, so this needs its own fix. Routing and clocks had not reported when this
+record was written.
+
+Before and after
+----------------
+
+=============================================  ==================  ==================  ==================
+Figure (sign-off)                              release 1.0 (r14)   r15, first round    r15, second round
+=============================================  ==================  ==================  ==================
+setup, func, slow_1p08V_125C                   +0.112 ns           -0.538 ns           +0.064 ns
+hold, func, fast_1p32V_m40C                    +0.052 ns           +0.047 ns           +0.038 ns
+output hold, shift, fast_1p32V_m40C            passes              -0.017 ns           -0.011 ns
+capacitance pins over the limit                0                   1 (300.3 fF)        1 (321.3 fF)
+released cells moved                           (start)             2                   9
+released cells removed                         (start)             1,025               1,025
+cells added                                    (start)             1,906               1,917
+=============================================  ==================  ==================  ==================
+
 What was not run
 ----------------
 
-The second and third ECO rounds and the finish were running when this record was written. ``drc``, ``lvs``, the
-gate-level simulation, ``power``, ``ir`` on the ECO's database, the project's own checks on it, the hand-off views,
-the crossing report and the pin table were not run, and no ``make signoff`` of release 1.1 has run.
+The third ECO round and the finish were running when this record was written. ``drc``, ``lvs``, the gate-level
+simulation, ``power``, ``ir`` on the ECO's database, the project's own checks on it, the hand-off views, the crossing
+report and the pin table were not run, and no ``make signoff`` of release 1.1 has run.

@@ -28,14 +28,15 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to 
 sign-off configuration, `signoff/aude_pct_eco.toml`, with the locked limits, a [frozen] table against release 1.0's
 database and the ECO's own bounds.
 
-Run r15 (`runs/r15_eco.rst`, at commit 8909428 with the ECO scripts of this commit) rebuilt release 1.0's final
+Run r15 (`runs/r15_eco.rst`, with the ECO scripts of commit a89c940) rebuilt release 1.0's final
 database byte for byte (SHA-256 ba623f39..., 2 h 58 min) and applied the ECO to it: 256 changed endpoints and
 10 new flops, 1,809 cells added and 1,032 removed, 2,929 nets rerouted with no router violation. On the first ECO
 round's database, sign-off's equivalence check proves the ECO netlist against the resynthesised patched RTL (10,920
 registers) and its rtl check against the patched RTL, and the routing, antenna, crossings, clocks and constraint
-checks pass. Setup (-0.54 ns), one capacitance pin (300.3 fF), the scan-out hold in `shift` at the fast corner
-(-0.017 ns) and two released buffers moved by the round are still open there, and the later rounds, DRC, LVS and
-the rest of sign-off have not been run on the ECO's database. The directed tests fail on release 1.0's RTL and pass
+checks pass. After the second round setup is met (+0.064 ns) and register hold too (+0.038 ns at the fast corner),
+while one capacitance pin (321.3 fF), the scan-out hold in `shift` at the fast corner (-0.011 ns on 4 ports) and
+nine released cells that the rounds resized and moved are open. The third round, DRC, LVS and the rest of sign-off
+have not been run on the ECO's database. The directed tests fail on release 1.0's RTL and pass
 on the patched RTL (table in the record).
 
 ## Release 1.0
@@ -101,7 +102,7 @@ Closed:
   flow's defaults);
 - the whole build and sign-off in one working session: 4 h 32 min on this 15-core machine (flow 2 h 57 min,
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
-- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s).
+- CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
 Closed for release 1.1 (run r15 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
@@ -115,9 +116,9 @@ Closed for release 1.1 (run r15 and the tests on both RTLs):
   integration notes; fed at those points, release 1.0's database reads VDD 1.30 mV and VSS 1.37 mV.
 
 Open:
-- release 1.1's layout: the second and third ECO rounds and the finish, then setup (-0.54 ns after the first round),
-  one capacitance pin, the scan-out hold in `shift` at the fast corner and the [frozen] placement (two released buffers
-  that the first round resized and moved) on the finished database; `signoff/pending` lists them with their figures;
+- release 1.1's layout: the third ECO round and the finish, then one capacitance pin, the scan-out hold in `shift` at
+  the fast corner and the [frozen] placement (released cells that the rounds resize and legalise again) on the
+  finished database; `signoff/pending` lists them with their figures from the second round;
 - release 1.1's sign-off: no `make signoff` of release 1.1 has run, so DRC, LVS, gate-level simulation, power, IR on
   the ECO's database, the project's own checks on it, the views, the crossing report and the pin table of release 1.1
   are still to come, and the README's figures are release 1.0's. A `make signoff` of release 1.1 takes about 3 hours
