@@ -182,23 +182,35 @@ release-check: final
 	@echo "$(RELEASE_SHA256)  $(RESULTS)/6_final.odb" | sha256sum --check --quiet \
 	  && echo "release-check: 6_final.odb equals run r14's ($(RELEASE_SHA256))"
 
+# Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis and cone comparison
+# (about half an hour) need only release 1.0's synthesis, so they run beside the rest of its flow; the ECO's layout
+# steps run on ECO_LAYOUT_THREADS; the cone check of the final netlist, the own checks and the views run beside
+# signoff run, whose DRC is the longest check
 signoff:
 	@mkdir -p build && date -u +"%F %T start" > build/signoff_times.log
-	$(MAKE) --no-print-directory release-check
+	$(MAKE) --no-print-directory synth
+	{ $(MAKE) --no-print-directory release-check > build/release_check.log 2>&1; echo $$? > build/release_check.status; } & \
+	 { $(MAKE) --no-print-directory eco-cones > build/eco_cones.log 2>&1; echo $$? > build/eco_cones.status; \
+	   date -u +"%F %T eco cones done" >> build/signoff_times.log; } ; wait
+	@tail -n 2 build/release_check.log; tail -n 4 build/eco_cones.log
+	@[ "$$(cat build/release_check.status)" = 0 ] && [ "$$(cat build/eco_cones.status)" = 0 ]
 	$(MAKE) --no-print-directory eco-layout
 	@date -u +"%F %T eco done, signoff start" >> build/signoff_times.log
 	-{ signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(ECO_CONFIG) > build/signoff_run.log 2>&1; \
 	   date -u +"%F %T signoff run done" >> build/signoff_times.log; } & \
-	 { FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FOUR_STATE_ARGS="$(ECO_FOUR_STATE)" \
+	 { $(MAKE) --no-print-directory eco-check > build/eco_check.log 2>&1; \
+	   date -u +"%F %T eco cone check done" >> build/signoff_times.log; \
+	   FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FOUR_STATE_ARGS="$(ECO_FOUR_STATE)" \
 	     scripts/own_checks.sh $(ECO_RESULTS) > build/own_checks.log 2>&1; \
 	   date -u +"%F %T own checks done" >> build/signoff_times.log; \
 	   $(MAKE) --no-print-directory views RESULTS=$(CURDIR)/$(ECO_RESULTS) > build/views.log 2>&1; \
 	   date -u +"%F %T views done" >> build/signoff_times.log; } ; wait
 	@echo "sign-off: $$(tail -n 1 build/signoff_run.log)"
+	@echo "ECO cone check: $$(tail -n 1 build/eco_check.log)"
 	@cat build/own_checks.log
 	@echo "hand-off views: $$(tail -n 1 build/views.log)"
-	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/own_checks.log | grep -q "PASS" \
-	  && tail -n 1 build/views.log | grep -q "PASS"
+	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/eco_check.log | grep -q "PASS" \
+	  && tail -n 1 build/own_checks.log | grep -q "PASS" && tail -n 1 build/views.log | grep -q "PASS"
 
 # release 1.0's own sign-off, as run r14 ran it on its rebuilt database
 signoff-release-1.0: final
@@ -318,8 +330,9 @@ RELEASE_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/aude_pct/base
 ECO_START ?= $(RELEASE_RESULTS)/6_final.odb
 ECO_SYNTH = $(ECO_FLOW)/results/ihp-sg13g2/aude_pct/base/1_2_yosys.v
 ECO_SYNTH_RTL ?= $(ECO_SRC)/rtl/*.sv
-# threads of every ECO step, pinned so that a run repeats exactly
-ECO_LAYOUT_THREADS ?= 4
+# threads of every ECO step, pinned so that a run repeats exactly, and kept in each step's stamp; the ECO runs alone
+# in make signoff, and 12 threads leave three cores to the rest of the machine
+ECO_LAYOUT_THREADS ?= 12
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_LAYOUT_THREADS) -exit
 
 # a step is redone when the hash of its inputs or its settings changes or its result is missing; each step's wall
@@ -357,7 +370,7 @@ eco-patch: eco-cones
 	  ECO_IN=$(ECO_START) ECO_PATCH=$(ECO_LAYOUT)/eco.patch ECO_CHAINS_IN=$(dir $(ECO_START))scan_chains.txt \
 	    ECO_CHAINS_OUT=$(ECO_LAYOUT)/scan_chains.txt ECO_NETS=$(ECO_LAYOUT)/eco_1_nets.txt \
 	    ECO_OUT=$(ECO_LAYOUT)/eco_1_patched.odb ECO_THREADS=$(ECO_LAYOUT_THREADS) \
-	    $(ECO_OPENROAD) flow/eco_patch.tcl > $(ECO_LAYOUT)/eco_1_patched.log 2>&1)
+	    $(ECO_OPENROAD) flow/eco_patch.tcl > $(ECO_LAYOUT)/eco_1_patched.log 2>&1,threads $(ECO_LAYOUT_THREADS))
 	@grep "^eco_patch: figures" $(ECO_LAYOUT)/eco_1_patched.log
 
 # the changed nets routed again around the kept wires of every other net
@@ -366,7 +379,7 @@ eco-route: eco-patch
 	  $(ECO_LAYOUT)/eco_2_routed.odb,\
 	  ECO_IN=$(ECO_LAYOUT)/eco_1_patched.odb ECO_NETS=$(ECO_LAYOUT)/eco_1_nets.txt \
 	    ECO_OUT=$(ECO_LAYOUT)/eco_2_routed.odb ECO_THREADS=$(ECO_LAYOUT_THREADS) \
-	    $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_LAYOUT)/eco_2_routed.log 2>&1)
+	    $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_LAYOUT)/eco_2_routed.log 2>&1,threads $(ECO_LAYOUT_THREADS))
 	@grep "^eco_route: .* nets rerouted" $(ECO_LAYOUT)/eco_2_routed.log
 
 # the release's three ECO rounds with its own settings, on extracted parasitics (eco_round above)
@@ -386,17 +399,21 @@ define eco_timed_round
 	@grep -E "^eco: (routed|after routing, corner extraction)" -A 3 $(ECO_LAYOUT)/$(1).log | grep -E "^eco:|^worst slack|^tns" || true
 endef
 
+# every round keeps each cell of its start in place (ECO_KEEP_CELLS, flow/eco.tcl), since the ECO's sign-off holds
+# the released placement: in run r15, whose rounds legalised resized cells afresh, four released cells ended up to
+# 2.9 um from their places; the threads go into the settings, and so into the stamp
+ECO_LAYOUT_KEEP = ECO_KEEP_CELLS=1 ECO_THREADS=$(ECO_LAYOUT_THREADS)
 eco-round1: eco-route
-	$(call eco_timed_round,round1,$(ECO_STAMPS)/route.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_2_routed,eco_3_round1,$(ECO_SETTINGS))
+	$(call eco_timed_round,round1,$(ECO_STAMPS)/route.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_2_routed,eco_3_round1,$(ECO_SETTINGS) $(ECO_LAYOUT_KEEP))
 
 # the second round repairs setup by resizing alone: with the release's settings its repair_timing stopped with
 # signal 11 in a buffer removal (rsz::Resizer::stitchTrees) on the ECO's first round
 ECO_LAYOUT_AGAIN_SETTINGS ?= $(ECO_AGAIN_SETTINGS) ECO_SIZE_ONLY=1
 eco-round2: eco-round1
-	$(call eco_timed_round,round2,$(ECO_STAMPS)/round1.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_3_round1,eco_4_round2,$(ECO_LAYOUT_AGAIN_SETTINGS))
+	$(call eco_timed_round,round2,$(ECO_STAMPS)/round1.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_3_round1,eco_4_round2,$(ECO_LAYOUT_AGAIN_SETTINGS) $(ECO_LAYOUT_KEEP))
 
 eco-round3: eco-round2
-	$(call eco_timed_round,round3,$(ECO_STAMPS)/round2.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_round2,eco_5_round3,$(ECO_LAST_SETTINGS))
+	$(call eco_timed_round,round3,$(ECO_STAMPS)/round2.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_round2,eco_5_round3,$(ECO_LAST_SETTINGS) $(ECO_LAYOUT_KEEP))
 
 eco-rounds: eco-round3
 
@@ -410,7 +427,7 @@ eco-finish: eco-rounds
 	  rm -f $(ECO_LAYOUT)/6_* && cp $(ECO_LAYOUT)/eco_5_round3.odb $(ECO_LAYOUT)/5_route.odb && \
 	  cp $(RELEASE_RESULTS)/5_route.sdc $(ECO_LAYOUT)/5_route.sdc && \
 	  cp $(RELEASE_RESULTS)/2_floorplan.odb $(RELEASE_RESULTS)/clock_period.txt $(ECO_LAYOUT)/ && \
-	  $(ECO_ORFS) do-finish do-gds > $(ECO_LAYOUT)/finish.log 2>&1)
+	  $(ECO_ORFS) do-finish do-gds > $(ECO_LAYOUT)/finish.log 2>&1,threads $(ECO_LAYOUT_THREADS))
 
 # the final netlist against the patched synthesis on every functional endpoint (random vectors and ABC's cec), a
 # quick look ahead of sign-off's equivalence check
@@ -420,8 +437,14 @@ eco-check: eco-finish
 	  > $(ECO_LAYOUT)/check.log 2>&1; status=$$?; tail -n 1 $(ECO_LAYOUT)/check.log; exit $$status
 
 # the ECO's figures against the start database
-eco-layout: eco-check
+eco-layout: eco-finish
 	openroad -python -no_init -no_splash -threads 1 -exit scripts/eco_figures.py $(ECO_START) $(ECO_LAYOUT)/6_final.odb \
-	  > $(ECO_LAYOUT)/figures.txt 2>&1
+	  $(ECO_LAYOUT)/added_cells.txt > $(ECO_LAYOUT)/figures.txt 2>&1
 	@grep "^eco figures" $(ECO_LAYOUT)/figures.txt
 	@cat $(ECO_LAYOUT)/times.log
+
+# the layout picture of the ECO's database, its added cells marked in red (runs/routed_eco.png, committed)
+.PHONY: eco-picture
+eco-picture:
+	openroad -python -no_init -no_splash -threads 1 -exit scripts/layout_picture.py $(ECO_LAYOUT)/6_final.odb \
+	  runs/routed_eco.png 900 - $(ECO_LAYOUT)/added_cells.txt

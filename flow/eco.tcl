@@ -429,6 +429,16 @@ if {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)} {
   set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap}
   puts "eco: setup repair by resizing only"
 }
+# ECO_KEEP_CELLS 1 keeps every cell of the round's start in its place, for an ECO whose sign-off holds the start's
+# placement: no buffer of the start is removed, a resized cell that no longer fits where it stands takes its former
+# size back and is left alone by the repair that follows, and the legaliser moves the round's new cells alone
+set keep_cells [expr {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS)}]
+if {$keep_cells && "-skip_buffer_removal" ni $setup_args} {
+  lappend setup_args -skip_buffer_removal
+}
+if {$keep_cells} {
+  puts "eco: cells of the round's start keep their places"
+}
 if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   eco_report "after repair_design"
@@ -453,11 +463,108 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_report "func after repair"
 
-# legalise only the new and resized cells: every other cell is locked while the placer runs
+# cells of the round's start that were resized and no longer fit where they stand: the resized cell overlaps another
+# cell of the start, a macro or its halo, or a hard placement blockage, or leaves its row
+proc unfit_cells {} {
+  global block router_cells
+  set by_row [dict create]
+  set large {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $router_cells $name] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        lappend large [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      } else {
+        lappend large [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      continue
+    }
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $name]
+    if {[lindex [dict get $router_cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend large [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+  set unfit {}
+  foreach inst $resized {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set fits 0
+    foreach row $rows {
+      lassign $row row_x0 row_y0 row_x1
+      if {$row_y0 == $y0 && $row_x0 <= $x0 && $x1 <= $row_x1} {
+        set fits 1
+        break
+      }
+    }
+    foreach entry [dict get $by_row $y0] {
+      lassign $entry other_x0 other_x1 other
+      if {$other ne $name && $other_x0 < $x1 && $other_x1 > $x0} {
+        set fits 0
+      }
+    }
+    foreach other $large {
+      lassign $other other_x0 other_y0 other_x1 other_y1
+      if {$other_x0 < $x1 && $other_x1 > $x0 && $other_y0 < $y1 && $other_y1 > $y0} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      lappend unfit $inst
+    }
+  }
+  return $unfit
+}
+
+# with ECO_KEEP_CELLS, an unfit cell takes its former size back and is held from the next repair; three passes at most,
+# the last without a repair after it
+if {$keep_cells} {
+  set held {}
+  for {set pass 1} {1} {incr pass} {
+    set unfit [unfit_cells]
+    if {![llength $unfit]} break
+    foreach inst $unfit {
+      set former [lindex [dict get $router_cells [$inst getName]] 0]
+      puts "eco: [$inst getName] no longer fits as [[$inst getMaster] getName], back to $former"
+      $inst swapMaster [[ord::get_db] findMaster $former]
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    puts "eco: pass $pass, [llength $unfit] resized cells of the round's start back to their former size"
+    if {$pass == 3} break
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_args
+    repair_timing -hold -hold_margin 0.05 -verbose
+    eco_report "func after pass $pass of keeping cells in place"
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  if {[llength [unfit_cells]]} {
+    utl::error FLW 934 "resized cells of the round's start still do not fit in place"
+  }
+}
+
+# legalise only the new and resized cells: every other cell is locked while the placer runs; with ECO_KEEP_CELLS,
+# every cell of the round's start is locked, resized or not
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $router_cells $name] && [dict get $router_cells $name] eq [cell_state $inst]
+  if {[dict exists $router_cells $name] && ($keep_cells || [dict get $router_cells $name] eq [cell_state $inst])
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -469,6 +576,27 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+if {$keep_cells} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $router_cells $name] && [lrange [dict get $router_cells $name] 1 end] ne [lrange [cell_state $inst] 1 end]} {
+      puts "eco: [$inst getName] moved"
+      incr moved
+    }
+  }
+  if {$moved} {
+    utl::error FLW 935 "$moved cells of the round's start moved"
+  }
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $router_cells $name] && [lindex [dict get $router_cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  puts "eco: every cell of the round's start in its place, $resized of them resized"
+}
 
 # wires off the changed nets only; every other net keeps the router's wires and patches
 set changed [changed_nets]

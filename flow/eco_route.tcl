@@ -25,12 +25,9 @@ foreach name $names {
   lappend changed $net
 }
 # the router takes up the kept wires of a net with a non-default rule badly (flow/eco.tcl), so the clock trunk nets
-# are routed afresh as in the release's own ECO rounds
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} {
-    lappend changed $net
-  }
-}
+# lose their wires too, as in the release's own ECO rounds, but keep their guides: routed globally afresh in a
+# trial, core_clk_root came to 2,918 um against the release's 1,524 um and the core skew at the slow corner to
+# 0.579 ns against 0.259 ns
 set unwired 0
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
@@ -39,7 +36,14 @@ foreach net $changed {
   }
   grt::add_net_to_route $net
 }
-puts "eco_route: [llength $changed] nets to route, wires taken off $unwired of them"
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunks
+  }
+}
+puts "eco_route: [llength $changed] nets to route, wires taken off $unwired of them and off $trunks clock trunk nets"
 global_route -allow_congestion -verbose
 puts "eco_route: global route [expr {[clock seconds] - $start_time}] s"
 
@@ -72,4 +76,4 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement
 write_db $::env(ECO_OUT)
-puts "eco_route: [llength $changed] nets rerouted, [expr {[clock seconds] - $start_time}] s"
+puts "eco_route: [expr {[llength $changed] + $trunks}] nets rerouted, [expr {[clock seconds] - $start_time}] s"

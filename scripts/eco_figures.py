@@ -1,3 +1,6 @@
+# usage: openroad -python -no_init -exit scripts/eco_figures.py START.odb FINAL.odb [ADDED.txt]
+# the ECO's figures of the final database against its start: cells added, removed, resized and moved, nets new and
+# rerouted; ADDED.txt receives the added cells' names, one a line
 import sys
 
 import odb
@@ -13,8 +16,7 @@ def wiring(net):
     wire = net.getWire()
     if wire is None:
         return None
-    box = wire.getBBox()
-    return (wire.getLength(), wire.count(), box.xMin(), box.yMin(), box.xMax(), box.yMax()) if box else (wire.getLength(),)
+    return (wire.getLength(), wire.count())
 
 
 start = load(sys.argv[1])
@@ -49,4 +51,7 @@ print("eco figures: nets new %d, released nets rerouted %d, released nets remove
 added_masters = {}
 for name in added:
     added_masters[final_cells[name][0]] = added_masters.get(final_cells[name][0], 0) + 1
+if len(sys.argv) > 3:
+    with open(sys.argv[3], "w") as stream:
+        stream.write("".join(name + "\n" for name in added))
 print("eco figures: added by master: " + ", ".join("%s %d" % item for item in sorted(added_masters.items())))

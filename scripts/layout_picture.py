@@ -1,5 +1,6 @@
-# usage: openroad -python -no_init -exit scripts/layout_picture.py DATABASE PICTURE.png [WIDTH [PATHS]]
-# PATHS lists one path a line, its instances in order; clock trunk nets are drawn in green, paths in orange
+# usage: openroad -python -no_init -exit scripts/layout_picture.py DATABASE PICTURE.png [WIDTH [PATHS [CELLS]]]
+# PATHS lists one path a line, its instances in order ("-" for none); clock trunk nets are drawn in green, paths in
+# orange; CELLS lists instances, one a line, drawn as red marks (an ECO's added cells, say)
 
 import sys, zlib, struct
 import numpy as np
@@ -92,12 +93,25 @@ for net in block.getNets():
             line(x0, y0, x1, y1, (30, 140, 60))
 
 # worst paths: each line of the optional file lists a path's instances in order
-if len(sys.argv) > 4:
+if len(sys.argv) > 4 and sys.argv[4] != "-":
     for text in open(sys.argv[4]):
         insts = [block.findInst(name) for name in text.split()]
         points = [centre(inst) for inst in insts if inst is not None]
         for (x0, y0), (x1, y1) in zip(points, points[1:]):
             line(x0, y0, x1, y1, (230, 120, 0))
+
+# marked cells: a 3 x 3 pixel red mark at each one's centre
+if len(sys.argv) > 5:
+    marked = 0
+    for text in open(sys.argv[5]):
+        name = text.strip()
+        inst = block.findInst(name) if name else None
+        if inst is None:
+            continue
+        x, y = centre(inst)
+        image[max(0, height - 2 - y):height + 1 - y, max(0, x - 1):x + 2] = (220, 20, 20)
+        marked += 1
+    print("marked", marked, "cells")
 
 raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 def chunk(kind, data):
