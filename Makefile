@@ -229,14 +229,26 @@ signoff-release-1.0: final
 
 # clock-domain crossing report of the final database, on its slow-corner parasitics (flow/extract.tcl); the
 # extraction runs in a session of its own because extract_parasitics drops the router's patches
-CROSSINGS = build/crossings
+CROSSINGS ?= build/crossings
 CROSSINGS_LABEL ?= $(RESULTS)
+# release 1.1's report is runs/crossings_eco.rst (make eco-crossings), beside release 1.0's
+CROSSINGS_REPORT ?= runs/crossings.rst
 crossings:
 	@mkdir -p $(CROSSINGS)
 	ECO_IN=$(RESULTS)/6_final.odb ECO_SPEF=$(CROSSINGS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(CROSSINGS)/extract.log 2>&1
 	python3 scripts/crossings.py --odb $(RESULTS)/6_final.odb --spef $(CROSSINGS)/6_final_slow.spef \
-	  --out $(CROSSINGS) --report runs/crossings.rst --label "$(CROSSINGS_LABEL)"
+	  --out $(CROSSINGS) --report $(CROSSINGS_REPORT) --label "$(CROSSINGS_LABEL)"
+
+# release 1.1's crossing report, views and pin table, from the ECO's final database
+ECO_LABEL ?= $(ECO_RESULTS)
+.PHONY: eco-crossings eco-views
+eco-crossings:
+	$(MAKE) --no-print-directory crossings RESULTS=$(CURDIR)/$(ECO_RESULTS) CROSSINGS=build/eco/crossings \
+	  CROSSINGS_REPORT=runs/crossings_eco.rst CROSSINGS_LABEL="$(ECO_LABEL)"
+eco-views:
+	$(MAKE) --no-print-directory views RESULTS=$(CURDIR)/$(ECO_RESULTS)
+	$(MAKE) --no-print-directory pin-table RESULTS=$(CURDIR)/$(ECO_RESULTS) PIN_TABLE_LABEL="$(ECO_LABEL)"
 
 # release 1.1's patched RTL and bench run after release 1.0's checks, on the copies that eco-src makes
 ci: model-test
@@ -351,7 +363,8 @@ endef
 
 .PHONY: eco-synth eco-cones eco-patch eco-route eco-rounds eco-finish eco-check eco-layout
 
-eco-synth:
+# the patched sources are copied afresh each time (eco-src), so that a clean checkout has them before synthesis
+eco-synth: eco-src
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_FLOW) RTL_FILES='$(ECO_SYNTH_RTL)' NUM_CORES=$(ECO_LAYOUT_THREADS)
 
 # registers whose cones the patch changes, new registers, and the patch of new cones (scripts/eco_cones.py)
@@ -406,9 +419,11 @@ ECO_LAYOUT_KEEP = ECO_KEEP_CELLS=1 ECO_THREADS=$(ECO_LAYOUT_THREADS)
 eco-round1: eco-route
 	$(call eco_timed_round,round1,$(ECO_STAMPS)/route.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_2_routed,eco_3_round1,$(ECO_SETTINGS) $(ECO_LAYOUT_KEEP))
 
-# the second round repairs setup by resizing alone: with the release's settings its repair_timing stopped with
-# signal 11 in a buffer removal (rsz::Resizer::stitchTrees) on the ECO's first round
-ECO_LAYOUT_AGAIN_SETTINGS ?= $(ECO_AGAIN_SETTINGS) ECO_SIZE_ONLY=1
+# the second round takes the release's settings: its repair_timing once stopped with signal 11 in a buffer removal
+# (rsz::Resizer::stitchTrees), which ECO_KEEP_CELLS leaves out. Resizing alone, as run r15 had it after that crash,
+# is not enough once released cells keep their places: in a trial of this run, half of the released cells had no free
+# site to their right, nine resizes no longer fitted and went back, and the second round read -0.65 ns once rerouted
+ECO_LAYOUT_AGAIN_SETTINGS ?= $(ECO_AGAIN_SETTINGS)
 eco-round2: eco-round1
 	$(call eco_timed_round,round2,$(ECO_STAMPS)/round1.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_3_round1,eco_4_round2,$(ECO_LAYOUT_AGAIN_SETTINGS) $(ECO_LAYOUT_KEEP))
 

@@ -222,6 +222,51 @@ foreach bterm [$block getBTerms] {
 #   otherwise the loads are cut by their distance from the driver at the widest gap, the near ones stay on the
 #   driver and the far ones go behind one sg13g2_buf_4 placed beside the driver (a single load: halfway to it); a
 #   buffer or inverter already at its largest size gets an sg13g2_buf_8 halfway to the far loads instead.
+# ECO_KEEP_CELLS 1 keeps every cell of the round's start in its place, for an ECO whose sign-off holds the start's
+# placement: a cell of the start is resized only where the larger size fits in the free sites to its right, no buffer
+# of the start is removed, a resized cell that still does not fit takes its former size back and is left alone by the
+# repair that follows, and the legaliser moves the round's new cells alone
+set keep_cells [expr {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS)}]
+
+# free width to the right of each placed cell of the round's start, up to the next such cell or its row's end
+proc right_gaps {} {
+  global block router_cells
+  set by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $router_cells [$inst getName]] || [$inst getPlacementStatus] eq "NONE"
+        || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set gaps [dict create]
+  dict for {y cells} $by_row {
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $cells $index] x0 x1 name
+      set end $x1
+      if {[dict exists $segments $y]} {
+        foreach segment [dict get $segments $y] {
+          lassign $segment segment_x0 segment_x1
+          if {$segment_x0 <= $x0 && $x0 < $segment_x1} {
+            set end $segment_x1
+          }
+        }
+      }
+      if {$index + 1 < $count} {
+        set end [expr {min($end, [lindex $cells [expr {$index + 1}] 0])}]
+      }
+      dict set gaps $name [expr {$end - $x1}]
+    }
+  }
+  return $gaps
+}
+
 set limit_margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 0.0}]
 set limit_fix [expr {[info exists ::env(ECO_LIMIT_FIX)] ? $::env(ECO_LIMIT_FIX) : "load"}]
 if {$limit_fix ni {load driver}} {
@@ -371,6 +416,14 @@ if {$limit_fix eq "load"} {
         }
       }
     }
+    if {$stronger ne "" && $keep_cells && [dict exists $router_cells [$inst getName]]} {
+      set growth [expr {[[[ord::get_db] findMaster $stronger] getWidth] - [[$inst getMaster] getWidth]}]
+      set gaps [right_gaps]
+      if {![dict exists $gaps [$inst getName]] || $growth > [dict get $gaps [$inst getName]]} {
+        puts "eco: $name, no room for $stronger beside [$inst getName], which keeps its place"
+        set stronger ""
+      }
+    }
     if {$stronger ne ""} {
       replace_cell [get_cells [get_full_name [get_cells -of_objects $pin]]] [lindex [get_lib_cells */$stronger] 0]
       puts "eco: $name, $master resized to $stronger"
@@ -429,10 +482,9 @@ if {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)} {
   set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap}
   puts "eco: setup repair by resizing only"
 }
-# ECO_KEEP_CELLS 1 keeps every cell of the round's start in its place, for an ECO whose sign-off holds the start's
-# placement: no buffer of the start is removed, a resized cell that no longer fits where it stands takes its former
-# size back and is left alone by the repair that follows, and the legaliser moves the round's new cells alone
-set keep_cells [expr {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS)}]
+# with ECO_KEEP_CELLS no buffer of the start is removed. A cell of the start is not held at its size ahead of the
+# repair: with dont_touch on the 59,108 cells of the ECO's first round that had no free site to their right,
+# repair_design stopped with RSZ-3006 where it buffered a net with such a load (ODB-1211)
 if {$keep_cells && "-skip_buffer_removal" ni $setup_args} {
   lappend setup_args -skip_buffer_removal
 }
@@ -531,8 +583,45 @@ proc unfit_cells {} {
   return $unfit
 }
 
-# with ECO_KEEP_CELLS, an unfit cell takes its former size back and is held from the next repair; three passes at most,
-# the last without a repair after it
+# with ECO_KEEP_CELLS, an unfit cell takes its former size back, and where it drives a long net or three loads and
+# more, a buffer of the drive that the resizer chose goes beside it and takes its loads: in a trial of run r16, the
+# worst path after the second round ran through released buffers of the register bank's read decode (sg13g2_buf_2
+# into 392 fF) that the resizer had upsized and that had no room to grow. Setup is then repaired by resizing alone,
+# with every cell sent back so far held at its size (dont_touch only while no buffer is inserted, since a buffer
+# before a held load stops the resizer with RSZ-3006), and hold without the hold; three passes at most, the last
+# without a repair
+proc keep_buffer {inst wanted} {
+  global dbu keep_buffers
+  set sta_inst [sta::find_instance [$inst getName]]
+  if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+    utl::error FLW 936 "instance [$inst getName] not found by the timer"
+  }
+  set outputs [get_pins -quiet -of_objects $sta_inst -filter "direction == output"]
+  if {[llength $outputs] != 1} return
+  set pin [lindex $outputs 0]
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} return
+  set db_net [[sta::sta_to_db_pin $pin] getNet]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} return
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set loads [load_points $net]
+  if {![llength $loads]} return
+  set xs [concat $x [lmap load $loads {lindex $load 0}]]
+  set ys [concat $y [lmap load $loads {lindex $load 1}]]
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]\
+    - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {[llength $loads] < 3 && $span < 40.0} return
+  set drive 2
+  regexp {_([0-9]+)$} $wanted -> drive
+  set cell sg13g2_buf_[expr {$drive in {1 2 4 8 16} ? max($drive, 2) : 4}]
+  set count [llength $keep_buffers]
+  insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [lmap load $loads {lindex $load 2}] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_keep_$count \
+    -net_name eco_keep_net_$count
+  lappend keep_buffers eco_keep_$count
+  puts "eco: [$inst getName], $cell beside it for its [llength $loads] loads over [format %.0f $span] um"
+}
+set keep_buffers {}
 if {$keep_cells} {
   set held {}
   for {set pass 1} {1} {incr pass} {
@@ -540,19 +629,28 @@ if {$keep_cells} {
     if {![llength $unfit]} break
     foreach inst $unfit {
       set former [lindex [dict get $router_cells [$inst getName]] 0]
-      puts "eco: [$inst getName] no longer fits as [[$inst getMaster] getName], back to $former"
+      set wanted [[$inst getMaster] getName]
+      puts "eco: [$inst getName] no longer fits as $wanted, back to $former"
       $inst swapMaster [[ord::get_db] findMaster $former]
-      $inst setDoNotTouch 1
-      lappend held $inst
+      if {$inst ni $held} {
+        lappend held $inst
+      }
+      if {$pass < 3} {
+        keep_buffer $inst $wanted
+      }
     }
     puts "eco: pass $pass, [llength $unfit] resized cells of the round's start back to their former size"
     if {$pass == 3} break
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_args
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_pin_swap
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
     repair_timing -hold -hold_margin 0.05 -verbose
     eco_report "func after pass $pass of keeping cells in place"
-  }
-  foreach inst $held {
-    $inst setDoNotTouch 0
   }
   if {[llength [unfit_cells]]} {
     utl::error FLW 934 "resized cells of the round's start still do not fit in place"
