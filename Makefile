@@ -412,12 +412,20 @@ define eco_timed_round
 	@grep -E "^eco: (routed|after routing, corner extraction)" -A 3 $(ECO_LAYOUT)/$(1).log | grep -E "^eco:|^worst slack|^tns" || true
 endef
 
-# every round keeps each cell of its start in place (ECO_KEEP_CELLS, flow/eco.tcl), since the ECO's sign-off holds
-# the released placement: in run r15, whose rounds legalised resized cells afresh, four released cells ended up to
-# 2.9 um from their places; the threads go into the settings, and so into the stamp
-ECO_LAYOUT_KEEP = ECO_KEEP_CELLS=1 ECO_THREADS=$(ECO_LAYOUT_THREADS)
-eco-round1: eco-route
-	$(call eco_timed_round,round1,$(ECO_STAMPS)/route.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_2_routed,eco_3_round1,$(ECO_SETTINGS) $(ECO_LAYOUT_KEEP))
+# every round keeps each cell of release 1.0's final database in its place (ECO_KEEP_CELLS, flow/eco.tcl), since the
+# ECO's sign-off holds the released placement: in run r15, whose rounds legalised resized cells afresh, four released
+# cells ended up to 2.9 um from their places. The ECO's own cells stay free: a trial of run r16 that held them too
+# read -1.22 ns after its first round. The threads go into the settings, and so into the stamp
+ECO_RELEASED = $(ECO_LAYOUT)/released_cells.txt
+ECO_LAYOUT_KEEP = ECO_KEEP_CELLS=$(CURDIR)/$(ECO_RELEASED) ECO_THREADS=$(ECO_LAYOUT_THREADS)
+.PHONY: eco-released
+eco-released:
+	@mkdir -p $(ECO_LAYOUT)
+	$(call eco_step,released,$(ECO_START) scripts/cell_names.py,$(ECO_RELEASED),\
+	  openroad -python -no_init -no_splash -threads 1 -exit scripts/cell_names.py $(ECO_START) $(ECO_RELEASED) \
+	    > $(ECO_LAYOUT)/released_cells.log 2>&1)
+eco-round1: eco-route eco-released
+	$(call eco_timed_round,round1,$(ECO_STAMPS)/route.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_2_routed,eco_3_round1,$(ECO_SETTINGS) $(ECO_LAYOUT_KEEP))
 
 # the second round takes the release's settings: its repair_timing once stopped with signal 11 in a buffer removal
 # (rsz::Resizer::stitchTrees), which ECO_KEEP_CELLS leaves out. Resizing alone, as run r15 had it after that crash,
@@ -425,10 +433,10 @@ eco-round1: eco-route
 # site to their right, nine resizes no longer fitted and went back, and the second round read -0.65 ns once rerouted
 ECO_LAYOUT_AGAIN_SETTINGS ?= $(ECO_AGAIN_SETTINGS)
 eco-round2: eco-round1
-	$(call eco_timed_round,round2,$(ECO_STAMPS)/round1.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_3_round1,eco_4_round2,$(ECO_LAYOUT_AGAIN_SETTINGS) $(ECO_LAYOUT_KEEP))
+	$(call eco_timed_round,round2,$(ECO_STAMPS)/round1.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_3_round1,eco_4_round2,$(ECO_LAYOUT_AGAIN_SETTINGS) $(ECO_LAYOUT_KEEP))
 
 eco-round3: eco-round2
-	$(call eco_timed_round,round3,$(ECO_STAMPS)/round2.sha256 $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_round2,eco_5_round3,$(ECO_LAST_SETTINGS) $(ECO_LAYOUT_KEEP))
+	$(call eco_timed_round,round3,$(ECO_STAMPS)/round2.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_round2,eco_5_round3,$(ECO_LAST_SETTINGS) $(ECO_LAYOUT_KEEP))
 
 eco-rounds: eco-round3
 

@@ -222,18 +222,31 @@ foreach bterm [$block getBTerms] {
 #   otherwise the loads are cut by their distance from the driver at the widest gap, the near ones stay on the
 #   driver and the far ones go behind one sg13g2_buf_4 placed beside the driver (a single load: halfway to it); a
 #   buffer or inverter already at its largest size gets an sg13g2_buf_8 halfway to the far loads instead.
-# ECO_KEEP_CELLS 1 keeps every cell of the round's start in its place, for an ECO whose sign-off holds the start's
-# placement: a cell of the start is resized only where the larger size fits in the free sites to its right, no buffer
-# of the start is removed, a resized cell that still does not fit takes its former size back and is left alone by the
-# repair that follows, and the legaliser moves the round's new cells alone
-set keep_cells [expr {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS)}]
+# ECO_KEEP_CELLS names a file of cells, one a line, that keep their places, for an ECO whose sign-off holds a start
+# database's placement (release 1.1: every cell of release 1.0's final database). Such a cell is resized only where
+# the larger size fits in the free sites to its right, no buffer is removed, a resized one that still does not fit
+# takes its former size back and is left alone by the repair that follows, and the legaliser never moves one; the
+# ECO's own cells may be resized and moved. Unset, empty or 0: off
+set keep_file [expr {[info exists ::env(ECO_KEEP_CELLS)] ? $::env(ECO_KEEP_CELLS) : ""}]
+set keep_cells [expr {$keep_file ni {"" 0}}]
+set kept [dict create]
+if {$keep_cells} {
+  set handle [open $keep_file]
+  foreach name [split [read $handle] "\n"] {
+    if {$name ne ""} {
+      dict set kept $name 1
+    }
+  }
+  close $handle
+  puts "eco: [dict size $kept] cells of $keep_file keep their places"
+}
 
-# free width to the right of each placed cell of the round's start, up to the next such cell or its row's end
+# free width to the right of each placed cell that keeps its place, up to the next such cell or its row's end
 proc right_gaps {} {
-  global block router_cells
+  global block kept
   set by_row [dict create]
   foreach inst [$block getInsts] {
-    if {![dict exists $router_cells [$inst getName]] || [$inst getPlacementStatus] eq "NONE"
+    if {![dict exists $kept [$inst getName]] || [$inst getPlacementStatus] eq "NONE"
         || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
@@ -416,7 +429,7 @@ if {$limit_fix eq "load"} {
         }
       }
     }
-    if {$stronger ne "" && $keep_cells && [dict exists $router_cells [$inst getName]]} {
+    if {$stronger ne "" && $keep_cells && [dict exists $kept [$inst getName]]} {
       set growth [expr {[[[ord::get_db] findMaster $stronger] getWidth] - [[$inst getMaster] getWidth]}]
       set gaps [right_gaps]
       if {![dict exists $gaps [$inst getName]] || $growth > [dict get $gaps [$inst getName]]} {
@@ -489,7 +502,7 @@ if {$keep_cells && "-skip_buffer_removal" ni $setup_args} {
   lappend setup_args -skip_buffer_removal
 }
 if {$keep_cells} {
-  puts "eco: cells of the round's start keep their places"
+  puts "eco: no buffer of those cells is removed"
 }
 if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -515,16 +528,16 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_report "func after repair"
 
-# cells of the round's start that were resized and no longer fit where they stand: the resized cell overlaps another
-# cell of the start, a macro or its halo, or a hard placement blockage, or leaves its row
+# cells that keep their places and were resized and no longer fit where they stand: the resized cell overlaps another
+# such cell, a macro or its halo, or a hard placement blockage, or leaves its row
 proc unfit_cells {} {
-  global block router_cells
+  global block router_cells kept
   set by_row [dict create]
   set large {}
   set resized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $router_cells $name] || [$inst getPlacementStatus] eq "NONE"} continue
+    if {[$inst getPlacementStatus] eq "NONE"} continue
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
       set halo [$inst getHalo]
@@ -536,6 +549,7 @@ proc unfit_cells {} {
       }
       continue
     }
+    if {![dict exists $kept $name] || ![dict exists $router_cells $name]} continue
     dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $name]
     if {[lindex [dict get $router_cells $name] 0] ne [[$inst getMaster] getName]} {
       lappend resized $inst
@@ -583,45 +597,11 @@ proc unfit_cells {} {
   return $unfit
 }
 
-# with ECO_KEEP_CELLS, an unfit cell takes its former size back, and where it drives a long net or three loads and
-# more, a buffer of the drive that the resizer chose goes beside it and takes its loads: in a trial of run r16, the
-# worst path after the second round ran through released buffers of the register bank's read decode (sg13g2_buf_2
-# into 392 fF) that the resizer had upsized and that had no room to grow. Setup is then repaired by resizing alone,
-# with every cell sent back so far held at its size (dont_touch only while no buffer is inserted, since a buffer
-# before a held load stops the resizer with RSZ-3006), and hold without the hold; three passes at most, the last
-# without a repair
-proc keep_buffer {inst wanted} {
-  global dbu keep_buffers
-  set sta_inst [sta::find_instance [$inst getName]]
-  if {$sta_inst eq "NULL" || $sta_inst eq ""} {
-    utl::error FLW 936 "instance [$inst getName] not found by the timer"
-  }
-  set outputs [get_pins -quiet -of_objects $sta_inst -filter "direction == output"]
-  if {[llength $outputs] != 1} return
-  set pin [lindex $outputs 0]
-  set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} return
-  set db_net [[sta::sta_to_db_pin $pin] getNet]
-  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} return
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  set loads [load_points $net]
-  if {![llength $loads]} return
-  set xs [concat $x [lmap load $loads {lindex $load 0}]]
-  set ys [concat $y [lmap load $loads {lindex $load 1}]]
-  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]\
-    - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-  if {[llength $loads] < 3 && $span < 40.0} return
-  set drive 2
-  regexp {_([0-9]+)$} $wanted -> drive
-  set cell sg13g2_buf_[expr {$drive in {1 2 4 8 16} ? max($drive, 2) : 4}]
-  set count [llength $keep_buffers]
-  insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [lmap load $loads {lindex $load 2}] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_keep_$count \
-    -net_name eco_keep_net_$count
-  lappend keep_buffers eco_keep_$count
-  puts "eco: [$inst getName], $cell beside it for its [llength $loads] loads over [format %.0f $span] um"
-}
-set keep_buffers {}
+# with ECO_KEEP_CELLS, an unfit cell takes its former size back. Setup is then repaired by resizing alone, with every
+# cell sent back so far held at its size (dont_touch only while no buffer is inserted, since a buffer before a held
+# load stops the resizer with RSZ-3006), and hold without the hold; three passes at most, the last without a repair.
+# A trial of run r16 also put a buffer of the chosen drive beside each unfit driver for its loads, while the ECO's
+# own cells were held in place too: its first round read -1.22 ns once rerouted, against -0.77 ns without the buffers
 if {$keep_cells} {
   set held {}
   for {set pass 1} {1} {incr pass} {
@@ -629,17 +609,13 @@ if {$keep_cells} {
     if {![llength $unfit]} break
     foreach inst $unfit {
       set former [lindex [dict get $router_cells [$inst getName]] 0]
-      set wanted [[$inst getMaster] getName]
-      puts "eco: [$inst getName] no longer fits as $wanted, back to $former"
+      puts "eco: [$inst getName] no longer fits as [[$inst getMaster] getName], back to $former"
       $inst swapMaster [[ord::get_db] findMaster $former]
       if {$inst ni $held} {
         lappend held $inst
       }
-      if {$pass < 3} {
-        keep_buffer $inst $wanted
-      }
     }
-    puts "eco: pass $pass, [llength $unfit] resized cells of the round's start back to their former size"
+    puts "eco: pass $pass, [llength $unfit] resized cells back to their former size"
     if {$pass == 3} break
     foreach inst $held {
       $inst setDoNotTouch 1
@@ -653,16 +629,16 @@ if {$keep_cells} {
     eco_report "func after pass $pass of keeping cells in place"
   }
   if {[llength [unfit_cells]]} {
-    utl::error FLW 934 "resized cells of the round's start still do not fit in place"
+    utl::error FLW 934 "resized cells that keep their places still do not fit"
   }
 }
 
 # legalise only the new and resized cells: every other cell is locked while the placer runs; with ECO_KEEP_CELLS,
-# every cell of the round's start is locked, resized or not
+# every cell that keeps its place is locked, resized or not
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $router_cells $name] && ($keep_cells || [dict get $router_cells $name] eq [cell_state $inst])
+  if {[dict exists $router_cells $name] && ([dict exists $kept $name] || [dict get $router_cells $name] eq [cell_state $inst])
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -678,22 +654,24 @@ if {$keep_cells} {
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $router_cells $name] && [lrange [dict get $router_cells $name] 1 end] ne [lrange [cell_state $inst] 1 end]} {
+    if {[dict exists $kept $name] && [dict exists $router_cells $name]
+        && [lrange [dict get $router_cells $name] 1 end] ne [lrange [cell_state $inst] 1 end]} {
       puts "eco: [$inst getName] moved"
       incr moved
     }
   }
   if {$moved} {
-    utl::error FLW 935 "$moved cells of the round's start moved"
+    utl::error FLW 935 "$moved cells that keep their places moved"
   }
   set resized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $router_cells $name] && [lindex [dict get $router_cells $name] 0] ne [[$inst getMaster] getName]} {
+    if {[dict exists $kept $name] && [dict exists $router_cells $name]
+        && [lindex [dict get $router_cells $name] 0] ne [[$inst getMaster] getName]} {
       incr resized
     }
   }
-  puts "eco: every cell of the round's start in its place, $resized of them resized"
+  puts "eco: every cell that keeps its place is in it, $resized of them resized in this round"
 }
 
 # wires off the changed nets only; every other net keeps the router's wires and patches
