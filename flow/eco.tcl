@@ -634,11 +634,13 @@ if {$keep_cells} {
 }
 
 # legalise only the new and resized cells: every other cell is locked while the placer runs; with ECO_KEEP_CELLS,
-# every cell that keeps its place is locked, resized or not
+# the cells that keep their places are locked, resized or not, and no other cell is, since a resized one of them may
+# have grown over an ECO cell (run r16's first attempt stopped here with one overlap of two locked cells)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $router_cells $name] && ([dict exists $kept $name] || [dict get $router_cells $name] eq [cell_state $inst])
+  if {[dict exists $router_cells $name]
+      && ($keep_cells ? [dict exists $kept $name] : [dict get $router_cells $name] eq [cell_state $inst])
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
