@@ -174,8 +174,8 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Release 1.0's ``ir`` check fed each rail along the whole length of its 34 TopMetal1 straps. A strap is about 16 ohm (0.021 ohm per square over 1,678 um at 2.2 um) and carries about 2.16 mA, so feeding it at its ends alone adds 4.3 mV, 3.5 times the reported 1.23 mV, and 17 mV from one end. The integration notes also gave the whole 3% to the block, while the chip's drop to the block's pins adds to it.
      - medium
      - Release 1.1's configuration feeds each rail at the TopVia2 points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch stated in the integration notes, and the notes split the 3% between the block and the chip.
-     - the ``ir`` check of release 1.1's full sign-off run
-     - open until that run
+     - the ``ir`` check of release 1.1's configuration on the ECO's database (run r16, a sign-off run with ``--only``): fed at the 408 VDD and 374 VSS TopVia2 points, the worst drop is 1.30 mV on VDD and 1.37 mV on VSS (0.11% each), within the block's 1% share; release 1.0's database fed at the same points reads the same
+     - closed
    * - 28
      - The core acknowledges a read and the node's first stage samples it at ring edge Ra. If ``core_rst_n`` falls between Ra and Ra + 1, both second stages still load 1, the read completes and the node sets read_data_valid, and the next accepted read returns the data with rdata_valid 1. The interface said that an access in flight at a core reset is dropped, and ``+test=core_reset`` reset 3 to 5 ns after the request, never in this window.
      - minor

@@ -12,6 +12,11 @@ clock gating.
 middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
 upper nets in green, and the southwest keep-out hatched.*
 
+![ECO database of release 1.1, run r16](runs/routed_eco.png)
+
+*Release 1.1's ECO database as routed in run r16 (`make eco-picture`): the same layout with the ECO's 1,866 added
+cells marked in red.*
+
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
 notes are in `doc/`; the run records are in `runs/`.
 
@@ -28,16 +33,27 @@ the patches `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to 
 sign-off configuration, `signoff/aude_pct_eco.toml`, with the locked limits, a [frozen] table against release 1.0's
 database and the ECO's own bounds.
 
-Run r15 (`runs/r15_eco.rst`, with the ECO scripts of commit a89c940) rebuilt release 1.0's final
-database byte for byte (SHA-256 ba623f39..., 2 h 58 min) and applied the ECO to it: 256 changed endpoints and
-10 new flops, 1,809 cells added and 1,032 removed, 2,929 nets rerouted with no router violation. On the first ECO
-round's database, sign-off's equivalence check proves the ECO netlist against the resynthesised patched RTL (10,920
-registers) and its rtl check against the patched RTL, and the routing, antenna, crossings, clocks and constraint
-checks pass. After the second round setup is met (+0.064 ns) and register hold too (+0.038 ns at the fast corner),
-while one capacitance pin (321.3 fF), the scan-out hold in `shift` at the fast corner (-0.011 ns on 4 ports) and
-nine released cells that the rounds resized and moved are open. The third round, DRC, LVS and the rest of sign-off
-have not been run on the ECO's database. The directed tests fail on release 1.0's RTL and pass
-on the patched RTL (table in the record).
+Run r15 (`runs/r15_eco.rst`, with the ECO scripts of commit a89c940) rebuilt release 1.0's final database byte for
+byte (SHA-256 ba623f39..., 2 h 58 min) and applied the ECO to it: 256 changed endpoints and 10 new flops, 1,809
+cells added and 1,032 removed, 2,929 nets rerouted with no router violation. Sign-off's equivalence check proves the
+ECO netlist against the resynthesised patched RTL (10,920 registers) and its rtl check against the patched RTL. On
+r15's third round setup (+0.105 ns), hold (+0.054 ns) and every electrical limit were met, but the rounds had
+resized four released cells and legalised them again, which the [frozen] placement item fails.
+
+Run r16 (`runs/r16_eco.rst`) keeps every cell of release 1.0's final database in its place through the rounds
+(`ECO_KEEP_CELLS` in `flow/eco.tcl`, off by default, so release 1.0's own rounds are unchanged: with the option in
+place, release 1.0's three rounds and finish rebuilt its final database byte for byte). On r16's database (ECO scripts of commit 1b5ff2a), a `signoff run` of the ECO's
+configuration with `--only` every check but drc, coverage and mutants passed [frozen] (pins, pin order, outline and
+placement, only the 1,025 removed cone cells excepted), equiv, rtl, structure, crossings, placement, routing,
+antenna, macros, grid, clocks, electrical, sdc, constrained, exceptions, corners, parasitics, gatesim, power (88.6 mW), lvs, ir (VDD 1.30 mV, VSS 1.37 mV, 0.11%) and the goals
+(cells added 1,839, removed 1,025, resized 9, moved 0, nets rerouted 4,827); one item misses: setup at the slow corner by 0.120 ns on 2 of 33,082 endpoints, through two released
+read-decode buffers that the repair upsizes and that have no room to grow in place. Every hold item passes. The
+project's own checks pass on the ECO's database (floorplan, four-state with a start below one sample, scan shift
+through all eight chains, Gray buses, clock trees and capture-mode hold at both corners), and so do the views and
+their checks; the crossing report (`runs/crossings_eco.rst`), the pin table and the second layout picture above are
+rebuilt from it. DRC has not been run on the ECO's database.
+
+The directed tests fail on release 1.0's RTL and pass on the patched RTL (table in run r15's record).
 
 ## Release 1.0
 
@@ -104,26 +120,34 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
-Closed for release 1.1 (run r15 and the tests on both RTLs):
+Closed for release 1.1 (runs r15 and r16 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails on release 1.0's
   RTL and passes on the patched RTL; the main bench alone still catches 26 of 30 mutants and 15 of 20 in control logic;
-- design review rows 17, 24, 26, 28 and 29 closed, rows 25 and 27 open until release 1.1's sign-off run;
-- release 1.0's final database rebuilt byte for byte from its flow (run r15, `make release-check`);
-- the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `make eco-layout`) through the
-  first ECO round, whose netlist sign-off proves equivalent to the patched RTL;
+- design review rows 17, 24, 26, 27, 28 and 29 closed (row 27 by the ir check on run r16's database: VDD 1.30 mV and
+  VSS 1.37 mV, 0.11% each, fed at the TopVia2 points), row 25 open until release 1.1's release run;
+- release 1.0's final database rebuilt byte for byte from its flow (run r15, `make release-check`), and again with
+  `flow/eco.tcl` carrying the option that holds released cells (commit ba06132: every ECO round's database and
+  `6_final.odb` equal release 1.0's, SHA-256 ba623f39...), and again with that of commit 1b5ff2a, the final one
+  (`6_final.odb` again ba623f39...);
+- the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `make eco-layout`), whose
+  netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every released cell in its place
+  (`ECO_KEEP_CELLS`, run r16);
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
-  integration notes; fed at those points, release 1.0's database reads VDD 1.30 mV and VSS 1.37 mV.
+  integration notes; fed at those points, release 1.0's database reads VDD 1.30 mV and VSS 1.37 mV;
+- CI green on a clean clone with an empty HOME at 1b5ff2a (19 min 33 s).
 
 Open:
-- release 1.1's layout: the third ECO round and the finish, then one capacitance pin, the scan-out hold in `shift` at
-  the fast corner and the [frozen] placement (released cells that the rounds resize and legalise again) on the
-  finished database; `signoff/pending` lists them with their figures from the second round;
-- release 1.1's sign-off: no `make signoff` of release 1.1 has run, so DRC, LVS, gate-level simulation, power, IR on
-  the ECO's database, the project's own checks on it, the views, the crossing report and the pin table of release 1.1
-  are still to come, and the README's figures are release 1.0's. A `make signoff` of release 1.1 takes about 3 hours
-  for release 1.0's rebuild, about 1.5 hours for the ECO with its three rounds and about 1.6 hours for sign-off, which
-  is over six hours; the ECO's rounds and the DRC deck with the extra rules dominate after the rebuild;
+- release 1.1's setup at the slow corner: -0.120 ns on 2 of 33,082 endpoints in run r16 (`signoff/pending`), through
+  two released read-decode buffers that the repair upsizes and that have no free site to grow into; the fix has to
+  give those nets their drive from a new or cloned cell beside them;
+- DRC on the ECO's database has not been run (with the extra rules about 95 minutes);
+- release 1.1's sign-off: no `make signoff` of release 1.1 has run, and neither has `signoff run --release`, so the
+  README's figures are release 1.0's. A `make signoff` of release 1.1 is estimated at about 6 hours on this machine:
+  release 1.0's rebuild about 3 hours (fixed by its release), the ECO's synthesis and cone comparison beside it, the
+  ECO's patch, reroute, three rounds and finish about 1 h 15 min on 12 threads (run r16), and sign-off about 1 h 35 min, of
+  which DRC with the extra rules is the longest check (5,682 s in run r14); the rest of sign-off, the own checks and
+  the views run beside it;
 - the plan gives a hold-off of 14 to 19 cycles, and the specification's derivation allows 14 to 18 (a lane word can
   arrive two cycles after the previous one after a late synchroniser sample); the RTL uses 15.
 
@@ -137,9 +161,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), the ECO (`make eco-layout`), the whole `signoff run` of `signoff/aude_pct_eco.toml` (`SIGNOFF_ARGS=--record` records its figures), with the project's own checks (`scripts/own_checks.sh`) and the hand-off views of the ECO's database beside it, each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); the whole `signoff run` of `signoff/aude_pct_eco.toml` (`SIGNOFF_ARGS=--record` records its figures), with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`) and the hand-off views of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
-| `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout`; a step is redone when its inputs' content changes, and `make eco-layout` prints the ECO's figures and each step's wall time |
+| `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout`; a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
+| `make eco-crossings`, `make eco-views`, `make eco-picture` | release 1.1's crossing report (`runs/crossings_eco.rst`), hand-off views and pin table, and layout picture with the ECO's cells marked (`runs/routed_eco.png`), from the ECO's final database (`ECO_LABEL=` names the run in the generated files) |
 | `make views` | the hand-off views of the routed database into `build/views`, with the Liberty and LEF checks (`RESULTS=` names another results folder) |
 | `make crossings`, `make pin-table` | the crossing report `runs/crossings.rst` from the final database, and the integration notes' pin table `doc/pin_table.rst` from the built LEF (both generated and committed) |
 | `make check-floorplan ODB=...` | the floorplan and scan-chain check on a database |
