@@ -1,9 +1,10 @@
 r16: release 1.1, the ECO rounds with release 1.0's cells held in place
-=====================================================================
+=======================================================================
 
-Run r16 is the second run of release 1.1's ECO. It starts from run r15's rebuilt release 1.0 database and r15's patch
-and reroute, which it keeps, and runs the release's three ECO rounds again with every cell of release 1.0's final
-database held in its place. It was built in steps (``make eco-layout``, which redid only the rounds and the finish)
+Run r16 is the second run of release 1.1's ECO. It starts from run r15's rebuilt release 1.0 database and r15's synthesis and
+cone comparison, runs the patch and the reroute again on 12 threads (with r15's figures), and runs the release's three
+ECO rounds again with every cell of release 1.0's final database held in its place. It was built in steps
+(``make eco-layout``)
 and not by one ``make signoff``, and its sign-off is a run of the ECO's configuration with ``--only``. It is not a
 release run.
 
@@ -63,9 +64,8 @@ The run recorded below is the fourth attempt.
 The layout steps
 ----------------
 
-The patch, the cone comparison and the reroute are r15's (the patch and reroute were rerun once on 12 threads with
-the same result figures: 1,809 cells added, 1,032 removed, 2,929 nets rerouted, router 0 violations); the rounds and
-the finish ran on 12 threads. Wall times from ``build/eco/layout/times.log``:
+The synthesis and the cone comparison are r15's; the patch and the reroute ran again on 12 threads with r15's figures
+(1,809 cells added, 1,032 removed, 2,929 nets rerouted, router 0 violations), and so did the rounds and the finish. Wall times from ``build/eco/layout/times.log``:
 
 ================================  =============  ==========================================================
 Step                              Wall time      Result (the round's own corner extraction, slow corner)
@@ -79,8 +79,8 @@ ECO round 3                       892 s          setup -0.12 ns (TNS -0.12 ns); 
 finish (fill, GDS, final report)  371 s
 ================================  =============  ==========================================================
 
-The patch and the three rounds and finish together come to about 1 h 15 min on 12 threads, against about 2 h on 4
-and 10 threads in run r15. In every round the two released buffers ``place29437`` and ``place29837`` of the register
+The patch, the reroute, the three rounds and the finish together come to 4,634 s (1 h 17 min) on 12 threads, against about 2 h on 4
+and 10 threads in run r15. In the second and third rounds the two released buffers ``place29437`` and ``place29837`` of the register
 bank's read decode, which the patch's new cones load, were upsized by the repair and had no free site to grow into;
 they went back to ``sg13g2_buf_2`` each time, and the worst path runs through them.
 
@@ -164,7 +164,7 @@ What was not run, and what is open
 - Coverage and mutants on this run (they read only the RTL and the bench, unchanged since run r15, where both passed).
 - No ``make signoff`` of release 1.1 and no ``signoff run --release`` have run. From this run's step times, one
   ``make signoff`` would take about 3 hours for release 1.0's rebuild (fixed by its release; the ECO's synthesis and
-  cone comparison, about half an hour, now run beside it), about 1 h 15 min for the ECO's layout steps on 12 threads
+  cone comparison, about half an hour, now run beside it), about 1 h 17 min for the ECO's layout steps on 12 threads
   and about 1 h 35 min for sign-off, of which DRC with the extra rules is the longest check: close to 6 hours.
 - Setup misses by 0.120 ns (above). A fix has to give the two read-decode nets their drive without growing a
   released cell in place: a new buffer or a cloned driver beside them, in the patch or in a round.

@@ -145,7 +145,7 @@ Open:
 - release 1.1's sign-off: no `make signoff` of release 1.1 has run, and neither has `signoff run --release`, so the
   README's figures are release 1.0's. A `make signoff` of release 1.1 is estimated at about 6 hours on this machine:
   release 1.0's rebuild about 3 hours (fixed by its release), the ECO's synthesis and cone comparison beside it, the
-  ECO's patch, reroute, three rounds and finish about 1 h 15 min on 12 threads (run r16), and sign-off about 1 h 35 min, of
+  ECO's patch, reroute, three rounds and finish about 1 h 17 min on 12 threads (run r16), and sign-off about 1 h 35 min, of
   which DRC with the extra rules is the longest check (5,682 s in run r14); the rest of sign-off, the own checks and
   the views run beside it;
 - the plan gives a hold-off of 14 to 19 cycles, and the specification's derivation allows 14 to 18 (a lane word can
