@@ -144,8 +144,8 @@ with a copy of run r15's release build, ``make release-check`` redid release 1.0
 
 - with ``flow/eco.tcl`` of commit ba06132 (04:28 to 05:53 UTC): every round's database and ``6_final.odb`` equal
   run r15's, and ``6_final.odb`` has run r14's SHA-256, ba623f39fa4cebc990ba352c04783192323c5a1756d585a6323f490ca330b199;
-- with ``flow/eco.tcl`` of commit 1b5ff2a, the final one (06:03 to 07:08 UTC for the rounds and the finish's
-  database): the three rounds' databases equal run r15's, and ``6_final.odb`` is again ba623f39fa4cebc9...
+- with ``flow/eco.tcl`` of commit 1b5ff2a, the final one (06:03 to 07:20 UTC): the three rounds' databases
+  equal run r15's, and ``make release-check`` printed ``6_final.odb equals run r14's (ba623f39fa4cebc9...)``
 
 Between the two, ``flow/eco.tcl`` changed only inside the branches that ``ECO_KEEP_CELLS`` selects.
 
