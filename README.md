@@ -135,7 +135,8 @@ Closed for release 1.1 (runs r15 and r16 and the tests on both RTLs):
   (`ECO_KEEP_CELLS`, run r16);
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes; fed at those points, release 1.0's database reads VDD 1.30 mV and VSS 1.37 mV;
-- CI green on a clean clone with an empty HOME at 1b5ff2a (19 min 33 s).
+- CI green on a clean clone with an empty HOME at 1b5ff2a (19 min 33 s) and at 23c5e40 (14 min 54 s), whose later
+  commits change only the README and the run record.
 
 Open:
 - release 1.1's setup at the slow corner: -0.120 ns on 2 of 33,082 endpoints in run r16 (`signoff/pending`), through
