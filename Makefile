@@ -424,8 +424,13 @@ eco-released:
 	$(call eco_step,released,$(ECO_START) scripts/cell_names.py,$(ECO_RELEASED),\
 	  openroad -python -no_init -no_splash -threads 1 -exit scripts/cell_names.py $(ECO_START) $(ECO_RELEASED) \
 	    > $(ECO_LAYOUT)/released_cells.log 2>&1)
+# the first round leaves repair_design out and repairs the pins over their limits on the driver's side: the start
+# database carries release 1.0's antenna diodes, which repair_design counts as fanout (flow/eco.tcl), and in run r16
+# it split the released net of wire38989 (5 loads and 5 diodes) behind a new sg13g2_buf_4, whose 0.39 to 0.49 ns
+# sat on both paths that missed setup at sign-off (-0.120 ns); release 1.0's own rounds keep ECO_SETTINGS
+ECO_LAYOUT_SETTINGS ?= ECO_DETOUR=1.0 ECO_REPAIR_DESIGN=0 ECO_LIMIT_MARGIN=0 ECO_LIMIT_FIX=driver
 eco-round1: eco-route eco-released
-	$(call eco_timed_round,round1,$(ECO_STAMPS)/route.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_2_routed,eco_3_round1,$(ECO_SETTINGS) $(ECO_LAYOUT_KEEP))
+	$(call eco_timed_round,round1,$(ECO_STAMPS)/route.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_2_routed,eco_3_round1,$(ECO_LAYOUT_SETTINGS) $(ECO_LAYOUT_KEEP))
 
 # the second round takes the release's settings: its repair_timing once stopped with signal 11 in a buffer removal
 # (rsz::Resizer::stitchTrees), which ECO_KEEP_CELLS leaves out. Resizing alone, as run r15 had it after that crash,
