@@ -184,8 +184,11 @@ release-check: final
 
 # Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis and cone comparison
 # (about half an hour) need only release 1.0's synthesis, so they run beside the rest of its flow; the ECO's layout
-# steps run on ECO_LAYOUT_THREADS; the cone check of the final netlist, the own checks and the views run beside
-# signoff run, whose DRC is the longest check
+# steps (about 70 minutes) run on ECO_LAYOUT_THREADS. Beside signoff run, whose DRC with the kit's extra rules is the
+# longest check (about 95 minutes, two of its decks on one core each), run the release bars (signoff run --release,
+# on RELEASE_CORES, which compares its figures with the committed runs/signoff.csv), the cone check of the final
+# netlist, the own checks, the views with the pin table, the crossing report and the layout picture
+RELEASE_CORES ?= 3
 signoff:
 	@mkdir -p build && date -u +"%F %T start" > build/signoff_times.log
 	$(MAKE) --no-print-directory synth
@@ -198,19 +201,27 @@ signoff:
 	@date -u +"%F %T eco done, signoff start" >> build/signoff_times.log
 	-{ signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(ECO_CONFIG) > build/signoff_run.log 2>&1; \
 	   date -u +"%F %T signoff run done" >> build/signoff_times.log; } & \
+	 { signoff run -j $(RELEASE_CORES) --release $(ECO_CONFIG) --out build/signoff_release > build/signoff_release.log 2>&1; \
+	   date -u +"%F %T release bars done" >> build/signoff_times.log; } & \
 	 { $(MAKE) --no-print-directory eco-check > build/eco_check.log 2>&1; \
 	   date -u +"%F %T eco cone check done" >> build/signoff_times.log; \
 	   FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FOUR_STATE_ARGS="$(ECO_FOUR_STATE)" \
 	     scripts/own_checks.sh $(ECO_RESULTS) > build/own_checks.log 2>&1; \
 	   date -u +"%F %T own checks done" >> build/signoff_times.log; \
-	   $(MAKE) --no-print-directory views RESULTS=$(CURDIR)/$(ECO_RESULTS) > build/views.log 2>&1; \
-	   date -u +"%F %T views done" >> build/signoff_times.log; } ; wait
+	   $(MAKE) --no-print-directory eco-views > build/views.log 2>&1; \
+	   date -u +"%F %T views done" >> build/signoff_times.log; \
+	   $(MAKE) --no-print-directory eco-crossings > build/crossings.log 2>&1 && \
+	   $(MAKE) --no-print-directory eco-picture > build/picture.log 2>&1; echo $$? > build/reports.status; \
+	   date -u +"%F %T crossing report and picture done" >> build/signoff_times.log; } ; wait
 	@echo "sign-off: $$(tail -n 1 build/signoff_run.log)"
+	@echo "release bars: $$(tail -n 1 build/signoff_release.log)"
 	@echo "ECO cone check: $$(tail -n 1 build/eco_check.log)"
 	@cat build/own_checks.log
-	@echo "hand-off views: $$(tail -n 1 build/views.log)"
-	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/eco_check.log | grep -q "PASS" \
-	  && tail -n 1 build/own_checks.log | grep -q "PASS" && tail -n 1 build/views.log | grep -q "PASS"
+	@echo "hand-off views: $$(grep '^views:' build/views.log | tail -n 1)"
+	@echo "crossing report and layout picture: exit $$(cat build/reports.status)"
+	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/signoff_release.log | grep -q "SIGNOFF PASS" \
+	  && tail -n 1 build/eco_check.log | grep -q "PASS" && tail -n 1 build/own_checks.log | grep -q "PASS" \
+	  && grep -q "^views: PASS" build/views.log && [ "$$(cat build/reports.status)" = 0 ]
 
 # release 1.0's own sign-off, as run r14 ran it on its rebuilt database
 signoff-release-1.0: final
@@ -241,7 +252,8 @@ crossings:
 	  --out $(CROSSINGS) --report $(CROSSINGS_REPORT) --label "$(CROSSINGS_LABEL)"
 
 # release 1.1's crossing report, views and pin table, from the ECO's final database
-ECO_LABEL ?= $(ECO_RESULTS)
+# the generated reports name the database and the commit that built it
+ECO_LABEL ?= release 1.1's ECO database ($(ECO_RESULTS)) built at commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 .PHONY: eco-crossings eco-views
 eco-crossings:
 	$(MAKE) --no-print-directory crossings RESULTS=$(CURDIR)/$(ECO_RESULTS) CROSSINGS=build/eco/crossings \
