@@ -162,8 +162,8 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The main bench already has the twelve runs that sign-off allows, and every main-bench run fails on a slip, so the directed tests of release 1.1 did not fit. The stress bench does not count at a release, gate-level simulation runs only the main bench, and release 1.0's main bench caught exactly the 26 of 30 mutants that a release needs, so a surviving mutant in the new logic would fail release 1.1.
      - medium
      - The start below one sample joins the restart of ``+test=core_reset``, and the slip test is the stress run ``+test=slip`` of release 1.1's configuration. The fix of row 17 is simulated on the ECO's netlist by the gate-level runs, and the fix of row 24 rests there on the equivalence check.
-     - the mutants check on release 1.1's RTL, where the main bench alone catches 26 of 30 and 15 of 20 in control logic (the one mutant drawn in the hold-off, caught by ``+test=lane_reset``); release 1.1's full sign-off run at the release bars.
-     - open until release 1.1's release run
+     - the mutants check on release 1.1's RTL, where the main bench alone catches 26 of 30 and 15 of 20 in control logic (the one mutant drawn in the hold-off, caught by ``+test=lane_reset``); run r17's ``signoff run --release`` of release 1.1's configuration on its ECO database (built in steps): SIGNOFF PASS, 31 checks, the gate-level runs of the main bench passing on the ECO's netlist and the mutants check at the release bars passing.
+     - closed
    * - 26
      - With ``START_POS`` 0 clamped to one sample and ``lag_en`` set, the chain starts at a written count of 4, and the first lag pass reads window addresses 902 + j (1 − 128 mod 1,024) for j = 0 to 121 while only 4 + j samples are written. Any start below 128 samples does the same at the reset lag_base, so the clamp does not keep every read inside written words.
      - minor

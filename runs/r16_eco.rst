@@ -168,3 +168,8 @@ What was not run, and what is open
   and about 1 h 35 min for sign-off, of which DRC with the extra rules is the longest check: close to 6 hours.
 - Setup misses by 0.120 ns (above). A fix has to give the two read-decode nets their drive without growing a
   released cell in place: a new buffer or a cloned driver beside them, in the patch or in a round.
+
+Run r17's record (``runs/r17_eco.rst``) gives a different cause for the setup miss above: the first round's
+repair_design split the released net of ``wire38989`` behind a new buffer, ``fanout39094``, counting release 1.0's
+antenna diodes as fanout, and that buffer sat on both failing paths. The read-decode buffers named above were slow
+because of it.

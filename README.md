@@ -12,15 +12,15 @@ clock gating.
 middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
 upper nets in green, and the southwest keep-out hatched.*
 
-![ECO database of release 1.1, run r16](runs/routed_eco.png)
+![ECO database of release 1.1, run r17](runs/routed_eco.png)
 
-*Release 1.1's ECO database as routed in run r16 (`make eco-picture`): the same layout with the ECO's 1,866 added
+*Release 1.1's ECO database as routed in run r17 (`make eco-picture`): the same layout with the ECO's 1,844 added
 cells marked in red.*
 
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
 notes are in `doc/`; the run records are in `runs/`.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1 (every check passes on run r17; not yet signed off by one `make signoff`)
 
 Release 1.1 closes the two weaknesses that release 1.0 left in the design review table, as a functional ECO on release
 1.0's routed layout. A `START_POS` below one sample is now clamped to one sample wherever the chain reads it, so no
@@ -31,27 +31,41 @@ interface manual also gives both outcomes of a core reset late in a ring read an
 assumed chip TopMetal2 grid (row 27). Release 1.0's RTL, bench and cases stay as they are: the RTL and bench changes are
 the patches `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy, and release 1.1 has its own
 sign-off configuration, `signoff/aude_pct_eco.toml`, with the locked limits, a [frozen] table against release 1.0's
-database and the ECO's own bounds.
+database and the ECO's own bounds. The layout is an all-layer ECO: release 1.0 has no spare cells.
 
-Run r15 (`runs/r15_eco.rst`, with the ECO scripts of commit a89c940) rebuilt release 1.0's final database byte for
-byte (SHA-256 ba623f39..., 2 h 58 min) and applied the ECO to it: 256 changed endpoints and 10 new flops, 1,809
-cells added and 1,032 removed, 2,929 nets rerouted with no router violation. Sign-off's equivalence check proves the
-ECO netlist against the resynthesised patched RTL (10,920 registers) and its rtl check against the patched RTL. On
-r15's third round setup (+0.105 ns), hold (+0.054 ns) and every electrical limit were met, but the rounds had
-resized four released cells and legalised them again, which the [frozen] placement item fails.
+Run r15 (`runs/r15_eco.rst`) rebuilt release 1.0's final database byte for byte (SHA-256 ba623f39..., 2 h 58 min) and
+applied the ECO to it: 256 changed endpoints and 10 new flops, 1,809 cells added and 1,032 removed by the patch,
+2,929 nets rerouted with no router violation. Run r16 (`runs/r16_eco.rst`) keeps every cell of release 1.0's final
+database in its place through the ECO rounds (`ECO_KEEP_CELLS` in `flow/eco.tcl`, off by default; with it, release
+1.0's rounds and finish still rebuild its final database byte for byte), and missed setup by 0.120 ns on two
+endpoints. Run r17 (`runs/r17_eco.rst`) found the cause: the first round's repair_design counts release 1.0's
+antenna diodes as fanout and split a released net behind a new buffer on both failing paths. The ECO's first round
+now repairs the limits with the flow's own passes (commit efd0ccf).
 
-Run r16 (`runs/r16_eco.rst`) keeps every cell of release 1.0's final database in its place through the rounds
-(`ECO_KEEP_CELLS` in `flow/eco.tcl`, off by default, so release 1.0's own rounds are unchanged: with the option in
-place, release 1.0's three rounds and finish rebuilt its final database byte for byte). On r16's database (ECO scripts of commit 1b5ff2a), a `signoff run` of the ECO's
-configuration with `--only` every check but drc, coverage and mutants passed [frozen] (pins, pin order, outline and
-placement, only the 1,025 removed cone cells excepted), equiv, rtl, structure, crossings, placement, routing,
-antenna, macros, grid, clocks, electrical, sdc, constrained, exceptions, corners, parasitics, gatesim, power (88.6 mW), lvs, ir (VDD 1.30 mV, VSS 1.37 mV, 0.11%) and the goals
-(cells added 1,839, removed 1,025, resized 9, moved 0, nets rerouted 4,827); one item misses: setup at the slow corner by 0.120 ns on 2 of 33,082 endpoints, through two released
-read-decode buffers that the repair upsizes and that have no room to grow in place. Every hold item passes. The
-project's own checks pass on the ECO's database (floorplan, four-state with a start below one sample, scan shift
-through all eight chains, Gray buses, clock trees and capture-mode hold at both corners), and so do the views and
-their checks; the crossing report (`runs/crossings_eco.rst`), the pin table and the second layout picture above are
-rebuilt from it. DRC has not been run on the ECO's database.
+Figures of run r17 (ECO built in steps with `make eco-layout` at commit efd0ccf, on the cached release 1.0 build of
+run r15; sign-off by one full `signoff run --record` of the ECO's configuration on it):
+
+| target | limit | release 1.1, run r17 |
+|---|---|---|
+| sign-off | SIGNOFF PASS | every check passes; the verdict failed only on the two pending rows of run r16, under which nothing failed ("remove the row"); both rows are gone, `signoff/pending` is empty |
+| setup slack, every mode and corner | at least 0 | +0.163 ns (func, slow_1p08V_125C) |
+| hold slack, every mode and corner | at least 0 | +0.054 ns (func and shift, fast_1p32V_m40C); +0.200 ns slow |
+| DRC, LVS | no marker, 0 faults | the kit's main and extra rules (862 rules), no marker (6,543 s); LVS 11 of 11 |
+| [frozen] | pins, order, outline, placement kept | all kept, only the 1,025 removed cone cells excepted |
+| equivalence | proved | 10,920 registers against the resynthesised patched RTL; 11,031 against the patched RTL |
+| ECO goals | at most 2,500 added, 1,600 removed, 5,000 nets rerouted | 1,824 added, 1,025 removed, 4,807 nets rerouted (15 released cells resized in place) |
+| static IR drop per rail | block's share 1% of the 3% | VDD 1.30 mV (0.108%), VSS 1.37 mV (0.114%), fed at 408 and 374 TopVia2 points |
+| power, workload | (recorded) | 88.62 mW |
+| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 98.2% branches; own bench 26 of 30, 15 of 20 in control |
+| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.251 ns and 0.118 ns, core skew 0.267 ns and insertion 2.166 ns slow (0.209 and 1.076 ns fast), capture-mode hold 0.186 ns slow and 0.054 ns fast |
+| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps); worst functional crossing 2.250 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
+| ECO wall time (12 threads) | | patch 50 s and reroute 712 s (run r16, unchanged inputs), rounds 1,290, 841 and 889 s, finish 440 s: 1 h 10 min |
+
+With the pending list empty, `signoff run --release` of the ECO's configuration on the same database ended **SIGNOFF
+PASS** (31 checks, 32 min with 6 jobs; its record check compared with the figures that the run above wrote to
+`runs/signoff.csv`; at a release of over 10,000 cells it runs the kit's main DRC rules, and the run above ran the extra
+ones). These are runs on a database built in steps. Release 1.1 is signed off only by one `make signoff` from a clean
+checkout, which has not run yet (Status below).
 
 The directed tests fail on release 1.0's RTL and pass on the patched RTL (table in run r15's record).
 
@@ -120,37 +134,36 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
-Closed for release 1.1 (runs r15 and r16 and the tests on both RTLs):
+Closed for release 1.1 (runs r15 to r17 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails on release 1.0's
   RTL and passes on the patched RTL; the main bench alone still catches 26 of 30 mutants and 15 of 20 in control logic;
-- design review rows 17, 24, 26, 27, 28 and 29 closed (row 27 by the ir check on run r16's database: VDD 1.30 mV and
-  VSS 1.37 mV, 0.11% each, fed at the TopVia2 points), row 25 open until release 1.1's release run;
+- design review rows 17, 24, 26, 27, 28 and 29 closed (row 27 by the ir check: VDD 1.30 mV and VSS 1.37 mV, 0.11%
+  each, fed at the TopVia2 points), row 25 closed by run r17's release-bar run (the main bench alone catches 26 of 30 mutants and 15 of 20 in control logic on the patched RTL);
 - release 1.0's final database rebuilt byte for byte from its flow (run r15, `make release-check`), and again with
-  `flow/eco.tcl` carrying the option that holds released cells (commit ba06132: every ECO round's database and
-  `6_final.odb` equal release 1.0's, SHA-256 ba623f39...), and again with that of commit 1b5ff2a, the final one
-  (`6_final.odb` again ba623f39...);
+  `flow/eco.tcl` carrying the option that holds released cells (commits ba06132 and 1b5ff2a: `6_final.odb` again
+  ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a, and the ECO's
+  first-round setting of commit efd0ccf is read by the ECO's rounds alone;
 - the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `make eco-layout`), whose
-  netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every released cell in its place
-  (`ECO_KEEP_CELLS`, run r16);
+  netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every released cell in its place;
+- on run r17's ECO database every sign-off check passes, DRC with the kit's extra rules included, and so do the
+  project's own checks, the views, the crossing report and the cone check of the final netlist (table above);
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
-  integration notes; fed at those points, release 1.0's database reads VDD 1.30 mV and VSS 1.37 mV;
-- CI green on a clean clone with an empty HOME at 1b5ff2a (19 min 33 s) and at 23c5e40 (14 min 54 s), whose later
-  commits change only the README and the run record.
+  integration notes;
+- CI green on a clean clone with an empty HOME at 9e6658d (21 min 48 s, with the sign-off run of run r17 beside it).
 
 Open:
-- release 1.1's setup at the slow corner: -0.120 ns on 2 of 33,082 endpoints in run r16 (`signoff/pending`), through
-  two released read-decode buffers that the repair upsizes and that have no free site to grow into; the fix has to
-  give those nets their drive from a new or cloned cell beside them;
-- DRC on the ECO's database has not been run (with the extra rules about 95 minutes);
-- release 1.1's sign-off: no `make signoff` of release 1.1 has run, and neither has `signoff run --release`, so the
-  README's figures are release 1.0's. A `make signoff` of release 1.1 is estimated at about 6 hours on this machine:
-  release 1.0's rebuild about 3 hours (fixed by its release), the ECO's synthesis and cone comparison beside it, the
-  ECO's patch, reroute, three rounds and finish about 1 h 17 min on 12 threads (run r16), and sign-off about 1 h 35 min, of
-  which DRC with the extra rules is the longest check (5,682 s in run r14); the rest of sign-off, the own checks and
-  the views run beside it;
+- release 1.1 is not signed off: no `make signoff` from a clean checkout has run with the ECO of commit efd0ccf, so
+  release 1.0's rebuild inside the same run, its check against run r14 and that run's verdicts are still to come.
+  From the step times of runs r14 and r17 on this machine it takes about 5 h 45 min: release 1.0's rebuild 2 h 57 min
+  (fixed by its release; the ECO's synthesis and cone comparison run beside it), the ECO's layout steps 1 h 10 min on
+  12 threads, and sign-off about 1 h 35 to 1 h 50 min, of which DRC with the kit's extra rules is the longest check
+  (two decks on one core each); the release bars, the own checks, the views and the reports run beside it. The
+  rebuild dominates. On a machine as slow as the one whose release 1.0 repeat took 4 h 55 min for the flow, the
+  whole run would take over 7 hours;
 - the plan gives a hold-off of 14 to 19 cycles, and the specification's derivation allows 14 to 18 (a lane word can
-  arrive two cycles after the previous one after a late synchroniser sample); the RTL uses 15.
+  arrive two cycles after the previous one after a late synchroniser sample); the RTL uses 15;
+- the control-logic mutants 91, 92, 94 and 109 that release 1.0's bench misses still have no test (`runs/m01_mutants.rst`).
 
 ## Building and testing
 
@@ -162,7 +175,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); the whole `signoff run` of `signoff/aude_pct_eco.toml` (`SIGNOFF_ARGS=--record` records its figures), with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`) and the hand-off views of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); the whole `signoff run` of `signoff/aude_pct_eco.toml` (`SIGNOFF_ARGS=--record` records its figures), with the release bars (`signoff run --release`, 3 jobs, into `build/signoff_release`), the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
 | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout`; a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
 | `make eco-crossings`, `make eco-views`, `make eco-picture` | release 1.1's crossing report (`runs/crossings_eco.rst`), hand-off views and pin table, and layout picture with the ECO's cells marked (`runs/routed_eco.png`), from the ECO's final database (`ECO_LABEL=` names the run in the generated files) |
