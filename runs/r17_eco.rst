@@ -157,6 +157,19 @@ Beside the sign-off run (``build/signoff_times.log`` order: cone check, own chec
   address) against the 6.0 ns bound.
 - ``make eco-picture`` wrote ``runs/routed_eco.png``.
 
+The release bars beside the full run
+------------------------------------
+
+``make signoff`` at commit eacb5b0 started the release bars at the same time as the full run. A ``make -n signoff``
+on the cached build after the runs above executed that recipe for real (make runs a recipe line that calls make even
+with ``-n``), from about 11:20 to 11:50 UTC, until it was stopped: with both runs' checks at once the machine ran out
+of its 48 GB and the kernel killed a 12 GB Python process of the full run (``Killed`` after its rtl check, at
+852 s). The recipe now starts the release bars after the cone check, the own checks, the views and the reports, and
+only once the full run has printed its lvs and ir lines (at most an hour's wait); the full run alone with that chain
+beside it is what the runs above did, without running short. The waiting loop was tried on its own with a log that
+gains those lines, one that never does (it gives up at the bound) and one that ends early. The recipe as a whole has
+not run since this change.
+
 What is open
 ------------
 
