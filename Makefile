@@ -186,13 +186,14 @@ release-check: final
 # (about half an hour) need only release 1.0's synthesis, so they run beside the rest of its flow; the ECO's layout
 # steps (about 70 minutes) run on ECO_LAYOUT_THREADS. Beside signoff run, whose DRC with the kit's extra rules is the
 # longest check (95 to 110 minutes, two of its decks on one core each), run the cone check of the final netlist, the
-# own checks, the views with the pin table, the crossing report and the layout picture, and then the release bars
-# (signoff run --release on RELEASE_CORES, about 45 minutes, which compares its figures with the committed
-# runs/signoff.csv). The release bars wait until signoff run has finished its lvs and ir checks (at most RELEASE_WAIT
-# seconds): with both runs' checks at once, a trial of this recipe ran out of the machine's 48 GB and the kernel
-# killed one of signoff run's checks (a 12 GB process)
-RELEASE_CORES ?= 3
-RELEASE_WAIT ?= 3600
+# own checks, the views with the pin table, the crossing report and the layout picture. The release bars (signoff
+# run --release on RELEASE_CORES, about 32 minutes on 6, which compares its figures with the committed
+# runs/signoff.csv) start when signoff run has ended (at most RELEASE_WAIT seconds later): each run holds about 11 to
+# 12 GB in its own process. Started with signoff run, they ran the machine's 48 GB out and the kernel killed signoff
+# run; started once signoff run had passed its lvs and ir checks, free memory fell to 3.3 GB during their lvs, power
+# and gatesim checks (runs/r17_eco.rst)
+RELEASE_CORES ?= 6
+RELEASE_WAIT ?= 14400
 signoff:
 	@mkdir -p build && date -u +"%F %T start" > build/signoff_times.log
 	$(MAKE) --no-print-directory synth
@@ -215,8 +216,8 @@ signoff:
 	   $(MAKE) --no-print-directory eco-crossings > build/crossings.log 2>&1 && \
 	   $(MAKE) --no-print-directory eco-picture > build/picture.log 2>&1; echo $$? > build/reports.status; \
 	   date -u +"%F %T crossing report and picture done" >> build/signoff_times.log; \
-	   waited=0; until grep -qE "^[A-Z]+ +lvs " build/signoff_run.log && grep -qE "^[A-Z]+ +ir " build/signoff_run.log \
-	     || grep -q "^SIGNOFF" build/signoff_run.log || [ $$waited -ge $(RELEASE_WAIT) ]; do sleep 30; waited=$$((waited + 30)); done; \
+	   waited=0; until grep -q "^SIGNOFF" build/signoff_run.log || [ $$waited -ge $(RELEASE_WAIT) ]; do \
+	     sleep 30; waited=$$((waited + 30)); done; \
 	   date -u +"%F %T release bars start" >> build/signoff_times.log; \
 	   signoff run -j $(RELEASE_CORES) --release $(ECO_CONFIG) --out build/signoff_release > build/signoff_release.log 2>&1; \
 	   date -u +"%F %T release bars done" >> build/signoff_times.log; } ; wait

@@ -164,11 +164,16 @@ The release bars beside the full run
 on the cached build after the runs above executed that recipe for real (make runs a recipe line that calls make even
 with ``-n``), from about 11:20 to 11:50 UTC, until it was stopped: with both runs' checks at once the machine ran out
 of its 48 GB and the kernel killed a 12 GB Python process of the full run (``Killed`` after its rtl check, at
-852 s). The recipe now starts the release bars after the cone check, the own checks, the views and the reports, and
-only once the full run has printed its lvs and ir lines (at most an hour's wait); the full run alone with that chain
-beside it is what the runs above did, without running short. The waiting loop was tried on its own with a log that
-gains those lines, one that never does (it gives up at the bound) and one that ends early. The recipe as a whole has
-not run since this change.
+852 s). A second version of the recipe (commit b8f82ea) started the release bars after the cone check, the own checks, the
+views and the reports, once the full run had printed its lvs and ir lines. Its sign-off steps were tried on the cached
+build from 12:22 UTC (the recipe's lines after ``make eco-layout``, in a scratch makefile that includes the
+project's): the chain ended at 12:42, the release bars started at 12:44, and free memory, sampled every 20 s, fell
+to 4.1 GB during their lvs check and to 3.3 GB during their power and gatesim checks, with each ``signoff run``
+process holding 11 to 12 GB and four of the full run's DRC decks 3 to 4 GB each. The trial was stopped at 13:17,
+before either run ended. With that little room the recipe now starts the release bars only when the full run has
+ended, on 6 jobs, as the release-bar run above did (32 min), which adds about half an hour to ``make signoff``. The
+waiting loop was tried on its own with a log that gains the awaited line, one that never does (it gives up at the
+bound) and one that ends early. The recipe as a whole has not run since these changes.
 
 What is open
 ------------
@@ -176,8 +181,9 @@ What is open
 - This run was built in steps on a cached build, and its sign-off and release-bar runs are not release 1.1's
   sign-off: that is one ``make signoff`` from a clean checkout, which rebuilds release 1.0, checks it against run
   r14 and applies the ECO in the same run. It has not run with this change. From the step times of runs r14 and r17
-  it takes about 5 h 45 min on this machine (release 1.0's rebuild 2 h 57 min, the ECO's layout steps 1 h 10 min,
-  sign-off 1 h 35 min to 1 h 50 min with DRC's extra rules the longest check); release 1.0's rebuild dominates.
+  it takes about 6 h 20 min on this machine (release 1.0's rebuild 2 h 57 min, the ECO's layout steps 1 h 10 min,
+  the full sign-off run 1 h 35 min to 1 h 50 min with DRC's extra rules the longest check, then the release bars
+  about 32 min); release 1.0's rebuild dominates, then DRC's extra rules.
 - The control-logic survivors 91, 92, 94 and 109 still have no test.
 - The plan's hold-off range (14 to 19 cycles) against the specification's derivation (14 to 18), as listed in the
   README.

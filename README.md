@@ -150,16 +150,18 @@ Closed for release 1.1 (runs r15 to r17 and the tests on both RTLs):
   project's own checks, the views, the crossing report and the cone check of the final netlist (table above);
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
-- CI green on a clean clone with an empty HOME at 9e6658d (21 min 48 s, with the sign-off run of run r17 beside it).
+- CI green on a clean clone with an empty HOME at 9e6658d (21 min 48 s, with the sign-off run of run r17 beside it) and at b8f82ea (18 min 29 s); later commits change the `make signoff` recipe (not run by CI) and the docs.
 
 Open:
 - release 1.1 is not signed off: no `make signoff` from a clean checkout has run with the ECO of commit efd0ccf, so
   release 1.0's rebuild inside the same run, its check against run r14 and that run's verdicts are still to come.
-  From the step times of runs r14 and r17 on this machine it takes about 5 h 45 min: release 1.0's rebuild 2 h 57 min
+  From the step times of runs r14 and r17 on this machine it takes about 6 h 20 min: release 1.0's rebuild 2 h 57 min
   (fixed by its release; the ECO's synthesis and cone comparison run beside it), the ECO's layout steps 1 h 10 min on
-  12 threads, and sign-off about 1 h 35 to 1 h 50 min, of which DRC with the kit's extra rules is the longest check
-  (two decks on one core each); the release bars, the own checks, the views and the reports run beside it. The
-  rebuild dominates. On a machine as slow as the one whose release 1.0 repeat took 4 h 55 min for the flow, the
+  12 threads, the full sign-off run about 1 h 35 to 1 h 50 min, of which DRC with the kit's extra rules is the longest
+  check (two decks on one core each; the own checks, the views and the reports run beside it), then the release bars
+  about 32 min. The rebuild dominates, then DRC's extra rules. The release bars cannot run beside the full run: in a
+  trial of the sign-off steps free memory fell to 3.3 GB of 48 GB (`runs/r17_eco.rst`). No way to shorten the
+  rebuild or DRC without leaving a check out has been found yet. On a machine as slow as the one whose release 1.0 repeat took 4 h 55 min for the flow, the
   whole run would take over 7 hours;
 - the plan gives a hold-off of 14 to 19 cycles, and the specification's derivation allows 14 to 18 (a lane word can
   arrive two cycles after the previous one after a late synchroniser sample); the RTL uses 15;
@@ -175,7 +177,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); the whole `signoff run` of `signoff/aude_pct_eco.toml` (`SIGNOFF_ARGS=--record` records its figures), with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it, and then the release bars (`signoff run --release`, 3 jobs, into `build/signoff_release`), started once the full run's lvs and ir checks are done; each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); the whole `signoff run` of `signoff/aude_pct_eco.toml` (`SIGNOFF_ARGS=--record` records its figures), with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it, and then the release bars (`signoff run --release`, 6 jobs, into `build/signoff_release`), started when the full run has ended (two runs at once leave too little of the 48 GB); each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
 | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout`; a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
 | `make eco-crossings`, `make eco-views`, `make eco-picture` | release 1.1's crossing report (`runs/crossings_eco.rst`), hand-off views and pin table, and layout picture with the ECO's cells marked (`runs/routed_eco.png`), from the ECO's final database (`ECO_LABEL=` names the run in the generated files) |
