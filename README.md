@@ -150,7 +150,7 @@ Closed for release 1.1 (runs r15 to r17 and the tests on both RTLs):
   project's own checks, the views, the crossing report and the cone check of the final netlist (table above);
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
-- CI green on a clean clone with an empty HOME at 9e6658d (21 min 48 s, with the sign-off run of run r17 beside it) at b8f82ea (18 min 29 s) and at 588af60 (18 min 5 s); later commits change only the README.
+- CI green on a clean clone with an empty HOME at 9e6658d (21 min 48 s, with the sign-off run of run r17 beside it), at b8f82ea (18 min 29 s) and at 588af60 (18 min 5 s); later commits change only the README.
 
 Open:
 - release 1.1 is not signed off: no `make signoff` from a clean checkout has run with the ECO of commit efd0ccf, so
