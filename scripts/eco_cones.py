@@ -133,6 +133,17 @@ class Netlist:
                 else:
                     self.loads[bit].append((name, pin, position))
 
+    def rename(self, name, new_name):
+        """a cell under another name, in the drivers and loads that name it"""
+        master, pins = self.cells.pop(name)
+        self.cells[new_name] = (master, pins)
+        for pin, bits in pins.items():
+            for bit in bits:
+                if bit in self.driver and self.driver[bit][0] == name:
+                    self.driver[bit] = (new_name,) + self.driver[bit][1:]
+                if bit in self.loads:
+                    self.loads[bit] = [(new_name,) + load[1:] if load[0] == name else load for load in self.loads[bit]]
+
     def is_combinational(self, master):
         return not SEQUENTIAL.match(master) and master not in TIE
 
@@ -411,7 +422,55 @@ def main():
     new_signature = new.signatures()
     new_ends = new.endpoints(new_signature)
     patterns = [re.compile(re.escape(p).replace(r"\*", ".*") + r"(\..*)?$") for p in arguments.modules.split(",")]
+
     inside = lambda name: any(p.match(name) for p in patterns)
+
+    # Yosys merges two registers with the same inputs and keeps either name, so a register found in one netlist
+    # alone is taken under the other netlist's name where a register found there alone has the same function on
+    # every input pin but its clock and scan pins, over the random vectors below
+    def registers_alone(ends, others):
+        names = {key[0] for key, value in ends.items() if value[2] is not None} - \
+            {key[0] for key, value in others.items() if value[2] is not None}
+        inputs = defaultdict(dict)
+        for key, value in ends.items():
+            if key[0] in names and key[1] not in CLOCK_PINS and key[1] not in ("SCD", "SCE"):
+                inputs[key[0]][key[1]] = value[1]
+        return inputs
+
+    def cell_of(ends, register):
+        return next(value[2] for key, value in ends.items() if key[0] == register and value[2])
+
+    old_alone = registers_alone(old_ends, new_ends)
+    new_alone = registers_alone(new_ends, old_ends)
+    candidates = [(new_name, old_name) for new_name in sorted(new_alone) for old_name in sorted(old_alone)
+                  if set(new_alone[new_name]) == set(old_alone[old_name])]
+    if len(candidates) > 20:
+        raise SystemExit("eco_cones: %d pairs of registers found in one netlist alone" % len(candidates))
+    mask = (1 << arguments.width) - 1
+    pairs = []
+    for new_name, old_name in candidates:
+        # the register's own output reads the same in both, as a hold loop feeds it back
+        equal = True
+        for round_index in range(arguments.rounds):
+            values = leaf_values(arguments.width, round_index)
+            same = lambda leaf: values(("output", old_name) + leaf[2:] if leaf[:2] == ("output", new_name) else leaf)
+            old_values = old.simulate(values, mask)
+            new_values = new.simulate(same, mask)
+            equal = all(old_values[old_alone[old_name][pin]] == new_values[bit]
+                        for pin, bit in new_alone[new_name].items())
+            del old_values, new_values
+            if not equal:
+                break
+        if equal:
+            pairs.append((new_name, old_name))
+    renamed = []
+    for new_name, old_name in pairs:
+        if [pair[0] for pair in pairs].count(new_name) == 1 and [pair[1] for pair in pairs].count(old_name) == 1:
+            new.rename(cell_of(new_ends, new_name), cell_of(old_ends, old_name))
+            renamed.append((new_name, old_name))
+    if renamed:
+        new_signature = new.signatures()
+        new_ends = new.endpoints(new_signature)
 
     if arguments.check:
         # scan inputs, clocks and the scan ports are the layout's own
@@ -475,6 +534,9 @@ def main():
     changed = [key for key in structural if key in differs]
     restructured = [key for key in structural if key not in differs]
     clock_changes = [key for key in changed if key[1] in CLOCK_PINS]
+    for new_name, old_name in renamed:
+        say("eco_cones: %s of %s taken as %s, an equal register under the name that %s keeps" %
+            (new_name, arguments.new, old_name, arguments.old))
     if removed:
         say("eco_cones: registers removed by the patch, which the database script does not take: %s" % " ".join(removed))
     if clock_changes:
