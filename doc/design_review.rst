@@ -148,7 +148,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - 23
      - ``chain_en`` is cleared between a dump pulse and the discriminator's request 22 cycles later. The track clock gate stops the discriminator with that dump in it, and nothing clears it. When the chain is enabled again, the dump's errors appear in ``DISC_DELAY`` and ``DISC_PHASE`` before the start, and with ``track_en`` at 1 its Kalman update can run and change ``KF_RATE_DELAY``, ``KF_RATE_FREQ`` and ``STEER_TIME``.
      - minor
-     - None in the RTL. The stopped chain discards the steering write and the start resets its Kalman state, so the steering is not affected. The behaviour is described in the Aude-PCT specification, Chain start and dumps.
+     - Release 1.1's RTL patch clears the discriminator's job at the edge that stops the track clock, so the dump is dropped and never finished when ``chain_en`` is set again (Aude-PCT specification, Chain start and dumps, and Clock gating).
      - ``+test=stop`` of the stress testbench stops chain 1 inside that window, with chain 0 mirrored as the reference. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show the dump, ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it while the chain is stopped, and after the restart they hold one or the other. ``+test=control`` of the main testbench stops chain 1 at slot 3,072, the end of its third dump, with the request of the ``CTRL`` write 18 to 27 cycles into the boundary slot. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show the third dump and ``DISC_DELAY``, ``DISC_PHASE``, ``KF_RATE_DELAY`` and ``KF_RATE_FREQ`` the second, as the model gives them, and they and ``STEER_TIME`` stay unchanged for 1,200 cycles.
      - closed
    * - 24

@@ -156,7 +156,7 @@ In each running slot the timing accumulator and the NCO advance, whether a pair 
 
 While a chain's lanes are in reset or unaligned, its dumps go on being timed. Each invalid dump is handed to the discriminator and the Kalman engine like a valid one. The filter then runs its prediction and skips both measurement updates, and the lag engine discards its pass. Clearing ``chain_en[c]`` stops the chain at the next slot, and the beats and dumps still in its datapath are dropped. A Kalman update already queued or running for it completes, and its steering write is discarded.
 
-A dump whose sums were handed over in the 22 cycles before the stop, between its dump pulse and the discriminator's request, is dropped in the discriminator. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show it, but ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it, and no Kalman request is raised while ``chain_en[c]`` stays 0, because the track clock gate has stopped the discriminator. The RTL does not clear that dump. When ``chain_en[c]`` is set again, the discriminator finishes it unless the chain starts first. Its errors then appear in ``DISC_DELAY`` and ``DISC_PHASE``, and with ``track_en[c]`` at 1 its request reaches the Kalman engine. An update that runs before the start changes ``KF_RATE_DELAY``, ``KF_RATE_FREQ`` and ``STEER_TIME``, and the chain discards its steering write because it is not running. The start then resets the chain's Kalman state.
+A dump whose sums were handed over in the 22 cycles before the stop, between its dump pulse and the discriminator's request, is dropped in the discriminator. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show it, but ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it, and no Kalman request is raised for it, then or when ``chain_en[c]`` is set again.
 
 Reference ingress and window
 ----------------------------
@@ -429,7 +429,7 @@ u_cg_kalman               kalman sequencer and datapath              update or r
 u_lane0.u_cg_lane .. 3    FIFO entries of the lane                   synchronised lane enable, registered
 ========================  =========================================  ====================================================
 
-Registers that must work while a gate is off sit on the ungated clock. These are the request flags, status, synchronisers and reset logic, the running flag and the slot-phase decode of ``farrow`` and ``nco_rotator``, which must be right in the first cycle after the track gate opens, and the lag engine's and the Kalman engine's request capture. Pulses from the gated flops of ``farrow`` and ``nco_rotator`` are qualified by running, so that none stays high while the gate is closed. In ``lane_rx`` the gate clocks only the eight FIFO entries. The pointers, the lane-side synchronisers and the reset logic run on the ungated lane clock, and the entries' clock insertion sets the pin timing.
+Registers that must work while a gate is off sit on the ungated clock. These are the request flags, status, synchronisers and reset logic, the running flag and the slot-phase decode of ``farrow`` and ``nco_rotator``, which must be right in the first cycle after the track gate opens, and the lag engine's and the Kalman engine's request capture. Pulses from the gated flops of ``farrow`` and ``nco_rotator`` are qualified by running, so that none stays high while the gate is closed. No gated register keeps a pulse through a closed gate, because it would act as new when the gate opens again. The lag engine takes a sample only when its enable holds the gate open for the next edge. The edge that stops the track clock (``chain_en[c]`` 0, running still 1) clears the correlator's term steps, the Farrow status stage and the discriminator's job. In ``lane_rx`` the gate clocks only the eight FIFO entries. The pointers, the lane-side synchronisers and the reset logic run on the ungated lane clock, and the entries' clock insertion sets the pin timing.
 
 Crossings
 ---------

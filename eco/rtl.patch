@@ -1,8 +1,42 @@
+diff --git a/rtl/aude_pct.sv b/rtl/aude_pct.sv
+--- a/rtl/aude_pct.sv
++++ b/rtl/aude_pct.sv
+@@ -602,6 +602,7 @@
+     .clk(track_clk[0]),
+     .rst_n(core_rst_sync_n),
+     .running(running[0]),
++    .chain_enable(chain_enable[0]),
+     .chain_start(chain_start[0]),
+     .record_valid(record_valid[0]),
+     .record_pair(record_pair[0]),
+@@ -627,6 +628,7 @@
+     .clk(track_clk[0]),
+     .rst_n(core_rst_sync_n),
+     .start(chain_start[0]),
++    .chain_enable(chain_enable[0]),
+     .dump(dump_pulse[0]),
+     .dump_valid(dump_valid[0]),
+     .early_re(early_re[0]),
+@@ -802,6 +804,7 @@
+     .clk(track_clk[1]),
+     .rst_n(core_rst_sync_n),
+     .running(running[1]),
++    .chain_enable(chain_enable[1]),
+     .chain_start(chain_start[1]),
+     .record_valid(record_valid[1]),
+     .record_pair(record_pair[1]),
+@@ -827,6 +830,7 @@
+     .clk(track_clk[1]),
+     .rst_n(core_rst_sync_n),
+     .start(chain_start[1]),
++    .chain_enable(chain_enable[1]),
+     .dump(dump_pulse[1]),
+     .dump_valid(dump_valid[1]),
+     .early_re(early_re[1]),
 diff --git a/rtl/cancel_out.sv b/rtl/cancel_out.sv
-index fb7e1c3..f06055c 100644
 --- a/rtl/cancel_out.sv
 +++ b/rtl/cancel_out.sv
-@@ -11,10 +11,35 @@ module cancel_out (
+@@ -11,10 +11,35 @@
    output logic [55:0] cancel_data
  );
  
@@ -40,11 +74,40 @@ index fb7e1c3..f06055c 100644
  
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
+diff --git a/rtl/discriminator.sv b/rtl/discriminator.sv
+--- a/rtl/discriminator.sv
++++ b/rtl/discriminator.sv
+@@ -2,6 +2,7 @@
+   input  logic               clk,
+   input  logic               rst_n,
+   input  logic               start,
++  input  logic               chain_enable,
+   input  logic               dump,
+   input  logic               dump_valid,
+   input  logic signed [31:0] early_re,
+@@ -139,7 +140,7 @@
+       absolute_re <= '0;
+       absolute_im <= '0;
+     end else if (dump) begin
+-      busy <= 1'b1;
++      busy <= chain_enable;
+       count <= 5'd0;
+       held_valid <= dump_valid;
+       absolute_re <= absolute(early_re);
+@@ -185,7 +186,8 @@
+         end
+       end
+ 
+-      if (count == FINISH) begin
++      // a stop drops the dump, so that it is not finished when the track clock restarts
++      if (count == FINISH || !chain_enable) begin
+         busy <= 1'b0;
+       end
+     end
 diff --git a/rtl/farrow.sv b/rtl/farrow.sv
-index e5b8658..a3a875c 100644
 --- a/rtl/farrow.sv
 +++ b/rtl/farrow.sv
-@@ -54,6 +54,8 @@ module farrow (
+@@ -54,6 +54,8 @@
    logic [3:0]  dump_log2_clamped;
    logic [11:0] dump_mask;
    logic [11:0] next_index;
@@ -53,7 +116,7 @@ index e5b8658..a3a875c 100644
    logic        start_ready;
    logic        start_slot;
    logic        boundary;
-@@ -132,13 +134,19 @@ module farrow (
+@@ -132,13 +134,19 @@
      endcase
    end
  
@@ -74,7 +137,7 @@ index e5b8658..a3a875c 100644
      end
    end
  
-@@ -320,11 +328,11 @@ module farrow (
+@@ -320,11 +328,11 @@
    // bank addresses of k-1 and k, with k+1 and k+2 at the next address; the
    // start slot takes START_POS directly, because the track clock may have
    // been stopped until just before it
@@ -88,7 +151,7 @@ index e5b8658..a3a875c 100644
        odd_first = start_h_minus_1;
      end else if (adjust) begin
        even_first = prepared_even;
-@@ -335,7 +343,7 @@ module farrow (
+@@ -335,7 +343,7 @@
      end
    end
  
@@ -97,3 +160,105 @@ index e5b8658..a3a875c 100644
                           adjust ? {prepared_k, prepared_fraction} : position;
  
    // the position holds pos(n) for the first cycle of the slot only, and
+@@ -370,7 +378,9 @@
+ 
+   // window delay, against the write pointer of the slot's first cycle; the
+   // difference is taken in the second cycle of the slot and the status pulses
+-  // in the third, since they only set sticky flags
++  // in the third, since they only set sticky flags. run_2 is cleared at the
++  // last edge before the track clock stops, because a stale run_2 would raise
++  // a status pulse from the old window delay in the cycle after a restart.
+   assign delay_now = slot_write_pointer - position[31:22];
+ 
+   always_ff @(posedge gated_clk or negedge rst_n) begin
+@@ -384,7 +394,7 @@
+       if (slot_run) begin
+         slot_write_pointer <= write_pointer;
+       end
+-      run_2 <= run_1;
++      run_2 <= run_1 & chain_enable;
+       if (run_1) begin
+         window_delay <= delay_now;
+       end
+diff --git a/rtl/lag_engine.sv b/rtl/lag_engine.sv
+--- a/rtl/lag_engine.sv
++++ b/rtl/lag_engine.sv
+@@ -46,6 +46,9 @@
+   logic busy;
+   logic read_pending;
+   logic read_accept;
++  logic enable_next;
++
++  assign enable_next = lag_enable | lag_read_request | read_pending | busy;
+ 
+   // request capture and gate enable, ungated
+   // the LAG_DATA request is a one-cycle pulse, so it is held here while the gate is off
+@@ -55,7 +58,7 @@
+       clock_enable <= 1'b0;
+     end else begin
+       read_pending <= lag_read_request | (read_pending & ~(read_accept & clock_enable));
+-      clock_enable <= lag_enable | lag_read_request | read_pending | busy;
++      clock_enable <= enable_next;
+     end
+   end
+ 
+@@ -71,6 +74,9 @@
+   logic        reply_valid_q;
+   logic [1:0]  reply_sign_q;
+ 
++  // a sample is taken only when the next edge passes the gate, because one taken by the last
++  // edge before the gate closes would still read as new when it opens again. A reply needs no
++  // such care, since its queue entry keeps the gate open.
+   always_ff @(posedge gated_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       sample_valid_q <= 1'b0;
+@@ -84,7 +90,7 @@
+       reply_valid_q <= 1'b0;
+       reply_sign_q <= '0;
+     end else begin
+-      sample_valid_q <= sample_valid;
++      sample_valid_q <= sample_valid & enable_next;
+       sample_first_q <= sample_first;
+       sample_pair_q <= sample_pair;
+       sample_i_q <= sample_i;
+diff --git a/rtl/track_correlator.sv b/rtl/track_correlator.sv
+--- a/rtl/track_correlator.sv
++++ b/rtl/track_correlator.sv
+@@ -3,6 +3,7 @@
+   input  logic        rst_n,
+ 
+   input  logic        running,
++  input  logic        chain_enable,
+   input  logic        chain_start,
+   input  logic        record_valid,
+   input  logic        record_pair,
+@@ -128,15 +129,17 @@
+     end
+   end
+ 
++  // the term steps are cleared by the last edge before the track clock stops,
++  // since stale steps would hand over a dump in the first cycles of a restart
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       step_early <= 1'b0;
+       step_prompt <= 1'b0;
+       step_late <= 1'b0;
+     end else begin
+-      step_early <= record_valid & ~chain_start;
+-      step_prompt <= step_early;
+-      step_late <= step_prompt;
++      step_early <= record_valid & ~chain_start & chain_enable;
++      step_prompt <= step_early & chain_enable;
++      step_late <= step_prompt & chain_enable;
+     end
+   end
+ 
+@@ -175,7 +178,7 @@
+       product_1 <= ref_i * sample_sum;
+       product_2 <= ref_difference * sample_q;
+       product_3 <= ref_sum * sample_i;
+-      product_tag <= {valid_now & (step_early | step_prompt | step_late), first_now, last_now, pair_now, step_late};
++      product_tag <= {valid_now & (step_early | step_prompt | step_late) & chain_enable, first_now, last_now, pair_now, step_late};
+     end
+   end
+ 

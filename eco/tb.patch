@@ -108,7 +108,37 @@
      mon_last_cyc[c] = cyc;
      mon_last_data[c] = data;
      mon_beats[c]++;
-@@ -1292,6 +1345,9 @@
+@@ -1253,18 +1306,25 @@
+     return n < 0 ? -1 : n / dump_length(c);
+   endfunction
+ 
++  // a lag engine restarted where the case repeats the start of one of its groups follows the case
++  // lag_shift slots later, and its group count differs from the case's by group_offset. Its peak is
++  // left unchecked from the restart until the group that follows has ended.
++  int lag_shift [2] = '{0, 0};
++  int group_offset [2] = '{0, 0};
++  bit peak_held [2] = '{0, 0};
++
+   function automatic logic [31:0] expected_peak(int c, int n, output logic [31:0] power, output bit settled);
+     int d;
+     int d_late;
+-    d = dump_at_slot(c, n - 40) - 1;
+-    d_late = dump_at_slot(c, n + 40) - 1;
+-    settled = d == d_late;
++    d = dump_at_slot(c, n - lag_shift[c] - 40) - 1;
++    d_late = dump_at_slot(c, n - lag_shift[c] + 40) - 1;
++    settled = d == d_late && !peak_held[c];
+     if (d < 0) begin
+       power = 0;
+       return 0;
+     end
+     power = dump_word(c, d, D_PEAK_POWER);
+-    return dump_word(c, d, D_PEAK);
++    return dump_word(c, d, D_PEAK) + {16'(group_offset[c]), 16'd0};
+   endfunction
+ 
+   task automatic check_status(logic [31:0] value, longint lo, longint hi);
+@@ -1292,6 +1352,9 @@
            expected[8 * c + 6] = peak_lo[31:16] > groups_seen[c];
            if (peak_lo[31:16] != peak_hi[31:16] || !settled) mask[8 * c + 6] = 0;
          end
@@ -118,7 +148,36 @@
        end
      end
      expected[19:16] = ~lane_rst_n;
-@@ -1876,6 +1932,8 @@
+@@ -1491,6 +1554,9 @@
+     end
+   endtask
+ 
++  // the group that a failing word or peak belongs to, where a test names it
++  string lag_context = "";
++
+   // a lag word must be the one of the last pass closed before the read, or either of two when a
+   // pass closes inside the read window
+   task automatic check_lag_word(int c, int lag, logic [31:0] value, longint lo, longint hi);
+@@ -1509,7 +1575,7 @@
+       int first;
+       int close;
+       first = int'(lag_record(c, p, 1));
+-      close = int'(lag_record(c, p, 0));
++      close = int'(lag_record(c, p, 0)) + lag_shift[c];
+       if (lag < first || lag >= first + int'(lag_record(c, p, 2))) continue;
+       if (close <= n_lo) begin
+         earlier = lag_record(c, p, 4 + lag - first);
+@@ -1522,7 +1588,8 @@
+     if (have_before && value == earlier) matched = 1;
+     if (!have_before && !any) return;
+     if (!matched)
+-      fail($sformatf("chain %0d LAG_DATA[%0d] %08h, expected %08h", c, lag, value, have_before ? earlier : 32'hx));
++      fail($sformatf("chain %0d LAG_DATA[%0d] %08h%s, expected %08h", c, lag, value, lag_context,
++                     have_before ? earlier : 32'hx));
+     lag_words_checked++;
+   endtask
+ 
+@@ -1876,6 +1943,8 @@
    always @(negedge core_rst_n) begin
      if (clocks_on) begin
        mon_state = '{MON_OFF, MON_OFF};
@@ -127,7 +186,7 @@
        lane_idle = '{default: 1};
        ref_restart();
        ref_reset_seen = 1;
-@@ -2082,6 +2140,217 @@
+@@ -2082,6 +2151,217 @@
      finish_run(0, 1);
    endtask
  
@@ -345,7 +404,7 @@
    // core reset in mid-traffic, twice: a read in flight at the first, a write at the second
    task automatic test_core_reset();
      ring_result_t r;
-@@ -2136,13 +2405,19 @@
+@@ -2136,13 +2416,19 @@
      read_batch(2);
      check_wptr(0, rd_data[0], rd_lo[0], rd_hi[0]);
      check_wptr(1, rd_data[1], rd_lo[1], rd_hi[1]);
@@ -367,7 +426,285 @@
  
      // write in flight is dropped, and a frame with byte 1 at the fourth ring edge after release is accepted
      hook_reset = 1;
-@@ -2918,6 +3193,7 @@
+@@ -2455,6 +2741,12 @@
+     end
+   endtask
+ 
++  function automatic int group_dumps(int c);
++    int sweeps;
++    sweeps = chain_cfg(c, CH_DUMP_CFG)[31:28] == 0 ? 16 : int'(chain_cfg(c, CH_DUMP_CFG)[31:28]);
++    return sweeps * ((256 + int'(cfg(CFG_LAGS)) - 1) / int'(cfg(CFG_LAGS)));
++  endfunction
++
+   // the peak and its power at the end of group g of chain c against the model
+   task automatic group_check(int c, int g, int want_lag);
+     int end_slot;
+@@ -2462,20 +2754,253 @@
+     logic [31:0] power;
+     logic [31:0] expected;
+     bit settled;
+-    end_slot = g * int'(chain_cfg(c, CH_DUMP_CFG)[31:28] == 0 ? 16 : chain_cfg(c, CH_DUMP_CFG)[31:28])
+-               * ((256 + int'(cfg(CFG_LAGS)) - 1) / int'(cfg(CFG_LAGS))) * dump_length(c);
++    end_slot = g * group_dumps(c) * dump_length(c) + lag_shift[c];
+     run_until(end_slot + slot_now(0) - slot_now(c) + 60);
+     rd_addr[0] = chain_reg(c, O_PEAK);
+     rd_addr[1] = chain_reg(c, O_PEAK_POWER);
+     read_batch(2);
+     expected = expected_peak(c, slot_at(c, rd_lo[0]), power, settled);
+-    if (!settled || expected[31:16] != g) fail($sformatf("bench timing: chain %0d group %0d check at slot %0d", c, g, slot_now(c)));
++    if (!settled || expected[31:16] != 16'(g + group_offset[c]))
++      fail($sformatf("bench timing: chain %0d group %0d check at slot %0d", c, g, slot_now(c)));
+     if (rd_data[0] !== expected || rd_data[1] !== power || expected[7:0] != want_lag)
+       fail($sformatf("chain %0d group %0d PEAK %08h PEAK_POWER %08h, expected %08h %08h with the echo at lag %0d", c, g,
+                      rd_data[0], rd_data[1], expected, power, want_lag));
+     $display("chain %0d group %0d: peak lag %0d, power %0d", c, g, rd_data[0][7:0], rd_data[1]);
+   endtask
+ 
++  // accesses aimed at one core cycle. The ring clock is stretched once while the ring is idle, so that
++  // the request edge falls halfway between two core edges, from where the core performs the access a
++  // fixed number of cycles later. A TIME read with its request edge 40 ring cycles earlier, at the same
++  // phase of the core clock within 64 ps, measures that number. Its frame starts 43 ring cycles ahead
++  // of the aimed request edge, and the ID read that returns its value 20 cycles after it.
++  longint access_latency = -1;
++
++  task automatic ring_rise_at(longint edge_ps, output longint rise);
++    longint shift;
++    while (tx_req || tx_pos < 7 || drv_pos >= 0) @(negedge ring_clk);
++    @(negedge ring_clk);
++    #(RING_PERIOD_PS / 4);
++    shift = (edge_ps - ring_offset_ps) % RING_PERIOD_PS;
++    if (shift < 0) shift += RING_PERIOD_PS;
++    ring_offset_ps += shift;
++    rise = (edge_ps - ring_offset_ps) / RING_PERIOD_PS;
++  endtask
++
++  task automatic measure_latency(longint rise, int spacing, output longint latency);
++    logic [31:0] value;
++    longint access;
++    if (rise - 3 <= ring_falls + 1 || rise - 3 < ring_next_start)
++      fail("bench timing: no room for a TIME read ahead of an aimed access");
++    node_spacing = 20;
++    while (ring_falls < rise - 4) @(negedge ring_clk);
++    ring_read(R_TIME, value, access);
++    if (frm_request_ps != ring_offset_ps + rise * RING_PERIOD_PS) fail("bench timing: TIME read off its request edge");
++    node_spacing = spacing;
++    ring_read(R_ID, value, access);
++    latency = cyc_e3 + longint'(value) - 1 - core_edge_after(ring_offset_ps + rise * RING_PERIOD_PS);
++  endtask
++
++  task automatic aimed_access(bit write, logic [7:0] addr, logic [31:0] data, longint target);
++    longint rise;
++    longint latency;
++    logic [31:0] value;
++    longint access;
++    int lead;
++    int spacing;
++    lead = write ? 7 : 3;
++    spacing = node_spacing;
++    if (access_latency < 0) begin
++      ring_rise_at(core_edge_ps(cyc + 150) - period_ps / 2, rise);
++      measure_latency(rise, RING_SPACING, access_latency);
++    end
++    ring_rise_at(core_edge_ps(target - access_latency) - period_ps / 2, rise);
++    measure_latency(rise - 40, 23 - lead, latency);
++    if (latency != access_latency)
++      fail($sformatf("bench timing: an access performed %0d cycles after its request edge, earlier %0d", latency,
++                     access_latency));
++    if (write) write_reg(addr, data);
++    else ring_read(addr, value, access);
++    node_spacing = spacing;
++    if (frm_request_ps != ring_offset_ps + rise * RING_PERIOD_PS || core_edge_after(frm_request_ps) + access_latency != target)
++      fail($sformatf("bench timing: access to %02h aimed at cycle %0d has its request edge at %0d ps", addr, target,
++                     frm_request_ps));
++  endtask
++
++  // lag engine restarts that must begin a group at the next boundary. The engine's input registers
++  // run on the lag clock, so the last sample that they take before the clock stops is held until it
++  // runs again. Both sequences stop the clock right after the edge that takes a boundary sample, in
++  // cycle s + 15 of the boundary slot whose first cycle is s. A LAG_DATA read performed in s + 9 runs
++  // the clock from s + 11 to s + 15, and lag_en cleared from s - (2L - 6) lets the readout of the
++  // discarded pass run it just as long. Each access is aimed at its cycle, because a read one cycle
++  // off, or a clear two cycles off, leaves no boundary sample behind.
++  localparam int LAG_READ_CYCLE = 9;
++
++  // the group of the case whose start, and the group after it, chain c repeats from dump d, or -1. A
++  // periodic case repeats itself every period on either side of the slot at which the echo moves.
++  function automatic int repeated_group(int c, int d, bit in_place);
++    longint span;
++    longint first;
++    longint switch_slot;
++    span = longint'(group_dumps(c)) * dump_length(c);
++    first = longint'(d) * dump_length(c);
++    switch_slot = longint'(chain_cfg(c, CH_SWITCH));
++    for (int g = 0; (g + 2) * group_dumps(c) <= int'(chain_cfg(c, CH_DUMPS)); g++) begin
++      longint start;
++      bit after;
++      start = g * span;
++      after = first >= switch_slot;
++      if (first != start && (in_place || case_period == 0 || (first - start) % case_period != 0)) continue;
++      if (after != start >= switch_slot || !after && (first + 2 * span > switch_slot || start + 2 * span > switch_slot))
++        continue;
++      return g;
++    end
++    return -1;
++  endfunction
++
++  // the groups counted so far, read from the case away from a dump boundary
++  task automatic groups_counted(int c, output int count);
++    logic [31:0] peak;
++    logic [31:0] power;
++    bit settled;
++    peak = expected_peak(c, slot_now(c), power, settled);
++    if (!settled) begin
++      wait_slots(c, slot_now(c) + 100);
++      peak = expected_peak(c, slot_now(c), power, settled);
++    end
++    if (!settled) fail($sformatf("bench timing: no group count of chain %0d at slot %0d", c, slot_now(c)));
++    count = int'(peak[31:16]);
++  endtask
++
++  function automatic longint boundary_cycle(int c, int dump);
++    return mon_c0[c] - 15 + 3 * longint'(dump) * dump_length(c);
++  endfunction
++
++  // the readout of a discarded pass starts once the pass's last reference word is answered, and a
++  // reference read that meets a write to its bank waits a cycle. Chain c's reference pauses for the 40
++  // cycles before the boundary, so that no write delays that answer. A pause lowers the window delay
++  // and changes no result.
++  task automatic reference_pause(int c, longint from, longint to);
++    while (cyc < from) @(negedge core_clk);
++    ref_frozen[c] = 1;
++    while (cyc < to) @(negedge core_clk);
++    ref_frozen[c] = 0;
++  endtask
++
++  // lag_en cleared by a write performed in s - (2L - 5), so that it is 0 from s - (2L - 6) on, while a
++  // pass runs up to boundary slot (dump - 1) * N. It is set again about 200 cycles later.
++  task automatic lag_cleared_at_boundary(int c, int dump);
++    longint first_cycle;
++    longint cleared;
++    longint performed;
++    first_cycle = boundary_cycle(c, dump - 1);
++    cleared = first_cycle - (2 * longint'(cfg(CFG_LAGS)) - 6);
++    fork
++      reference_pause(c, first_cycle - 40, first_cycle);
++    join_none
++    aimed_access(1, R_CTRL, cfg(CFG_CTRL) & ~(32'h10 << c), cleared - 1);
++    while (cyc < first_cycle + 150) @(negedge core_clk);
++    write_reg(R_CTRL, cfg(CFG_CTRL));
++    performed = core_edge_after(frm_request_ps) + access_latency;
++    if (performed < first_cycle + 65 || performed > first_cycle + 415)
++      fail($sformatf("bench timing: lag_en set again %0d cycles after boundary slot %0d began", performed - first_cycle,
++                     (dump - 1) * dump_length(c)));
++    $display("chain %0d lag_en 0 from cycle s - %0d of boundary slot %0d, and 1 again from s + %0d", c,
++             first_cycle - cleared, (dump - 1) * dump_length(c), performed + 1 - first_cycle);
++  endtask
++
++  // with lag_en at 0, a LAG_DATA read performed in s + 9 of boundary slot (dump - 3) * N, and lag_en set
++  // again about 1,800 cycles later, in the middle of dump - 1
++  task automatic lag_read_at_boundary(int c, int dump);
++    longint first_cycle;
++    longint middle;
++    longint performed;
++    first_cycle = boundary_cycle(c, dump - 3);
++    aimed_access(0, chain_reg(c, O_LAG_DATA), 0, first_cycle + LAG_READ_CYCLE);
++    while (cyc < first_cycle + 1800) @(negedge core_clk);
++    write_reg(R_CTRL, cfg(CFG_CTRL));
++    performed = core_edge_after(frm_request_ps) + access_latency;
++    middle = boundary_cycle(c, dump - 1);
++    if (performed < middle + 60 || performed > middle + 3 * dump_length(c) - 60)
++      fail($sformatf("bench timing: lag_en set again %0d cycles into dump %0d", performed - middle, dump - 1));
++    $display("chain %0d LAG_DATA read in cycle s + %0d of boundary slot %0d, and lag_en 1 again %0d cycles later", c,
++             LAG_READ_CYCLE, (dump - 3) * dump_length(c), performed + 1 - first_cycle - LAG_READ_CYCLE);
++  endtask
++
++  // pass 0 as soon as it is written, then the peak at the end of the group and every word after it
++  task automatic restarted_group(int c, int dump, int model, int count, string what);
++    logic [31:0] expected;
++    logic [31:0] power;
++    logic [31:0] peak [2];
++    bit settled;
++    int checked;
++    lag_shift[c] = (dump - model * group_dumps(c)) * dump_length(c);
++    group_offset[c] = count - model;
++    lag_context = {" in the group after ", what};
++    $display("chain %0d group from slot %0d after %s, against group %0d of the case from slot %0d", c,
++             dump * dump_length(c), what, model, model * group_dumps(c) * dump_length(c));
++    checked = lag_words_checked;
++    run_until((dump + 1) * dump_length(c) + 60 + slot_now(0) - slot_now(c));
++    write_reg(chain_reg(c, O_LAG_ADDR), 0);
++    for (int i = 0; i < int'(cfg(CFG_LAGS)); i++) rd_addr[i] = chain_reg(c, O_LAG_DATA);
++    read_batch(int'(cfg(CFG_LAGS)));
++    for (int i = 0; i < int'(cfg(CFG_LAGS)); i++) check_lag_word(c, i, rd_data[i], rd_lo[i], rd_hi[i]);
++
++    run_until((dump + group_dumps(c)) * dump_length(c) + 60 + slot_now(0) - slot_now(c));
++    peak_held[c] = 0;
++    rd_addr[0] = chain_reg(c, O_PEAK);
++    rd_addr[1] = chain_reg(c, O_PEAK_POWER);
++    read_batch(2);
++    expected = expected_peak(c, slot_at(c, rd_lo[0]), power, settled);
++    if (!settled || expected[31:16] != count + 1)
++      fail($sformatf("bench timing: chain %0d peak read at slot %0d", c, slot_now(c)));
++    peak = '{rd_data[0], rd_data[1]};
++    if (peak[0] !== expected || peak[1] !== power)
++      fail($sformatf("chain %0d PEAK %08h PEAK_POWER %08h%s, expected %08h %08h", c, peak[0], peak[1], lag_context,
++                     expected, power));
++
++    write_reg(chain_reg(c, O_LAG_ADDR), 0);
++    lag_start[c] = 0;
++    lag_next[c] = 0;
++    lag_reading = 1;
++    while (lag_next[c] < 256) run_until(slot_now(0) + 600);
++    lag_reading = 0;
++    lag_context = "";
++    if (lag_words_checked - checked != 256 + int'(cfg(CFG_LAGS)))
++      fail($sformatf("only %0d lag words of chain %0d checked after %s", lag_words_checked - checked, c, what));
++    $display("chain %0d group after %s: peak lag %0d, power %0d, %0d lag words", c, what, peak[0][7:0], peak[1],
++             lag_words_checked - checked);
++  endtask
++
++  task automatic lag_restarts(int c);
++    int dump;
++    int model;
++    int count;
++
++    // lag_en cleared just before a boundary
++    dump = slot_now(c) / dump_length(c) + 3;
++    while (repeated_group(c, dump, 0) < 0 && dump < int'(chain_cfg(c, CH_DUMPS))) dump++;
++    model = repeated_group(c, dump, 0);
++    if (model < 0) fail($sformatf("bench: chain %0d repeats no group of the case after slot %0d", c, slot_now(c)));
++    groups_counted(c, count);
++    peak_held[c] = 1;
++    lag_cleared_at_boundary(c, dump);
++    restarted_group(c, dump, model, count, "lag_en cleared just before a boundary");
++
++    // a LAG_DATA read with lag_en at 0. This group begins where the case's own does, so the case's
++    // groups follow it.
++    dump = slot_now(c) / dump_length(c) + 6;
++    while (repeated_group(c, dump, 1) < 0 && dump < int'(chain_cfg(c, CH_DUMPS))) dump++;
++    model = repeated_group(c, dump, 1);
++    if (model < 0) fail($sformatf("bench: no group of the case begins on chain %0d after slot %0d", c, slot_now(c)));
++    groups_counted(c, count);
++    peak_held[c] = 1;
++    wait_slots(c, (slot_now(c) / dump_length(c) + 1) * dump_length(c) + dump_length(c) / 2);
++    write_reg(R_CTRL, cfg(CFG_CTRL) & ~(32'h10 << c));
++    run_until((dump - 4) * dump_length(c) + slot_now(0) - slot_now(c));
++    lag_read_at_boundary(c, dump);
++    restarted_group(c, dump, model, count, "a LAG_DATA read with lag_en at 0");
++  endtask
++
+   // lag groups from restart to the largest group, with ring resets across register and LAG_DATA accesses
+   task automatic test_groups();
+     int passes;
+@@ -2503,6 +3028,7 @@
+     group_check(1, 3, 60);
+     lag_reading = 0;
+     group_check(1, 4, 60);
++    lag_restarts(1);
+ 
+     // the words of chain 0 around its echo through the last sweep of its group of 16, then its peak
+     run_until(15 * sweep + 300);
+@@ -2918,6 +3444,7 @@
        "doppler": cycle_limit = 450000;
        "groups": cycle_limit = 560000;
        "lane_reset": cycle_limit = 60000;
