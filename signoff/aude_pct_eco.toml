@@ -78,20 +78,21 @@ module = "discriminator"
 text = ["default: angle = 16'd0;"]
 reason = "the CORDIC steps only while the count is at most its last step, 13, so the angle index never reaches 14 or 15"
 
-# the ECO's own bounds, set from the cone comparison of the two syntheses before the layout was changed: 1,632 cells
-# in the new cones (1,809 with their buffers, the 10 new flops and 3 leaf buffers) and 1,593 in the released cones
-# of the 256 changed endpoints; the margins are for the repair of the release's ECO rounds
+# the ECO's own bounds, set from the cone comparison of the two syntheses before the layout was changed: 1,771 cells
+# in the new cones and 1,625 in the released cones of the 270 changed endpoints, with the 10 new flops; the bounds
+# keep the ratios to the cones that the first patch's bounds had (2,500, 1,600 and 5,000 for 1,632 and 1,593
+# cells), whose margins are for the repair of the release's ECO rounds
 [[goal]]
 figure = "cells_added"
-max = 2500
+max = 2700
 
 [[goal]]
 figure = "cells_removed"
-max = 1600
+max = 1650
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 5400
 
 # the block's share of the specification's 3%, as the integration notes split it with the chip
 [[goal]]
