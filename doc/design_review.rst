@@ -149,7 +149,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - ``chain_en`` is cleared between a dump pulse and the discriminator's request 22 cycles later. The track clock gate stops the discriminator with that dump in it, and nothing clears it. When the chain is enabled again, the dump's errors appear in ``DISC_DELAY`` and ``DISC_PHASE`` before the start, and with ``track_en`` at 1 its Kalman update can run and change ``KF_RATE_DELAY``, ``KF_RATE_FREQ`` and ``STEER_TIME``.
      - minor
      - Release 1.1's RTL patch clears the discriminator's job at the edge that stops the track clock, so the dump is dropped and never finished when ``chain_en`` is set again (Aude-PCT specification, Chain start and dumps, and Clock gating).
-     - ``+test=stop`` of the stress testbench stops chain 1 inside that window, with chain 0 mirrored as the reference. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show the dump, ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it while the chain is stopped, and after the restart they hold one or the other. ``+test=control`` of the main testbench stops chain 1 at slot 3,072, the end of its third dump, with the request of the ``CTRL`` write 18 to 27 cycles into the boundary slot. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show the third dump and ``DISC_DELAY``, ``DISC_PHASE``, ``KF_RATE_DELAY`` and ``KF_RATE_FREQ`` the second, as the model gives them, and they and ``STEER_TIME`` stay unchanged for 1,200 cycles.
+     - ``+test=stop`` of the stress testbench stops chain 1 inside that window, with chain 0 mirrored as the reference. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show the dump, ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it while the chain is stopped, and after the restart they hold one or the other. ``+test=control`` of the main testbench stops chain 1 at slot 3,072, the end of its third dump, with the request of the ``CTRL`` write 18 to 27 cycles into the boundary slot. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show the third dump and ``DISC_DELAY``, ``DISC_PHASE``, ``KF_RATE_DELAY`` and ``KF_RATE_FREQ`` the second, as the model gives them, and they and ``STEER_TIME`` stay unchanged for 1,200 cycles. The same run then sets ``chain_en`` again with the chain's frame markers held back, and those registers must keep the second dump's values for 600 cycles before the chain starts, and it stops chain 1 in the cycle of a hand-over, whose errors must never appear (release 1.1's bench patch).
      - closed
    * - 24
      - A slip drops the beats still in the datapath only while the aligner is unaligned when they reach ``cancel_out``. If a frame-marked pair follows the slip at once, the chain is aligned again within the 15 cycles that a beat spends in the datapath, and the last beats from before the slip leave, although the Aude-PCT interface (Canceller stream) says that they do not. With both chain 1 lanes running 181 ps a period fast, the aligner slipped every few hundred slots, and after one slip the beats of lane samples 1,462 to 1,465 were dropped but that of 1,466 left.

@@ -156,7 +156,7 @@ In each running slot the timing accumulator and the NCO advance, whether a pair 
 
 While a chain's lanes are in reset or unaligned, its dumps go on being timed. Each invalid dump is handed to the discriminator and the Kalman engine like a valid one. The filter then runs its prediction and skips both measurement updates, and the lag engine discards its pass. Clearing ``chain_en[c]`` stops the chain at the next slot, and the beats and dumps still in its datapath are dropped. A Kalman update already queued or running for it completes, and its steering write is discarded.
 
-A dump whose sums were handed over in the 22 cycles before the stop, between its dump pulse and the discriminator's request, is dropped in the discriminator. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show it, but ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it, and no Kalman request is raised for it, then or when ``chain_en[c]`` is set again.
+The discriminator raises its request 22 cycles after a dump pulse. A dump whose pulse falls in the first cycle with ``chain_en[c]`` at 0 or in the 20 cycles before it is dropped in the discriminator. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show it, but ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it, and no Kalman request is raised for it, then or when ``chain_en[c]`` is set again.
 
 Reference ingress and window
 ----------------------------
