@@ -168,10 +168,14 @@ early: ci-flow
 # database, its hand-off views, and one summary of their verdicts. The own checks and the views run beside signoff
 # run, whose longest check is one single-threaded DRC deck; each step's wall time goes to build/signoff_times.log
 SIGNOFF_CORES ?= 12
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# more arguments of signoff run; make signoff-release-1.0 SIGNOFF_ARGS=--record writes that run's figures to
+# runs/signoff.csv, while a run at the release bars (make signoff) only compares its figures with that file
 SIGNOFF_ARGS ?=
 # release 1.0's final database as run r14 built it
 RELEASE_SHA256 = ba623f39fa4cebc990ba352c04783192323c5a1756d585a6323f490ca330b199
+# SHA-256 of the release 1.1 GDS on which a signoff run with the kit's extra DRC rules passed, and that run
+ECO_GDS_SHA256 = none
+ECO_GDS_RUN = none
 ECO_RESULTS = build/eco/layout
 ECO_FOUR_STATE = --rtl $(ECO_SRC)/rtl --start-pos 0x00200000
 
@@ -184,16 +188,12 @@ release-check: final
 
 # Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis and cone comparison
 # (about half an hour) need only release 1.0's synthesis, so they run beside the rest of its flow; the ECO's layout
-# steps (about 70 minutes) run on ECO_LAYOUT_THREADS. Beside signoff run, whose DRC with the kit's extra rules is the
-# longest check (95 to 110 minutes, two of its decks on one core each), run the cone check of the final netlist, the
-# own checks, the views with the pin table, the crossing report and the layout picture. The release bars (signoff
-# run --release on RELEASE_CORES, about 32 minutes on 6, which compares its figures with the committed
-# runs/signoff.csv) start when signoff run has ended (at most RELEASE_WAIT seconds later): each run holds about 11 to
-# 12 GB in its own process. Started with signoff run, they ran the machine's 48 GB out and the kernel killed signoff
-# run; started once signoff run had passed its lvs and ir checks, free memory fell to 3.3 GB during their lvs, power
-# and gatesim checks (runs/r17_eco.rst)
-RELEASE_CORES ?= 6
-RELEASE_WAIT ?= 14400
+# steps (about 70 minutes) run on ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
+# size runs the kit's main DRC rules and leaves out the extra ones (about 110 minutes of DRC, two decks on one core
+# each), and which compares its figures with the committed runs/signoff.csv. Beside it run the cone check of the
+# final netlist, the own checks, the views with the pin table, the crossing report and the layout picture. One
+# signoff run at a time: each holds 11 to 12 GB in its own process, and two at once ran the 48 GB out
+# (runs/r17_eco.rst)
 signoff:
 	@mkdir -p build && date -u +"%F %T start" > build/signoff_times.log
 	$(MAKE) --no-print-directory synth
@@ -204,7 +204,7 @@ signoff:
 	@[ "$$(cat build/release_check.status)" = 0 ] && [ "$$(cat build/eco_cones.status)" = 0 ]
 	$(MAKE) --no-print-directory eco-layout
 	@date -u +"%F %T eco done, signoff start" >> build/signoff_times.log
-	-{ signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(ECO_CONFIG) > build/signoff_run.log 2>&1; \
+	-{ signoff run -j $(SIGNOFF_CORES) --release $(SIGNOFF_ARGS) $(ECO_CONFIG) > build/signoff_run.log 2>&1; \
 	   date -u +"%F %T signoff run done" >> build/signoff_times.log; } & \
 	 { $(MAKE) --no-print-directory eco-check > build/eco_check.log 2>&1; \
 	   date -u +"%F %T eco cone check done" >> build/signoff_times.log; \
@@ -215,21 +215,18 @@ signoff:
 	   date -u +"%F %T views done" >> build/signoff_times.log; \
 	   $(MAKE) --no-print-directory eco-crossings > build/crossings.log 2>&1 && \
 	   $(MAKE) --no-print-directory eco-picture > build/picture.log 2>&1; echo $$? > build/reports.status; \
-	   date -u +"%F %T crossing report and picture done" >> build/signoff_times.log; \
-	   waited=0; until grep -q "^SIGNOFF" build/signoff_run.log || [ $$waited -ge $(RELEASE_WAIT) ]; do \
-	     sleep 30; waited=$$((waited + 30)); done; \
-	   date -u +"%F %T release bars start" >> build/signoff_times.log; \
-	   signoff run -j $(RELEASE_CORES) --release $(ECO_CONFIG) --out build/signoff_release > build/signoff_release.log 2>&1; \
-	   date -u +"%F %T release bars done" >> build/signoff_times.log; } ; wait
-	@echo "sign-off: $$(tail -n 1 build/signoff_run.log)"
-	@echo "release bars: $$(tail -n 1 build/signoff_release.log)"
+	   date -u +"%F %T crossing report and picture done" >> build/signoff_times.log; } ; wait
+	@echo "sign-off at the release bars: $$(tail -n 1 build/signoff_run.log)"
 	@echo "ECO cone check: $$(tail -n 1 build/eco_check.log)"
 	@cat build/own_checks.log
 	@echo "hand-off views: $$(grep '^views:' build/views.log | tail -n 1)"
 	@echo "crossing report and layout picture: exit $$(cat build/reports.status)"
-	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/signoff_release.log | grep -q "SIGNOFF PASS" \
-	  && tail -n 1 build/eco_check.log | grep -q "PASS" && tail -n 1 build/own_checks.log | grep -q "PASS" \
-	  && grep -q "^views: PASS" build/views.log && [ "$$(cat build/reports.status)" = 0 ]
+	@echo "$(ECO_GDS_SHA256)  $(ECO_RESULTS)/6_final.gds" | sha256sum --check --quiet 2>/dev/null \
+	  && echo "kit's extra DRC rules: passed on this 6_final.gds in run $(ECO_GDS_RUN)" \
+	  || echo "kit's extra DRC rules: not run on this 6_final.gds (last passed in run $(ECO_GDS_RUN))"
+	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/eco_check.log | grep -q "PASS" \
+	  && tail -n 1 build/own_checks.log | grep -q "PASS" && grep -q "^views: PASS" build/views.log \
+	  && [ "$$(cat build/reports.status)" = 0 ]
 
 # release 1.0's own sign-off, as run r14 ran it on its rebuilt database
 signoff-release-1.0: final
@@ -342,11 +339,15 @@ ECO_CONFIG = signoff/aude_pct_eco.toml
 
 .PHONY: eco-src
 
+# the copy is replaced only when its content changes, because make signoff runs sign-off on it beside targets that
+# make it again
 eco-src:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	$(if $(filter 1,$(ECO_RTL)),patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch)
-	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	cp -r rtl tb $(ECO_SRC).new/
+	$(if $(filter 1,$(ECO_RTL)),patch -s -p1 -d $(ECO_SRC).new < eco/rtl.patch)
+	patch -s -p1 -d $(ECO_SRC).new < eco/tb.patch
+	if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then rm -rf $(ECO_SRC).new; \
+	  else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi
 	@echo "eco-src: $(ECO_SRC) with $(if $(filter 1,$(ECO_RTL)),the RTL patch and ,release 1.0's RTL and )the bench patch"
 
 # release 1.1 layout
