@@ -61,14 +61,14 @@ Bits     Field       Format
 [15:0]   replica Q   16-bit signed
 =======  ==========  ================================================
 
-A chain sends one beat in each running slot in which its aligner delivered a pair. ``cancelN_valid`` for the beat of a slot is high exactly 15 core cycles after the first cycle of that slot, which is the cycle in which the aligner delivers the pair. In steady state the beats are therefore exactly three cycles apart. ``cancelN_valid`` is 0 while the core is in reset, before the chain starts, after ``chain_en`` is cleared and while the chain's lanes are unaligned or in reset. A beat still in the datapath when ``chain_en`` is cleared does not leave. The canceller must take every beat.
+A chain sends one beat in each running slot in which its aligner delivered a pair. ``cancelN_valid`` for the beat of a slot is high exactly 15 core cycles after the first cycle of that slot, which is the cycle in which the aligner delivers the pair. In steady state the beats are therefore exactly three cycles apart. ``cancelN_valid`` is 0 while the core is in reset, before the chain starts and while the chain's lanes are unaligned or in reset. After the edge that loads ``CTRL`` with ``chain_en`` cleared, ``cancelN_valid`` can still rise at the next edge and is 0 from the second edge on. The canceller must take every beat.
 
 When the chain leaves ALIGNED, no beat of a slot that began before the loss leaves, even one that reaches the port after the chain has aligned again. Every pair delivered after the realignment leaves as its beat 15 cycles after its slot's first cycle, the first one included. The loss cycle L is the first cycle in which ``STATUS.aligned`` of the chain is 0. ``cancelN_valid`` can still be high in cycle L, for the slot that began in cycle L − 15, and it is 0 from cycle L + 1 until the first beat after the realignment. The Aude-PCT specification, Canceller stream, derives the 15-cycle hold-off that does this.
 
 ============================  ==================================================
 Event                         Loss cycle L and outcome
 ============================  ==================================================
-slip                          L is the cycle after the one in which the aligner slips, and ``SLIPS`` shows the slip from cycle L on. The chain aligns again at the next frame marker on both lanes, which can follow the slip at once.
+slip                          L is the cycle after the one in which the aligner slips, and ``SLIPS`` shows the slip from cycle L on. ``STATUS.slip`` is set at the end of cycle L, which is the event cycle for a clearing write. The chain aligns again at the next frame marker on both lanes, which can follow the slip at once.
 ``laneN_rst_n`` falls         L begins at the fourth rising ``core_clk`` edge after the fall, or the fifth after a late synchroniser sample, so ``cancelN_valid`` is 0 from the fifth (sixth) edge on. The chain aligns again after the release (see Resets at the ports).
 ``lane_en`` bit cleared       L begins at the first rising ``core_clk`` edge after the edge that loads ``CTRL``, so ``cancelN_valid`` is 0 from the second edge on. The chain aligns again at the first frame marker on both lanes after both bits are set again.
 ============================  ==================================================
@@ -200,7 +200,7 @@ The bits are defined in the Aude-PCT specification, Status bits. An event in the
 Field                     Bits       Access  Reset  Meaning
 ========================  =========  ======  =====  ==================================================
 aligned0, aligned1        [0], [8]   RO      0      live: the chain's aligner is in ALIGNED
-running0, running1        [1], [9]   RO      0      live: the chain has started and ``chain_en`` is still 1
+running0, running1        [1], [9]   RO      0      live: the chain has started, and the bit clears one edge after ``chain_en``
 slip0, slip1              [2], [10]  W1C     0      sticky: the aligner slipped
 overrun0, overrun1        [3], [11]  W1C     0      sticky: the window delay exceeded 1,020 samples
 underrun0, underrun1      [4], [12]  W1C     0      sticky: the window delay fell below 4 samples
@@ -241,6 +241,8 @@ Chain registers
 ~~~~~~~~~~~~~~~
 
 The tables below apply to each chain at its base B. Fields are read at the chain start unless stated. In open loop (``track_en`` 0), a write to ``STEP``, ``FREQ`` or ``RATE`` of a running chain also makes a host steering write pending. In closed loop such a write changes only the register. The ``KF_*`` registers are changed only while the chain is disabled (see Host rules).
+
+Where a row gives the cycle in which a register updates, that is the cycle that ends at the edge where the register loads (Aude-PCT specification, Slot cadence). In those rows s is the first cycle of a slot, h the cycle in which a dump's sums are handed over (recorded in ``DUMP_TIME``), and S the cycle in which the Kalman engine starts a job (Aude-PCT specification, Kalman update).
 
 START_POS (B+0x00)
 ''''''''''''''''''
@@ -288,7 +290,7 @@ Field      Bits     Access  Reset  Meaning
 =========  =======  ======  =====  ==================================================
 dump_log2  [3:0]    RW      8      dump length 2^k slots, k clamped to 8 .. 12, read at the start
 lag_base   [25:16]  RW      0x380  signed offset of lag 0 from the tracked position, samples (−128), read at each pass
-sweeps     [31:28]  RW      1      sweeps per lag group, 0 meaning 16, read at the first pass of each sweep
+sweeps     [31:28]  RW      1      sweeps per lag group, 0 meaning 16, read when pass 0 of a sweep closes
 =========  =======  ======  =====  ==================================================
 
 KF_Q_DELAY (B+0x05)
@@ -360,7 +362,7 @@ POS (B+0x10)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-pos    [31:0]  RO      0      position used in the last dump boundary slot, after its steering, 10.22 (``START_POS`` as clamped until the first boundary)
+pos    [31:0]  RO      0      position used in the last dump boundary slot, after its steering, 10.22 (``START_POS`` as clamped until the first boundary), updated in cycle s of the start slot and of each boundary slot
 =====  ======  ======  =====  ==================================================
 
 ACT_STEP (B+0x11)
@@ -369,7 +371,7 @@ ACT_STEP (B+0x11)
 =====  ======  ======  =====  ===========
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ===========
-step   [31:0]  RO      0      active step
+step   [31:0]  RO      0      active step, updated in cycle s of the start slot and of each boundary slot that applies a steering write
 =====  ======  ======  =====  ===========
 
 ACT_FREQ (B+0x12)
@@ -378,7 +380,7 @@ ACT_FREQ (B+0x12)
 =====  ======  ======  =====  ===================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ===================================
-freq   [31:0]  RO      0      active F, the upper 32 bits of facc
+freq   [31:0]  RO      0      active F, the upper 32 bits of facc, as it stands, changing in every running slot (in cycle s + 1, and also in cycle s of the start slot and of each boundary slot that applies a steering write)
 =====  ======  ======  =====  ===================================
 
 ACT_RATE (B+0x13)
@@ -387,7 +389,7 @@ ACT_RATE (B+0x13)
 =====  ======  ======  =====  ===========
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ===========
-rate   [31:0]  RO      0      active rate
+rate   [31:0]  RO      0      active rate, updated in cycle s of the start slot and of each boundary slot that applies a steering write
 =====  ======  ======  =====  ===========
 
 DISC_DELAY (B+0x14)
@@ -396,7 +398,7 @@ DISC_DELAY (B+0x14)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-e_tau  [31:0]  RO      0      delay error of the last dump, Q1.15 samples, sign-extended
+e_tau  [31:0]  RO      0      delay error of the last dump, Q1.15 samples, sign-extended, updated in cycle h + 21, the cycle before the discriminator's request
 =====  ======  ======  =====  ==================================================
 
 DISC_PHASE (B+0x15)
@@ -405,7 +407,7 @@ DISC_PHASE (B+0x15)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-e_phi  [31:0]  RO      0      phase error of the last dump, 2^-16 cycle, sign-extended
+e_phi  [31:0]  RO      0      phase error of the last dump, 2^-16 cycle, sign-extended, updated in cycle h + 21, the cycle before the discriminator's request
 =====  ======  ======  =====  ==================================================
 
 PROMPT_I (B+0x16)
@@ -414,7 +416,7 @@ PROMPT_I (B+0x16)
 =====  ======  ======  =====  =======================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  =======================================
-p_re   [31:0]  RO      0      real part of the last dump's prompt sum
+p_re   [31:0]  RO      0      real part of the last dump's prompt sum, updated in cycle h
 =====  ======  ======  =====  =======================================
 
 PROMPT_Q (B+0x17)
@@ -423,7 +425,7 @@ PROMPT_Q (B+0x17)
 =====  ======  ======  =====  ============================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ============================================
-p_im   [31:0]  RO      0      imaginary part of the last dump's prompt sum
+p_im   [31:0]  RO      0      imaginary part of the last dump's prompt sum, updated in cycle h
 =====  ======  ======  =====  ============================================
 
 KF_RATE_DELAY (B+0x18)
@@ -432,7 +434,7 @@ KF_RATE_DELAY (B+0x18)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-rd     [31:0]  RO      0      delay rate state, Q1.22 samples per dump, sign-extended
+rd     [31:0]  RO      0      delay rate state, Q1.22 samples per dump, sign-extended, updated in cycle S + 76 of an update whose delay block measures and in cycle S + 11 of the chain's reset job
 =====  ======  ======  =====  ==================================================
 
 KF_RATE_FREQ (B+0x19)
@@ -441,7 +443,7 @@ KF_RATE_FREQ (B+0x19)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-rf     [31:0]  RO      0      frequency rate state, Q1.22 cycles per dump per dump, sign-extended
+rf     [31:0]  RO      0      frequency rate state, Q1.22 cycles per dump per dump, sign-extended, updated in cycle S + 155 of an update in which both blocks measure, in cycle S + 94 of one in which only the Doppler block measures and in cycle S + 12 of the chain's reset job
 =====  ======  ======  =====  ==================================================
 
 DUMP_COUNT (B+0x1C)
@@ -450,7 +452,7 @@ DUMP_COUNT (B+0x1C)
 =====  ======  ======  =====  ==================================================
 Field  Bits    Access  Reset  Meaning
 =====  ======  ======  =====  ==================================================
-count  [31:0]  RO      0      dumps completed since the start, valid and invalid
+count  [31:0]  RO      0      dumps completed since the start, valid and invalid, updated in cycle h and cleared in cycle s + 1 of the start slot
 =====  ======  ======  =====  ==================================================
 
 DUMP_TIME (B+0x1D)
@@ -487,7 +489,7 @@ DELAY (B+0x20)
 =====  =====  ======  =====  ==============================================
 Field  Bits   Access  Reset  Meaning
 =====  =====  ======  =====  ==============================================
-delay  [9:0]  RO      0      window delay of the last running slot, samples
+delay  [9:0]  RO      0      window delay of the last running slot, samples, updated in cycle s + 1 of every running slot
 =====  =====  ======  =====  ==============================================
 
 TUSER_ADDR (B+0x21)
@@ -502,11 +504,13 @@ addr   [9:0]  RO      0      window address of the last beat with ``ref_tuser`` 
 PEAK (B+0x22)
 '''''''''''''
 
+A chain start clears neither ``PEAK`` nor ``PEAK_POWER``.
+
 ======  =======  ======  =====  ==================================================
 Field   Bits     Access  Reset  Meaning
 ======  =======  ======  =====  ==================================================
 lag     [7:0]    RO      0      lag with the largest word in the last completed group
-groups  [31:16]  RO      0      groups completed since the start, wrapping at 2^16
+groups  [31:16]  RO      0      groups completed since the core reset, wrapping at 2^16
 ======  =======  ======  =====  ==================================================
 
 PEAK_POWER (B+0x23)
@@ -552,7 +556,7 @@ Host rules
 
 The block leaves the following to the host, and its behaviour is specified only when the host keeps them.
 
-* Frames for the node start at least 16 ``ring_clk`` cycles apart (byte 0 to byte 0). A frame that follows a ``LAG_DATA`` read starts at least 20 cycles after it, or the host checks accepted in the returning byte 1 and repeats a refused frame. The worst case of a ``LAG_DATA`` handshake (2L + 14 core cycles in the lag engine and a late sample at each synchroniser) leaves the node idle 17 cycles after byte 0 of the read.
+* Frames for the node start at least 16 ``ring_clk`` cycles apart (byte 0 to byte 0). The worst case of a ``LAG_DATA`` handshake (2L + 14 core cycles in the lag engine and a late sample at each synchroniser) leaves the node idle 17 cycles after byte 0 of the read at L = 6 and 24 cycles after it at L = 24. A frame that follows a ``LAG_DATA`` read starts at least 20 cycles after it at L = 6 and 27 at L = 24, which covers every L, or the host checks accepted in the returning byte 1 and repeats a refused frame.
 * The ``KF_*`` registers of a chain are written only while its ``chain_en`` is 0. The Kalman engine reads them during every update, so a write to a running chain takes effect at whatever step of an update reads the register next. The reference model reads them once at the chain start.
 * ``LANEn_DESKEW`` is written only while ``lane_en[n]`` is 0. The deskews of the two lanes of a chain bring their frame markers within one sample of each other at the aligner. A skew of one sample either way aligns at every lane phase, and a larger one can leave the chain unaligned.
 * A chain is enabled only once at least int(``START_POS``) + 4 samples of its reference have been written, 5 for a ``START_POS`` below one sample. A start at exactly int(``START_POS``) + 3 written samples (4 below one sample) has a window delay of 3 and sets ``STATUS.underrun``.
@@ -578,13 +582,14 @@ reference write and Farrow read of one window address in one cycle              
 reference write and lag read of one window address                                   They cannot meet in one cycle (one port). A lag read returns the word the SRAM holds in its read cycle.
 host write of ``STEP``, ``FREQ`` or ``RATE`` while a host steering write is pending  The pending write stays pending. At the boundary, the three registers as they stand then are applied together. The write pulse of a host write comes one cycle after the register write and applies at the first boundary whose first cycle is later than the pulse.
 host write of ``STEP`` or ``RATE`` in closed loop during a Kalman update             The update uses the registers as they stand at its steering step. Whether a write during the update is seen by it is free.
+host write pulse in the first cycle of the boundary that applies a pending write     A new host write is pending for the next boundary, whether the pending write was a host or a Kalman write.
 Kalman steering write while an earlier steering write is still pending               The newer write replaces the pending one.
 ``track_en`` changed while a steering write is pending                               The pending write still applies at the next boundary.
-``track_en`` cleared while a Kalman update of that chain is queued or runs           A queued request is dropped. A running update makes no steering write unless ``track_en`` is 1 again at its write step.
-``chain_en`` cleared while a Kalman update of that chain is queued or runs           The update completes and its steering write is discarded. Beats and dumps still in the datapath are dropped.
+``track_en`` cleared while a Kalman update of that chain is queued or runs           A queued request is dropped. A running update completes, and whether it makes its steering write follows the Aude-PCT specification, Kalman update.
+``chain_en`` cleared while a Kalman update of that chain is queued or runs           The update completes and its steering write is discarded. A beat or dump hand-over in the cycle after the edge that loads ``CTRL`` still leaves, and none later.
 chain start while a Kalman update of that chain is queued or runs                    A queued request is dropped, and a running update makes no steering write. The chain's reset job runs next.
 chain start while a host steering write is pending                                   The start loads the registers directly, and the pending write is discarded.
-write of ``DUMP_CFG`` to a running chain                                             dump_log2 takes effect at the next start, lag_base at the next pass and the sweep count at the next sweep.
+write of ``DUMP_CFG`` to a running chain                                             dump_log2 takes effect at the next start and lag_base at the next pass. The sweep count is read when pass 0 of a sweep closes.
 W1C write in the same cycle as the event that sets the bit                           The bit stays set.
 read of a register in the cycle it updates                                           The read returns the value before or after the update, and which one is free.
 frame for the node while an access is in progress                                    Refused, with no effect.

@@ -84,7 +84,7 @@ There are two timing modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 Slot cadence
 ------------
 
-``reg_bank`` holds two counters, both cleared by the core reset. TIME is a 32-bit count of core cycles. It is 0 until the synchronised core reset releases and becomes 1 at the third rising edge of ``core_clk`` after ``core_rst_n`` rises. ``slot_phase`` counts 0, 1, 2 without stopping, and a slot starts in each cycle with ``slot_phase`` 0. Both chains share the slot phase. A slot is three core cycles, and the slot rate equals the lane sample rate. Arithmetic is time-shared over the three cycles of a slot, so one multiplier serves up to three operations per sample.
+``reg_bank`` holds two counters, both cleared by the core reset. TIME is a 32-bit count of core cycles. It is 0 until the synchronised core reset releases and becomes 1 at the third rising edge of ``core_clk`` after ``core_rst_n`` rises. ``slot_phase`` counts 0, 1, 2 without stopping, and a slot starts in each cycle with ``slot_phase`` 0. ``slot_phase`` is 0 in each cycle whose TIME is a multiple of 3, until TIME wraps. Both chains share the slot phase. A slot is three core cycles, and the slot rate equals the lane sample rate. Arithmetic is time-shared over the three cycles of a slot, so one multiplier serves up to three operations per sample.
 
 A unit that records the TIME of an event stores the TIME value of the cycle that ends at the edge where the event's register loads. The timestamp and the event register load at the same edge.
 
@@ -125,7 +125,7 @@ The latency is repeatable because the lane clock is frequency-locked at one thir
 Chain alignment
 ---------------
 
-``chain_align`` of chain c takes the deskewed words of lanes 2c (I) and 2c+1 (Q) into a 4-entry FIFO per lane. It has three states:
+``chain_align`` of chain c takes the deskewed words of lanes 2c (I) and 2c+1 (Q) into a 4-entry FIFO per lane. A word is pushed into the aligner FIFO in the cycle after the edge that loads it into the deskewed sample register. The aligner has three states:
 
 * UNALIGNED. A lane's head word is popped and discarded while it is not frame-marked. When both heads are marked, the state becomes WAIT_FILL.
 * WAIT_FILL. When both FIFOs hold at least two words, the pair is popped at the next slot start and the state becomes ALIGNED.
@@ -154,7 +154,7 @@ A chain is running from its start slot until ``CTRL.chain_en[c]`` is cleared. It
 
 In each running slot the timing accumulator and the NCO advance, whether a pair was delivered or not. A running slot in which the aligner delivered a pair produces one canceller beat. The dump length is N = 2^k, with k = ``DUMP_CFG.dump_log2`` clamped to 8 to 12. Dump d covers slots dN to dN+N−1, and the slots dN (d ≥ 1) are dump boundaries. A dump is valid when a pair was delivered in each of its slots, and invalid otherwise.
 
-While a chain's lanes are in reset or unaligned, its dumps go on being timed. Each invalid dump is handed to the discriminator and the Kalman engine like a valid one. The filter then runs its prediction and skips both measurement updates, and the lag engine discards its pass. Clearing ``chain_en[c]`` stops the chain at the next slot, and the beats and dumps still in its datapath are dropped. A Kalman update already queued or running for it completes, and its steering write is discarded.
+While a chain's lanes are in reset or unaligned, its dumps go on being timed. Each invalid dump is handed to the discriminator and the Kalman engine like a valid one. The filter then runs its prediction and skips both measurement updates, and the lag engine discards its pass. Clearing ``chain_en[c]`` stops the chain at once. No slot runs with ``chain_en[c]`` at 0, and running falls at the edge after the one that loads ``CTRL``, so a beat or dump hand-over in that cycle, the first with ``chain_en[c]`` at 0, still leaves. A Kalman update already queued or running for it completes, and its steering write is discarded.
 
 The discriminator raises its request 22 cycles after a dump pulse. A dump whose pulse falls in the first cycle with ``chain_en[c]`` at 0 or in the 20 cycles before it is dropped in the discriminator. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show it, but ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it, and no Kalman request is raised for it, then or when ``chain_en[c]`` is set again.
 
@@ -251,9 +251,9 @@ e_phi is in units of 2^-16 cycle. A zero prompt sum takes the second branch at e
 Kalman update
 -------------
 
-One Kalman engine serves both chains on one 24x24-bit multiply-accumulate under an 83-word microprogram. Requests are queued and served in arrival order, chain 0 first when both arrive in the same cycle. An update takes 169 cycles when both blocks measure and 33 cycles for an invalid dump. A chain start queues a 12-cycle job that resets that chain's state, and the job runs before any queued update.
+One Kalman engine serves both chains on one 24x24-bit multiply-accumulate under an 83-word microprogram. Requests are queued and served in arrival order, chain 0 first when both arrive in the same cycle. A chain start queues a 12-cycle job that resets that chain's state, and the job runs before any queued update.
 
-The engine runs only for a chain with ``CTRL.track_en[c]`` at 1. With ``track_en[c]`` at 0 that chain's state is frozen and no request is queued. Clearing ``track_en[c]`` drops a request that is still queued, and an update already running makes no steering write unless ``track_en[c]`` is 1 at its write step. A chain start drops that chain's queued request, and an update of that chain already running makes no steering write. The engine reads the chain's ``KF_*`` registers while it runs, so they are changed only while the chain is disabled (Aude-PCT interface, Host rules).
+The engine queues a chain's requests only while ``CTRL.track_en[c]`` is 1, and clearing ``track_en[c]`` drops a request that is still queued. An update already running when ``track_en[c]`` is cleared completes and changes the chain's state, and only its steering write depends on ``track_en``. ``track_en`` as it stands in the cycle before the steering write decides whether the write is made. A chain start drops that chain's queued request, and an update of that chain already running makes no steering write. The engine reads the chain's ``KF_*`` registers while it runs, so they are changed only while the chain is disabled (Aude-PCT interface, Host rules).
 
 =====================================  ==========  ==========  ===================================================
 Quantity                               Width       Format      Unit or meaning
@@ -312,6 +312,20 @@ The shifts convert per-dump units into per-slot units. A dump of 2^k slots turns
 
 While a chain's lanes are in reset or unaligned, every dump is invalid and its update is a prediction only. Each steering write through the outage carries step = clamp_step(``STEP`` + (rd >>> k)) and rate = clamp_rate(``RATE`` + (rf << (26 − 2k))) with adj and fadj at 0, so the timing accumulator and the NCO follow the last rate estimates while the covariances grow. The first valid dump after realignment has a delay measurement only, because phase_valid is 0, and the Doppler measurement resumes with the next valid dump. At a boundary the position moves beyond its step by at most the adj clamp of half a sample.
 
+A job starts in the cycle in which the engine takes it. For an idle engine that is the cycle after the discriminator's request rises, or the last cycle of the start slot for a reset job. The cycles from the start of an update to its steering write depend on the blocks that measure:
+
+============================================================  ======
+Update                                                        Cycles
+============================================================  ======
+both blocks measure                                           169
+delay block only, Doppler skipped because phase_valid is 0    101
+delay block only, Doppler skipped because s ≤ 0               108
+Doppler block only, delay skipped because s ≤ 0               108
+neither block on a valid dump, phase_valid 0                  40
+neither block on a valid dump, s ≤ 0 in both                  47
+invalid dump                                                  33
+============================================================  ======
+
 Steering application
 --------------------
 
@@ -327,12 +341,12 @@ A pending write is applied at the first dump boundary after it, before slot dN u
 
 A host steering write pulse in cycle t applies at the first boundary whose first cycle is later than t. A Kalman steering write is registered on arrival in ``farrow``, so its pulse in cycle t applies at the first boundary whose first cycle is later than t+1. The Kalman write for dump d comes at most 394 cycles after the end of dump d (see Dump and latency budgets), well before the end of dump d+1 because a dump lasts at least 768 cycles. It therefore applies at boundary (d+2)N, and the extra cycle of the Kalman write is never seen in operation. A Kalman write for dump d that misses boundary (d+2)N by this rule sets ``STATUS.steer_late`` and applies at the next boundary.
 
-The timing accumulator and the NCO take the steering at its significant widths, [22:0] of adj and step, [25:0] of fadj and [24:0] of rate. The Kalman clamps keep every value within them. ``POS``, ``ACT_STEP``, ``ACT_FREQ`` and ``ACT_RATE`` are taken after the boundary's steering is applied, so dump 0 reports the start values.
+The timing accumulator and the NCO take the steering at its significant widths, [22:0] of adj and step, [25:0] of fadj and [24:0] of rate. The Kalman clamps keep every value within them. ``POS``, ``ACT_STEP`` and ``ACT_RATE`` are taken after the boundary's steering is applied, so dump 0 reports the start values. ``ACT_FREQ`` shows F as it stands and changes in every running slot.
 
 Lag engine
 ----------
 
-The lag engine of chain c runs while ``CTRL.lag_en[c]`` and ``chain_en[c]`` are 1 and the chain runs. When ``lag_en[c]`` rises on a running chain, the engine begins pass 0 of a new group at the next dump boundary. A boundary sample that arrives in the cycle in which ``lag_en[c]`` rises is missed, and the group then begins at the boundary after. Clearing ``lag_en[c]`` or ``chain_en[c]`` during a pass discards the pass, and the engine restarts at pass 0 of a new group. A sweep of 256 lags takes ceil(256 / L) passes, one dump each (43 at L = 6). Pass p covers lags pL to pL+L−1, and lags from 256 up are computed and dropped.
+The lag engine of chain c runs while ``CTRL.lag_en[c]`` and ``chain_en[c]`` are 1 and the chain runs. When ``lag_en[c]`` rises on a running chain, the engine begins pass 0 of a new group at the next dump boundary. The first sample of a dump reaches the engine in cycle s + 15 of its slot (s the slot's first cycle), and the engine takes it only if its clock gate is open in s + 15 and s + 16 (see Clock gating). The gate opens in the cycle after ``lag_en`` rises, so a rise of ``lag_en`` in s + 15 or later misses it, and the group then begins at the boundary after. A ``LAG_DATA`` read that holds the gate open in those cycles lets a rise up to s + 16 catch the boundary. Clearing ``lag_en[c]`` or ``chain_en[c]`` during a pass discards the pass, and the engine restarts at pass 0 of a new group. A sweep of 256 lags takes ceil(256 / L) passes, one dump each (43 at L = 6). Pass p covers lags pL to pL+L−1, and lags from 256 up are computed and dropped.
 
 For a dump with first slot n0, base = int(pos(n0)) + lag_base + pL (mod 1024), with lag_base = ``DUMP_CFG[25:16]`` as a 10-bit signed number (reset −128). The engine takes pos(n0) and lag_base at the dump's first sample. In slot n0+j (j = 0 to N−1) the engine reads the reference word w[base + L − 1 + j] on port A and shifts its sign pair into an L-entry shift register, so that SR[t] = w[base + L − 1 + j − t]. The first L−1 slots fill the register. From j = L−1 on, lag i (0 to L−1) accumulates the derotated received pair against SR[L−1−i] = w[base + i + j]::
 
@@ -342,11 +356,11 @@ For a dump with first slot n0, base = int(pos(n0)) + lag_base + pL (mod 1024), w
 
 Lag pL+i therefore sums, over j = L−1 to N−1, rx_d[n0+j] times the conjugate sign of w[base + i + j], and its offset from the tracked position int(pos(n0)) + j is lag_base + pL + i samples. The accumulators are 21-bit signed. With L of 6 or more a sum has at most 4,091 terms of magnitude at most 256, so it stays below 2^20, and the result is the same as with wider accumulators.
 
-A pass closes when the first sample of the next dump arrives. Each lag's power is (re*re + im*im) >> 14, and a read-modify-write puts it into that lag's word of the lag SRAM. In each sweep that begins a group the word is written with the power, and in the other sweeps of the group it is written with sat_u32(old + power). A word not written since reset is therefore not added to. The last SRAM write of a pass falls 2L + 5 to 2L + 8 cycles after the close (17 to 20 at L = 6). An invalid dump discards its pass. Nothing is written, and the same pass repeats at the next dump.
+A pass closes when the first sample of the next dump arrives. The engine decides the close in cycle s + 16 of the boundary slot, and the closing pass is written only if ``lag_en`` and ``chain_en`` are still 1 then. A pass that has closed is written even when either is cleared during its read-modify-write. Each lag's power is (re*re + im*im) >> 14, and a read-modify-write puts it into that lag's word of the lag SRAM. In each sweep that begins a group the word is written with the power, and in the other sweeps of the group it is written with sat_u32(old + power). A word not written since reset is therefore not added to. The last SRAM write of a pass falls 2L + 5 to 2L + 8 cycles after the close (17 to 20 at L = 6). An invalid dump discards its pass. Nothing is written, and the same pass repeats at the next dump.
 
 The scaling fits a group of 16 sweeps into 32 bits. Each accumulator stays below 2^20 and a lag's power within (2 × 2^40) >> 14 = 2^27, so sixteen sweeps of 4,096-slot dumps sum to at most 2^31. At 256-slot dumps an accumulator stays below 2^16, a power below 2^19 and a group of 16 sweeps below 2^23. The add saturates, but no setting within the register ranges reaches the limit.
 
-``DUMP_CFG[31:28]`` sets the sweeps per group (0 means 16), and the engine takes it at pass 0 of each sweep. During the last sweep of a group the engine tracks the largest final word, and only a strictly greater word replaces the candidate. The lowest lag thus wins a tie. At the end of each group it writes the lag number to ``PEAK[7:0]`` and the word to ``PEAK_POWER``, increments the group count in ``PEAK[31:16]`` and sets ``STATUS.group_done[c]``, 3 cycles after the group's last SRAM write. The next sweep begins a new group. ``PEAK_POWER`` is therefore the final word of the peak lag, which is the sum of that lag's powers over the sweeps of that group only.
+``DUMP_CFG[31:28]`` sets the sweeps per group (0 means 16), and the engine reads it when pass 0 of a sweep closes. During the last sweep of a group the engine tracks the largest final word, and only a strictly greater word replaces the candidate. The lowest lag thus wins a tie. At the end of each group it writes the lag number to ``PEAK[7:0]`` and the word to ``PEAK_POWER``, increments the group count in ``PEAK[31:16]`` and sets ``STATUS.group_done[c]``, 3 cycles after the group's last SRAM write. The next sweep begins a new group. ``PEAK_POWER`` is therefore the final word of the peak lag, which is the sum of that lag's powers over the sweeps of that group only.
 
 A reference read is registered, issued to port A one or two cycles later in a cycle without a write to its bank, and answered two cycles after the issue. The reads are not held back by the written count. The newest word of a pass lies lag_base + pL + L − 1 samples ahead of the tracked position int(pos(n0)) + j, which in the last pass of a sweep is R = lag_base + L·ceil(256 / L) − 1 samples. At L = 6 that is lag_base + 257, or 129 samples with lag_base at −128. At the lowest step the position falls behind the reads by up to ceil((N − 1) / 256) samples over a dump, 16 at N = 4,096. A full sweep therefore needs a window delay of at least R + 17 = 146 samples with 4,096-slot dumps and R + 2 = 131 samples with 256-slot dumps, at the reset lag_base. The oldest word read lies lag_base + L − 1 samples from int(pos(n0)) + j, 123 samples behind it at L = 6 and the reset lag_base, and the window delay must stay below about 870 samples so that this word is not yet overwritten. The operating range of 256 to 768 samples meets both ends. In the first 1,024 samples after a core reset, int(pos) + lag_base must also not fall below 0, which at the reset lag_base of −128 needs a position of at least 128 samples. The ``START_POS`` clamp does not cover this. With ``START_POS`` = 0 and ``lag_en`` set, the chain starts at one sample with 4 samples written, and at the reset lag_base pass 0 reads window address 902 + j in slot j (base 897 at L = 6), for j = 0 to 121, while only 4 + j samples have been written. Lag power outside these conditions is undefined.
 
@@ -355,7 +369,7 @@ A ring read of ``LAG_DATA`` returns the word at ``LAG_ADDR`` and then increments
 Canceller stream
 ----------------
 
-``cancel_out`` sends each beat of its chain as ``cancelN_valid`` high for one cycle with ``cancelN_data`` = {rx I, rx Q, replica I, replica Q}. The beat of the slot whose first cycle is s leaves with ``cancelN_valid`` high in cycle s+15, so in steady state the beats of a chain are three cycles apart. Valid is 0 during the core reset, before the chain starts, and while the chain's lanes are unaligned or in reset. A beat still in the datapath when ``chain_en`` is cleared is dropped, because the datapath's pulses are qualified by running, and a beat still in the datapath when the chain loses alignment is dropped by the hold-off below. The data holds its last value between beats and is 0 after reset. The stream has no ready, and the canceller must take every beat.
+``cancel_out`` sends each beat of its chain as ``cancelN_valid`` high for one cycle with ``cancelN_data`` = {rx I, rx Q, replica I, replica Q}. The beat of the slot whose first cycle is s leaves with ``cancelN_valid`` high in cycle s+15, so in steady state the beats of a chain are three cycles apart. Valid is 0 during the core reset, before the chain starts, and while the chain's lanes are unaligned or in reset. After ``chain_en`` is cleared only a beat that reaches ``cancel_out`` in the first cycle with ``chain_en`` at 0 still leaves (see Chain start and dumps), and a beat still in the datapath when the chain loses alignment is dropped by the hold-off below. The data holds its last value between beats and is 0 after reset. The stream has no ready, and the canceller must take every beat.
 
 Hold-off after alignment loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -629,7 +643,7 @@ Status bits
 Bit                   Kind        Meaning
 ====================  ==========  ==================================================================================
 aligned               live        the chain's aligner is in ALIGNED
-running               live        the chain has started and ``chain_en`` is still 1
+running               live        the chain has started, and the bit clears one edge after ``chain_en``
 slip                  sticky      the aligner slipped while ALIGNED (empty pop, full push or frame mismatch)
 overrun               sticky      the window delay exceeded 1,020 samples in a running slot
 underrun              sticky      the window delay fell below 4 samples in a running slot

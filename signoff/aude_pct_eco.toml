@@ -60,7 +60,7 @@ reason = "read data is held in the core during the handshake and taken into the 
 scheme = "qualified"
 from = ["u_lane*.storage"]
 to = ["u_lane*.read_word"]
-reason = "FIFO words are written a lane cycle before the Gray write pointer moves and read only where the synchronised write pointer shows them"
+reason = "each FIFO entry and the Gray write pointer load at the same lane edge, and the core reads the entry only at the second core edge after the first synchroniser stage takes the pointer, two core periods (16.7 ns) against the 6.0 ns bound on the word path"
 
 [[extra_bench]]
 top = "aude_pct_stress_tb"
