@@ -350,6 +350,13 @@ eco-src:
 	  else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi
 	@echo "eco-src: $(ECO_SRC) with $(if $(filter 1,$(ECO_RTL)),the RTL patch and ,release 1.0's RTL and )the bench patch"
 
+# every output of the main bench's twelve runs at every core and ring edge, on the patched RTL and on one mutant of
+# it (a patch on build/eco/src, MUTANT); it stands in for sign-off's proof where that proof stays undecided
+MUTANT ?= tests/mutants/track_gate_open.patch
+.PHONY: mutant-outputs
+mutant-outputs: eco-src
+	python3 scripts/mutant_outputs.py $(MUTANT)
+
 # release 1.1 layout
 # the patched RTL goes through the release's own synthesis into build/eco/flow; the cones that the patch changes
 # are copied into release 1.0's final database in stages under build/eco/layout, each a database of its own that a
