@@ -285,7 +285,7 @@ VIEW_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: views check-liberty check-lef pin-table
+.PHONY: views check-liberty check-lef check-sdc pin-table
 
 # the pin table of the integration notes (doc/pin_table.rst, generated and committed) from the built LEF
 PIN_TABLE_LABEL ?= $(RESULTS)
@@ -306,7 +306,7 @@ views:
 	    VIEW_SPEF=$(VIEWS)/aude_pct_$${corner%%_*}.spef VIEW_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/views.tcl > $(VIEWS)/work/$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
-	$(MAKE) -k --no-print-directory check-liberty check-lef
+	$(MAKE) -k --no-print-directory check-liberty check-lef check-sdc
 	@echo "views: PASS, $(VIEWS) from $(RESULTS)"
 
 # each model against OpenSTA's figures on the routed database, at its mode and corner
@@ -322,6 +322,25 @@ check-liberty:
 	    sta -no_init -no_splash -exit scripts/check_liberty.tcl > $$log.log 2>&1; \
 	  cat $$log.log; \
 	  tail -n 1 $$log.log | grep -q "^PASS" || failed=1; \
+	done; done; \
+	exit $$failed
+
+# each SDC file against the mode's constraints, at the pins of every budget from the mean arrival
+check-sdc:
+	@mkdir -p $(VIEWS)/check
+	@failed=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/check/$${mode}_$${corner}_sdc; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS)/check CHECK_ODB=$(RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(VIEWS)/aude_pct_$${corner%%_*}.spef FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) scripts/check_sdc.tcl > $$log.block.log 2>&1; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS)/check CHECK_ODB=$(RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(VIEWS)/aude_pct_$${corner%%_*}.spef CHECK_SDC=$(VIEWS)/aude_pct_$${mode}_$$corner.sdc \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/check_sdc.tcl > $$log.log 2>&1; \
+	  grep "^check_sdc: .* counts from" $$log.block.log; \
+	  grep -E "^(  miss: |PASS sdc |FAIL sdc )" $$log.log; \
+	  tail -n 1 $$log.log | grep -q "^PASS sdc " || { failed=1; \
+	    grep -q "^FAIL sdc " $$log.log || echo "FAIL sdc $$mode $$corner: no verdict, see $$log.block.log and $$log.log"; }; \
 	done; done; \
 	exit $$failed
 

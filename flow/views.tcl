@@ -76,7 +76,8 @@ close $handle
 
 # constraints at the block pins
 # a port budget that counts from the mean clock arrival at the registers is written against the clock edge at the
-# block pin, with this corner's mean arrival added, so that the file names no pin inside the block
+# block pin, so that the file names no pin inside the block. This corner's mean arrival is added to an input budget
+# and subtracted from an output budget
 set written {}
 foreach line [split $text \n] {
   if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl} $line]} {
@@ -92,10 +93,18 @@ foreach line [split $text \n] {
       error "views: $variable in '$line' is no mean-arrival budget"
     }
     lassign $arrival($variable) clock latency
-    if {![regexp {^(.*\s-(?:max|min)\s+)([-0-9.]+)(\s.*)$} $line -> head value tail]} {
-      error "views: no -max or -min delay in '$line'"
+    if {![regexp {^(\s*set_(input|output)_delay\s.*?)(\s\[.*)$} $line -> options direction objects]} {
+      error "views: '$line' is no port delay"
     }
-    set line [string map [list "\{*\}\$$variable" "-clock $clock"] $head][format %.3f [expr {$value + $latency}]]$tail
+    set words [regexp -all -inline {\S+} $options]
+    set delays [lsearch -all -regexp $words {^[-+]?(\d+\.?\d*|\.\d+)$}]
+    if {[llength $delays] != 1} {
+      error "views: no single delay in '$line'"
+    }
+    set index [lindex $delays 0]
+    set sign [expr {$direction eq "input" ? 1 : -1}]
+    lset words $index [format %.3f [expr {[lindex $words $index] + $sign * $latency}]]
+    set line [string map [list "\{*\}\$$variable" "-clock $clock"] [join $words]]$objects
   }
   lappend written $line
 }

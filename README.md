@@ -181,7 +181,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
 | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout`; a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
 | `make eco-crossings`, `make eco-views`, `make eco-picture` | release 1.1's crossing report (`runs/crossings_eco.rst`), hand-off views and pin table, and layout picture with the ECO's cells marked (`runs/routed_eco.png`), from the ECO's final database (`ECO_LABEL=` names the run in the generated files) |
-| `make views` | the hand-off views of the routed database into `build/views`, with the Liberty and LEF checks (`RESULTS=` names another results folder) |
+| `make views` | the hand-off views of the routed database into `build/views`, with the Liberty, LEF and SDC checks (`RESULTS=` names another results folder) |
 | `make crossings`, `make pin-table` | the crossing report `runs/crossings.rst` from the final database, and the integration notes' pin table `doc/pin_table.rst` from the built LEF (both generated and committed) |
 | `make check-floorplan ODB=...` | the floorplan and scan-chain check on a database |
 | `make cases` | regenerates the testbench vectors in `tests/cases/` from the reference model |
@@ -192,6 +192,7 @@ of a netlist), `scripts/four_state_sim.py` (no control output unknown after rese
 (launch to first stage and bit-to-bit spread of the eight Gray buses), `scripts/clock_tree.tcl` (skew, insertion
 delay and the SRAMs' early offset per clock and corner) `scripts/capture_timing.tcl` (hold of a capture pulse with
 every domain on `ring_clk`, one corner a session), `scripts/check_liberty.tcl` (each timing model against OpenSTA on
-the routed database) and `scripts/check_lef.py` (the LEF against the database and the GDS).
+the routed database), `scripts/check_lef.py` (the LEF against the database and the GDS) and `scripts/check_sdc.tcl`
+(the port budgets of each view's SDC file against the mode's constraints, at the pins).
 
 `build/` is a scratch folder; make it a link to a cache folder before building.
