@@ -1,7 +1,7 @@
 Aude-PCT design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Findings 1 to 10 come from that review and findings 11 to 16 from a second review of the plan. Findings 17, 23 and 24 are weaknesses of the design as built, and release 1.1 closes 17 and 24. Findings 25 to 29 come from the review of release 1.1 given below the table. Findings 18 to 22 come from the review of the clock tree change and the corrected size, held after RTL freeze once the routed runs had shown the depth of the core tree. Each fix is part of the Aude-PCT specification. A finding is closed when the test or run that covers it exists and passes, and open otherwise. Testbench runs are named by their ``+test=`` value.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Findings 1 to 10 come from that review and findings 11 to 16 from a second review of the plan. Findings 17, 23 and 24 are weaknesses of the design as built, and release 1.1 closes them. Findings 25 to 29 come from the review of release 1.1 given below the table. Findings 18 to 22 come from the review of the clock tree change and the corrected size, held after RTL freeze once the routed runs had shown the depth of the core tree. Each fix is part of the Aude-PCT specification. A finding is closed when the test or run that covers it exists and passes, and open otherwise. Testbench runs are named by their ``+test=`` value.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - minor
      - Release 1.1's RTL patch clears the discriminator's job at the edge that stops the track clock, so the dump is dropped and never finished when ``chain_en`` is set again (Aude-PCT specification, Chain start and dumps, and Clock gating).
      - ``+test=stop`` of the stress testbench stops chain 1 inside that window, with chain 0 mirrored as the reference. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show the dump, ``DISC_DELAY`` and ``DISC_PHASE`` keep the errors of the dump before it while the chain is stopped, and after the restart they hold one or the other. ``+test=control`` of the main testbench stops chain 1 at slot 3,072, the end of its third dump, with the request of the ``CTRL`` write 18 to 27 cycles into the boundary slot. ``DUMP_COUNT``, ``PROMPT_I`` and ``PROMPT_Q`` show the third dump and ``DISC_DELAY``, ``DISC_PHASE``, ``KF_RATE_DELAY`` and ``KF_RATE_FREQ`` the second, as the model gives them, and they and ``STEER_TIME`` stay unchanged for 1,200 cycles. The same run then sets ``chain_en`` again with the chain's frame markers held back, and those registers must keep the second dump's values for 600 cycles before the chain starts, and it stops chain 1 in the cycle of a hand-over, whose errors must never appear (release 1.1's bench patch).
-     - closed
+     - closed in release 1.1
    * - 24
      - A slip drops the beats still in the datapath only while the aligner is unaligned when they reach ``cancel_out``. If a frame-marked pair follows the slip at once, the chain is aligned again within the 15 cycles that a beat spends in the datapath, and the last beats from before the slip leave, although the Aude-PCT interface (Canceller stream) says that they do not. With both chain 1 lanes running 181 ps a period fast, the aligner slipped every few hundred slots, and after one slip the beats of lane samples 1,462 to 1,465 were dropped but that of 1,466 left.
      - minor
@@ -162,8 +162,9 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The main bench already has the twelve runs that sign-off allows, and every main-bench run fails on a slip, so the directed tests of release 1.1 did not fit. The stress bench does not count at a release, gate-level simulation runs only the main bench, and release 1.0's main bench caught exactly the 26 of 30 mutants that a release needs, so a surviving mutant in the new logic would fail release 1.1.
      - medium
      - The start below one sample joins the restart of ``+test=core_reset``, and the slip test is the stress run ``+test=slip`` of release 1.1's configuration. The fix of row 17 is simulated on the ECO's netlist by the gate-level runs, and the fix of row 24 rests there on the equivalence check.
-     - the mutants check on release 1.1's RTL, where the main bench alone catches 26 of 30 and 15 of 20 in control logic (the one mutant drawn in the hold-off, caught by ``+test=lane_reset``); run r17's ``signoff run --release`` of release 1.1's configuration on its ECO database (built in steps): SIGNOFF PASS, 31 checks, the gate-level runs of the main bench passing on the ECO's netlist and the mutants check at the release bars passing.
-     - closed
+     - the mutants check on release 1.1's RTL. With the mend of row 23 the main bench alone catches 25 of 30 and 15 of 20 in control logic: mutant 16, the track clock gate of chain 1 held open, changes no output once no gated register keeps a pulse through a closed gate, and sign-off's proof stays undecided on it, so ``signoff/pending`` holds the mutants item as a fault of the check, with ``make mutant-outputs`` standing in (every output of the twelve main-bench runs equal at every core and ring edge with and without the mutant, run r18)
+     - open
+
    * - 26
      - With ``START_POS`` 0 clamped to one sample and ``lag_en`` set, the chain starts at a written count of 4, and the first lag pass reads window addresses 902 + j (1 − 128 mod 1,024) for j = 0 to 121 while only 4 + j samples are written. Any start below 128 samples does the same at the reset lag_base, so the clamp does not keep every read inside written words.
      - minor

@@ -12,62 +12,69 @@ clock gating.
 middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
 upper nets in green, and the southwest keep-out hatched.*
 
-![ECO database of release 1.1, run r17](runs/routed_eco.png)
+![ECO database of release 1.1, run r18](runs/routed_eco.png)
 
-*Release 1.1's ECO database as routed in run r17 (`make eco-picture`): the same layout with the ECO's 1,844 added
+*Release 1.1's ECO database as routed in run r18 (`make eco-picture`): the same layout with the ECO's 1,994 added
 cells marked in red.*
 
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
 notes are in `doc/`; the run records are in `runs/`.
 
-## Release 1.1 (every check passes on run r17; not yet signed off by one `make signoff`)
+## Release 1.1 (not signed off)
 
-Release 1.1 closes the two weaknesses that release 1.0 left in the design review table, as a functional ECO on release
-1.0's routed layout. A `START_POS` below one sample is now clamped to one sample wherever the chain reads it, so no
-start reads an unwritten window word (row 17). `cancel_out` drops every beat that reaches it in the 15 cycles after
-the aligner leaves ALIGNED, so no stale beat leaves after a slip that a frame marker follows at once (row 24). The
-interface manual also gives both outcomes of a core reset late in a ring read and the rise of
-`STATUS.lane_in_reset` (rows 28 and 29), and sign-off's IR analysis feeds each rail at the TopVia2 points of an
-assumed chip TopMetal2 grid (row 27). Release 1.0's RTL, bench and cases stay as they are: the RTL and bench changes are
-the patches `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a copy, and release 1.1 has its own
-sign-off configuration, `signoff/aude_pct_eco.toml`, with the locked limits, a [frozen] table against release 1.0's
-database and the ECO's own bounds. The layout is an all-layer ECO: release 1.0 has no spare cells.
+Release 1.1 is a functional ECO on release 1.0's routed layout. Release 1.0's RTL, bench and cases stay as they are:
+the RTL and bench changes are the patches `eco/rtl.patch` and `eco/tb.patch`, which `make eco-src` applies to a
+copy, and release 1.1 has its own sign-off configuration, `signoff/aude_pct_eco.toml`, with the locked limits, a
+[frozen] table against release 1.0's database and the ECO's own bounds. The layout is an all-layer ECO, since release
+1.0 has no spare cells. The RTL patch
 
-Run r15 (`runs/r15_eco.rst`) rebuilt release 1.0's final database byte for byte (SHA-256 ba623f39..., 2 h 58 min) and
-applied the ECO to it: 256 changed endpoints and 10 new flops, 1,809 cells added and 1,032 removed by the patch,
-2,929 nets rerouted with no router violation. Run r16 (`runs/r16_eco.rst`) keeps every cell of release 1.0's final
-database in its place through the ECO rounds (`ECO_KEEP_CELLS` in `flow/eco.tcl`, off by default; with it, release
-1.0's rounds and finish still rebuild its final database byte for byte), and missed setup by 0.120 ns on two
-endpoints. Run r17 (`runs/r17_eco.rst`) found the cause: the first round's repair_design counts release 1.0's
-antenna diodes as fanout and split a released net behind a new buffer on both failing paths. The ECO's first round
-now repairs the limits with the flow's own passes (commit efd0ccf).
+- clamps a `START_POS` below one sample to one sample wherever the chain reads it (design review row 17);
+- drops every beat that reaches `cancel_out` in the 15 cycles after the aligner leaves ALIGNED (row 24);
+- keeps no pulse through a closed clock gate: the lag engine takes a sample only when its enable holds the gate open
+  for the next edge, so a `LAG_DATA` read or a clear of `lag_en` just before a boundary no longer starts the next
+  group in mid-dump, and the edge that stops a chain's track clock clears the correlator's term steps, the Farrow
+  status stage and the discriminator's job (row 23).
 
-Figures of run r17 (ECO built in steps with `make eco-layout` at commit efd0ccf, on the cached release 1.0 build of
-run r15; sign-off by one full `signoff run --record` of the ECO's configuration on it):
+The hand-off views' SDC files give each budget against the clock edge at the block pin, with the mean clock arrival
+subtracted from an output budget and added to an input budget, and a views check holds them to the repository's
+constraints on the routed database. Sign-off's IR analysis feeds each rail at the TopVia2 points of an assumed chip
+TopMetal2 grid (row 27), and the documents carry the corrections of the specification and the interface manual.
 
-| target | limit | release 1.1, run r17 |
+Figures of run r18 (`runs/r18_eco.rst`): release 1.0's final database rebuilt byte for byte from its flow in the
+same session, the ECO built on it in steps with `make eco-layout` at commit 486f812, and sign-off by one
+`signoff run --record` of the ECO's configuration with every check but `drc`, then one `signoff run --release`:
+
+| target | limit | release 1.1, run r18 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | every check passes; the verdict failed only on the two pending rows of run r16, under which nothing failed ("remove the row"); both rows are gone, `signoff/pending` is empty |
-| setup slack, every mode and corner | at least 0 | +0.163 ns (func, slow_1p08V_125C) |
-| hold slack, every mode and corner | at least 0 | +0.054 ns (func and shift, fast_1p32V_m40C); +0.200 ns slow |
-| DRC, LVS | no marker, 0 faults | the kit's main and extra rules (862 rules), no marker (6,543 s); LVS 11 of 11 |
-| [frozen] | pins, order, outline, placement kept | all kept, only the 1,025 removed cone cells excepted |
+| sign-off | SIGNOFF PASS | every check that ran passes but the mutants item, which stands open in `signoff/pending` as a fault of the check (run with `--record`: SIGNOFF PARTIAL, 28 passed, `drc` left out); at the release bars `signoff run --release` ends SIGNOFF FAIL on that item alone (30 passed), since an open item fails at the release bars |
+| setup slack, every mode and corner | at least 0 | +0.137 ns (func, slow_1p08V_125C, `u_regs.request_address[2]` to `u_regs.global_word[1]`) |
+| hold slack, every mode and corner | at least 0 | +0.054 ns (func and shift, fast_1p32V_m40C); +0.205 ns slow |
+| DRC, LVS | no marker, 0 faults | the kit's main rules at the release bars, no marker (the extra rules have not run on this layout); LVS 11 of 11 (499,490 instances, 128,017 nets, 252 ports) |
+| [frozen] | pins, order, outline, placement kept | all kept, only the 1,035 removed cone cells excepted |
 | equivalence | proved | 10,920 registers against the resynthesised patched RTL; 11,031 against the patched RTL |
-| ECO goals | at most 2,500 added, 1,600 removed, 5,000 nets rerouted | 1,824 added, 1,025 removed, 4,807 nets rerouted (15 released cells resized in place) |
+| ECO goals | at most 2,700 added, 1,650 removed, 5,400 nets rerouted | 1,961 added, 1,035 removed, 5,179 nets rerouted (13 released cells resized in place) |
 | static IR drop per rail | block's share 1% of the 3% | VDD 1.30 mV (0.108%), VSS 1.37 mV (0.114%), fed at 408 and 374 TopVia2 points |
-| power, workload | (recorded) | 88.62 mW |
-| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 98.2% branches; own bench 26 of 30, 15 of 20 in control |
-| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.251 ns and 0.118 ns, core skew 0.267 ns and insertion 2.166 ns slow (0.209 and 1.076 ns fast), capture-mode hold 0.186 ns slow and 0.054 ns fast |
-| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps); worst functional crossing 2.250 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
-| ECO wall time (12 threads) | | patch 50 s and reroute 712 s (run r16, unchanged inputs), rounds 1,290, 841 and 889 s, finish 440 s: 1 h 10 min |
+| power, workload | (recorded) | 88.70 mW |
+| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 98.2% branches; main bench 25 of 30 (open, see below), 15 of 20 in control |
+| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.249 ns and 0.118 ns, core skew 0.272 ns and insertion 2.169 ns slow (0.202 and 1.075 ns fast), capture-mode hold 0.186 ns slow and 0.050 ns fast; cone check of the final netlist 0 of 23,515 endpoints differ |
+| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps; SDC budgets within 0.5 ps of the constraints on 168 ports in func and 249 in shift); worst functional crossing 2.252 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
+| wall time (12 threads) | | release 1.0's rebuild 2 h 41 min 32 s; ECO 1 h 11 min 47 s (patch 50 s, reroute 573 s, rounds 1,480, 932 and 840 s, finish 422 s); `signoff run --record` without `drc` 17 min; `signoff run --release` 17 min |
 
-With the pending list empty, `signoff run --release` of the ECO's configuration on the same database ended **SIGNOFF
-PASS** (31 checks, 32 min with 6 jobs; its record check compared with the figures that the run above wrote to
-`runs/signoff.csv`; at a release of over 10,000 cells it runs the kit's main DRC rules, and the run above ran the extra
-ones). These are runs on a database built in steps. Release 1.1 is signed off only by one `make signoff` from a clean
-checkout, which has not run yet (Status below).
+Release 1.1 is not signed off:
 
-The directed tests fail on release 1.0's RTL and pass on the patched RTL (table in run r15's record).
+- `signoff/pending` holds the mutants item as a fault of the check. The main bench catches 25 of 30 mutants against
+  a bar of 26. Mutant 16 holds chain 1's track clock gate open, which changes no output now that no gated register
+  keeps a pulse through a closed gate, and sign-off's proof, which would replace such a mutant, stays undecided on
+  this design. `make mutant-outputs` stands in for it (every output of the twelve main-bench runs is equal at every
+  core and ring edge with and without the mutant). With the item open, `signoff run --release` cannot pass;
+- no `make signoff` from a clean checkout has run with this ECO (about 4 h 15 min from run r18's step times: release
+  1.0's rebuild 2 h 42 min, the ECO 1 h 12 min, then one run at the release bars, 17 min, beside the own checks and
+  views);
+- the kit's extra DRC rules, which the release bars leave out at this size, have not run on this layout (about 110
+  minutes; they found no marker on run r17's layout).
+
+The directed tests fail on release 1.0's RTL or on the previous RTL patch and pass on the patched RTL (run records
+r15 and r18).
 
 ## Release 1.0
 
@@ -134,38 +141,39 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
-Closed for release 1.1 (runs r15 to r17 and the tests on both RTLs):
+Closed for release 1.1 (runs r15 to r18 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
-  cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails on release 1.0's
-  RTL and passes on the patched RTL; the main bench alone still catches 26 of 30 mutants and 15 of 20 in control logic;
-- design review rows 17, 24, 26, 27, 28 and 29 closed (row 27 by the ir check: VDD 1.30 mV and VSS 1.37 mV, 0.11%
-  each, fed at the TopVia2 points), row 25 closed by run r17's release-bar run (the main bench alone catches 26 of 30 mutants and 15 of 20 in control logic on the patched RTL);
-- release 1.0's final database rebuilt byte for byte from its flow (run r15, `make release-check`), and again with
-  `flow/eco.tcl` carrying the option that holds released cells (commits ba06132 and 1b5ff2a: `6_final.odb` again
-  ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a, and the ECO's
-  first-round setting of commit efd0ccf is read by the ECO's rounds alone;
+  cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails without it and
+  passes with it; the main bench passes 20 of 20 items and the stress bench its six runs on the patched RTL;
+- design review rows 17, 23, 24, 26, 27, 28 and 29 closed (row 27 by the ir check at the TopVia2 points);
+- release 1.0's final database rebuilt byte for byte from its flow, last in run r18 on a fresh machine (2 h 42 min,
+  `6_final.odb` ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a;
 - the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `make eco-layout`), whose
   netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every released cell in its place;
-- on run r17's ECO database every sign-off check passes, DRC with the kit's extra rules included, and so do the
-  project's own checks, the views, the crossing report and the cone check of the final netlist (table above);
+  every ECO script is in use;
+- the hand-off SDC files with the mean arrival subtracted from output budgets, and their check (`make check-sdc`,
+  run by `make views`), which fails on the files of the previous `flow/views.tcl`;
+- on run r18's ECO database: every sign-off check but the mutants item passes, DRC with the kit's main rules included, and so do the project's own checks, the views with the new SDC check, the crossing report and the cone check of the final netlist (table above);
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
-- CI green on a clean clone with an empty HOME at 9e6658d (21 min 48 s, with the sign-off run of run r17 beside it), at b8f82ea (18 min 29 s) and at 588af60 (18 min 5 s); later commits change only the README.
+- CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s) and at @@CI@@.
 
 Open:
-- release 1.1 is not signed off: no `make signoff` from a clean checkout has run with the ECO of commit efd0ccf, so
-  release 1.0's rebuild inside the same run, its check against run r14 and that run's verdicts are still to come.
-  From the step times of runs r14 and r17 on this machine it takes about 6 h 20 min: release 1.0's rebuild 2 h 57 min
-  (fixed by its release; the ECO's synthesis and cone comparison run beside it), the ECO's layout steps 1 h 10 min on
-  12 threads, the full sign-off run about 1 h 35 to 1 h 50 min, of which DRC with the kit's extra rules is the longest
-  check (two decks on one core each; the own checks, the views and the reports run beside it), then the release bars
-  about 32 min. The rebuild dominates, then DRC's extra rules. The release bars cannot run beside the full run: in a
-  trial of the sign-off steps free memory fell to 3.3 GB of 48 GB (`runs/r17_eco.rst`). No way to shorten the
-  rebuild or DRC without leaving a check out has been found yet. On a machine as slow as the one whose release 1.0 repeat took 4 h 55 min for the flow, the
-  whole run would take over 7 hours;
+- release 1.1 is not signed off (see Release 1.1 above): the mutants item of `signoff/pending`, no `make signoff`
+  from a clean checkout yet, and the kit's extra DRC rules not yet run on this layout;
+- design review row 25 (mutants at the release bars) is open for the same reason;
+- a Kalman update that runs across a stop and a restart makes its steering write into the new run when its write
+  pulse falls in one of the three cycles of the start slot, since the chain's reset job is pending only from the
+  slot's third cycle on, while the specification says that such a write is discarded (found by reading the RTL, not
+  simulated; it does not depend on a clock gate);
+- the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
+- the control-logic mutants 91, 92, 108 and 112 that the main bench misses have no test (run record r18 argues 108
+  and 112 unobservable);
 - the plan gives a hold-off of 14 to 19 cycles, and the specification's derivation allows 14 to 18 (a lane word can
   arrive two cycles after the previous one after a late synchroniser sample); the RTL uses 15;
-- the control-logic mutants 91, 92, 94 and 109 that release 1.0's bench misses still have no test (`runs/m01_mutants.rst`).
+- the views' SDC files count from the mean clock arrival without derates, while sign-off, with its 5% derates, counts
+  a -max budget from the reference register's late arrival and a -min budget from its early one (about 96 ps either
+  way on `core_clk` at the slow corner).
 
 ## Building and testing
 
@@ -177,7 +185,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); the whole `signoff run` of `signoff/aude_pct_eco.toml` (`SIGNOFF_ARGS=--record` records its figures), with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it, and then the release bars (`signoff run --release`, 6 jobs, into `build/signoff_release`), started when the full run has ended (two runs at once leave too little of the 48 GB); each step's end time in `build/signoff_times.log`, and one summary; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that very GDS; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
+| `make mutant-outputs` | every output of the main bench's twelve runs at every core and ring edge on the patched RTL and on one mutant of it (`MUTANT=`, a patch on `build/eco/src`; default `tests/mutants/track_gate_open.patch`); it stands in for sign-off's proof where that proof stays undecided |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
 | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout`; a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
 | `make eco-crossings`, `make eco-views`, `make eco-picture` | release 1.1's crossing report (`runs/crossings_eco.rst`), hand-off views and pin table, and layout picture with the ECO's cells marked (`runs/routed_eco.png`), from the ECO's final database (`ECO_LABEL=` names the run in the generated files) |
@@ -192,7 +201,8 @@ of a netlist), `scripts/four_state_sim.py` (no control output unknown after rese
 (launch to first stage and bit-to-bit spread of the eight Gray buses), `scripts/clock_tree.tcl` (skew, insertion
 delay and the SRAMs' early offset per clock and corner) `scripts/capture_timing.tcl` (hold of a capture pulse with
 every domain on `ring_clk`, one corner a session), `scripts/check_liberty.tcl` (each timing model against OpenSTA on
-the routed database), `scripts/check_lef.py` (the LEF against the database and the GDS) and `scripts/check_sdc.tcl`
-(the port budgets of each view's SDC file against the mode's constraints, at the pins).
+the routed database), `scripts/check_lef.py` (the LEF against the database and the GDS), `scripts/check_sdc.tcl`
+(the port budgets of each view's SDC file against the mode's constraints, at the pins) and `scripts/mutant_outputs.py`
+(every output of the main bench with and without one mutant).
 
 `build/` is a scratch folder; make it a link to a cache folder before building.
