@@ -275,9 +275,9 @@ mutants item alone; the kit's main DRC rules found no marker on the ECO's GDS.
 What is open
 ------------
 
-- Release 1.1 is not signed off. The mutants item stays in ``signoff/pending`` as a fault of the check (above), and
-  with it open ``signoff run --release`` cannot pass. No ``make signoff`` from a clean checkout has run with this
-  ECO. From this run's step times it takes about 4 h 15 min on this machine: release 1.0's rebuild 2 h 42 min (the
+- Release 1.1 is not signed off. The mutants item stays in ``signoff/pending`` as a fault of the check (above): the
+  release bars pass only in a run in which the check sets survivor 26 aside. No ``make signoff`` from a clean
+  checkout has run with this ECO. From this run's step times it takes about 4 h 15 min on this machine: release 1.0's rebuild 2 h 42 min (the
   ECO's synthesis and cone comparison beside it), the ECO 1 h 12 min, then one run at the release bars (17 min
   here) with the own checks and views beside it.
 - The kit's extra DRC rules, which the release bars leave out at this size, have not run on this layout (about 110
@@ -298,3 +298,35 @@ What is open
 - The control-logic survivors 91, 92, 108 and 112 have no test (table above).
 - The plan's hold-off range (14 to 19 cycles) against the specification's derivation (14 to 18), as listed in the
   README.
+
+``make signoff`` on the cached build
+------------------------------------
+
+The recipe of commit 75e1243 ran once as a whole on this build at commit 265886e (06:17:53 to 06:43:21 UTC, 25 min,
+beside a CI run): every step up to the ECO was kept by the content of its inputs (the release check compared
+``6_final.odb`` with run r14's again), and the rest ran. Its summary:
+
+.. code-block:: text
+
+   sign-off at the release bars: SIGNOFF PASS aude_pct_eco: 31 passed; not applicable: rebuilt, levels, faults
+   ECO cone check: eco_cones: PASS, 23515 endpoints compared, 0 differ in function, 0 new registers in the synthesis
+   own checks: PASS
+   hand-off views: views: PASS, build/views from /work/main/build/eco/layout
+   crossing report and layout picture: exit 0
+   kit's extra DRC rules: not run on this 6_final.gds (last passed in run none)
+
+This time the mutants check passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 792 s
+           note: all: set aside by rule, without proof, and redrawn: 26. Each changes only a RAM's idle pins, unused
+                 reads or order of words, or scan mode
+           note: nothing fails under the pending row aude_pct_eco:mutants:all in signoff 1.6d: remove the row if its
+                 fault is mended
+
+The check set survivor 26 (``u_align1.full`` at a count of 5) aside by its own rule and redrew it, and the redrawn
+mutant was caught: 26 of 30. In the three runs above on the same RTL, bench and database it kept 26 as a survivor.
+Sign-off's help says that on a large design this analysis may not finish; the outcome therefore moves between runs,
+and the pending row stays, with that said. The labels of the crossing report and the pin table that this run wrote
+named the commit of the run, not the one that built the database, and were put back; their content was unchanged.

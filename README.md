@@ -46,7 +46,7 @@ same session, the ECO built on it in steps with `make eco-layout` at commit 486f
 
 | target | limit | release 1.1, run r18 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | every check that ran passes but the mutants item, which stands open in `signoff/pending` as a fault of the check (run with `--record`: SIGNOFF PARTIAL, 28 passed, `drc` left out); at the release bars `signoff run --release` ends SIGNOFF FAIL on that item alone (30 passed), since an open item fails at the release bars |
+| sign-off | SIGNOFF PASS | every check that ran passes but the mutants item, which stands open in `signoff/pending` as a fault of the check (run with `--record`: SIGNOFF PARTIAL, 28 passed, `drc` left out); at the release bars `signoff run --release` ends SIGNOFF FAIL on that item alone (30 passed), since an open item fails at the release bars; the sign-off part of `make signoff`, run once more on the same build, ended SIGNOFF PASS (31 passed), because there the check set survivor 26 aside by its own rule and redrew it (26 of 30) |
 | setup slack, every mode and corner | at least 0 | +0.137 ns (func, slow_1p08V_125C, `u_regs.request_address[2]` to `u_regs.global_word[1]`) |
 | hold slack, every mode and corner | at least 0 | +0.054 ns (func and shift, fast_1p32V_m40C); +0.205 ns slow |
 | DRC, LVS | no marker, 0 faults | the kit's main rules at the release bars, no marker (the extra rules have not run on this layout); LVS 11 of 11 (499,490 instances, 128,017 nets, 252 ports) |
@@ -66,10 +66,13 @@ Release 1.1 is not signed off:
   a bar of 26. Mutant 16 holds chain 1's track clock gate open, which changes no output now that no gated register
   keeps a pulse through a closed gate, and sign-off's proof, which would replace such a mutant, stays undecided on
   this design. `make mutant-outputs` stands in for it (every output of the twelve main-bench runs is equal at every
-  core and ring edge with and without the mutant). With the item open, `signoff run --release` cannot pass;
+  core and ring edge with and without the mutant). The outcome moves between runs of the same database: in one of
+  four runs the check set survivor 26 aside by its own rule and redrew it, caught 26 of 30 and passed, and in the
+  other three it did not, and `signoff run --release` failed on the open item;
 - no `make signoff` from a clean checkout has run with this ECO (about 4 h 15 min from run r18's step times: release
   1.0's rebuild 2 h 42 min, the ECO 1 h 12 min, then one run at the release bars, 17 min, beside the own checks and
-  views);
+  views). The recipe ran once as a whole on run r18's cached build at commit 265886e, where every step up to the ECO
+  was kept by content and the rest ran (25 min, summary above);
 - the kit's extra DRC rules, which the release bars leave out at this size, have not run on this layout (about 110
   minutes; they found no marker on run r17's layout).
 
@@ -156,11 +159,13 @@ Closed for release 1.1 (runs r15 to r18 and the tests on both RTLs):
 - on run r18's ECO database: every sign-off check but the mutants item passes, DRC with the kit's main rules included, and so do the project's own checks, the views with the new SDC check, the crossing report and the cone check of the final netlist (table above);
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
-- CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s) and at @@CI@@.
+- CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s) and at 265886e (18 min 4 s); later commits
+  change the README, the run record and the reason of the pending row.
 
 Open:
-- release 1.1 is not signed off (see Release 1.1 above): the mutants item of `signoff/pending`, no `make signoff`
-  from a clean checkout yet, and the kit's extra DRC rules not yet run on this layout;
+- release 1.1 is not signed off (see Release 1.1 above): the mutants item of `signoff/pending`, whose verdict moves
+  between runs, no `make signoff` from a clean checkout yet, and the kit's extra DRC rules not yet run on this
+  layout;
 - design review row 25 (mutants at the release bars) is open for the same reason;
 - a Kalman update that runs across a stop and a restart makes its steering write into the new run when its write
   pulse falls in one of the three cycles of the start slot, since the chain's reset job is pending only from the
