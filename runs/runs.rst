@@ -32,6 +32,7 @@ r15    release 1.1 ECO on r14, first round          ECO round 1, partial  -0.54 
 r16    release 1.1 ECO, released cells held         GDS, partial run      -0.12       -0.12         +0.05       not kept    not run      1,769,510 um2 (all)    
 r17    release 1.1 ECO, round 1 w/o repair_design   GDS, full sign-off    +0.16       0.00          +0.05       not kept    0            1,769,280 um2 (all)
 r18    release 1.1 ECO, no pulse kept past gates    GDS, sign-off runs    +0.14       0.00          +0.05       not kept    0            1,770,110 um2 (all)
+r19    release 1.1: make signoff, clean checkout    GDS, release bars     +0.11       0.00          +0.05       not kept    0            1,770,201 um2 (all)
 =====  ===========================================  ====================  ==========  ============  ==========  ==========  ===========  =======================
 
 Overflow is that of a global route, DRC the router's count after detailed routing; neither stage has been run on
@@ -64,4 +65,6 @@ is sign-off's ``cell_area_um2``, SRAMs included, and DRC was not run on it. The 
 (``runs/r17_eco.rst``), its DRC count the router's after each round's reroute, its area as r16's; the kit's DRC deck
 found no marker either. The r18 figures are sign-off's run with ``--record`` and every check but ``drc`` on release 1.1's ECO
 database built in steps at commit 486f812 (``runs/r18_eco.rst``), its DRC count the router's after each round's
-reroute, its area as r16's; the kit's main DRC rules ran in the run at the release bars.
+reroute, its area as r16's; the kit's main DRC rules ran in the run at the release bars. The r19 figures are those of release 1.1's ``make signoff`` at commit 2031f08 from a clean
+checkout (``runs/r19_release.rst``), whose run at the release bars ran the kit's main DRC rules; its DRC count and
+area are taken as r18's are.

@@ -12,10 +12,10 @@ clock gating.
 middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
 upper nets in green, and the southwest keep-out hatched.*
 
-![ECO database of release 1.1, run r18](runs/routed_eco.png)
+![ECO database of release 1.1, run r19](runs/routed_eco.png)
 
-*Release 1.1's ECO database as routed in run r18 (`make eco-picture`): the same layout with the ECO's 1,994 added
-cells marked in red.*
+*Release 1.1's ECO database as routed in run r19 (`make signoff`, `make eco-picture`): the same layout with the ECO's
+added cells marked in red.*
 
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
 notes are in `doc/`; the run records are in `runs/`.
@@ -40,41 +40,42 @@ subtracted from an output budget and added to an input budget, and a views check
 constraints on the routed database. Sign-off's IR analysis feeds each rail at the TopVia2 points of an assumed chip
 TopMetal2 grid (row 27), and the documents carry the corrections of the specification and the interface manual.
 
-Figures of run r18 (`runs/r18_eco.rst`): release 1.0's final database rebuilt byte for byte from its flow in the
-same session, the ECO built on it in steps with `make eco-layout` at commit 486f812, and sign-off by one
-`signoff run --record` of the ECO's configuration with every check but `drc`, then one `signoff run --release`:
+Figures of run r19 (`runs/r19_release.rst`): one `make signoff` at commit 2031f08 from a clean checkout with an
+empty build folder, which rebuilt release 1.0's final database byte for byte, built the ECO on it and ran
+`signoff run --release` of the ECO's configuration beside the own checks, the views, the crossing report and the
+picture (4 h 37 min):
 
-| target | limit | release 1.1, run r18 |
+| target | limit | release 1.1, run r19 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | every check that ran passes but the mutants item, which stands open in `signoff/pending` as a fault of the check (run with `--record`: SIGNOFF PARTIAL, 28 passed, `drc` left out); at the release bars `signoff run --release` ends SIGNOFF FAIL on that item alone (30 passed), since an open item fails at the release bars; the sign-off part of `make signoff`, run once more on the same build, ended SIGNOFF PASS (31 passed), because there the check set survivor 26 aside by its own rule and redrew it (26 of 30) |
-| setup slack, every mode and corner | at least 0 | +0.137 ns (func, slow_1p08V_125C, `u_regs.request_address[2]` to `u_regs.global_word[1]`) |
-| hold slack, every mode and corner | at least 0 | +0.054 ns (func and shift, fast_1p32V_m40C); +0.205 ns slow |
-| DRC, LVS | no marker, 0 faults | the kit's main rules at the release bars, no marker (the extra rules have not run on this layout); LVS 11 of 11 (499,490 instances, 128,017 nets, 252 ports) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL at the release bars on the mutants item alone, which stands open in `signoff/pending` as a fault of the check; the other 30 checks pass, `record` 21 of 21 against run r18's figures |
+| setup slack, every mode and corner | at least 0 | +0.110 ns (func, slow_1p08V_125C, `u_regs.request_address[3]` to `u_regs.chain_word[17]`) |
+| hold slack, every mode and corner | at least 0 | +0.054 ns (func and shift, fast_1p32V_m40C); +0.198 ns slow |
+| DRC, LVS | no marker, 0 faults | the kit's main rules, no marker (the extra rules have not run on this layout); LVS 11 of 11 (499,457 instances, 128,020 nets, 252 ports) |
 | [frozen] | pins, order, outline, placement kept | all kept, only the 1,035 removed cone cells excepted |
 | equivalence | proved | 10,920 registers against the resynthesised patched RTL; 11,031 against the patched RTL |
-| ECO goals | at most 2,700 added, 1,650 removed, 5,400 nets rerouted | 1,961 added, 1,035 removed, 5,179 nets rerouted (13 released cells resized in place) |
+| ECO goals | at most 2,700 added, 1,650 removed, 5,400 nets rerouted | 1,964 added, 1,035 removed, 5,182 nets rerouted (14 released cells resized in place) |
 | static IR drop per rail | block's share 1% of the 3% | VDD 1.30 mV (0.108%), VSS 1.37 mV (0.114%), fed at 408 and 374 TopVia2 points |
 | power, workload | (recorded) | 88.70 mW |
-| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 98.2% branches; main bench 25 of 30 (open, see below), 15 of 20 in control |
-| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.249 ns and 0.118 ns, core skew 0.272 ns and insertion 2.169 ns slow (0.202 and 1.075 ns fast), capture-mode hold 0.186 ns slow and 0.050 ns fast; cone check of the final netlist 0 of 23,515 endpoints differ |
-| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps; SDC budgets within 0.5 ps of the constraints on 168 ports in func and 249 in shift); worst functional crossing 2.252 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
-| wall time (12 threads) | | release 1.0's rebuild 2 h 41 min 32 s; ECO 1 h 11 min 47 s (patch 50 s, reroute 573 s, rounds 1,480, 932 and 840 s, finish 422 s); `signoff run --record` without `drc` 17 min; `signoff run --release` 17 min |
+| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.8% branches; main bench 25 of 30 (open, see below), 15 of 20 in control |
+| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.197 ns and 0.070 ns spread, clock trees and capture-mode hold at both corners; cone check of the final netlist 0 of 23,515 endpoints differ |
+| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps; SDC budgets within 0.5 ps of the constraints on 168 ports in func and 249 in shift); worst functional crossing 2.255 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
+| wall time | | release 1.0's rebuild 2 h 44 min; ECO 1 h 25 min (patch 46 s, reroute 706 s, rounds 1,425, 1,295 and 987 s, then the finish); `signoff run --release` 23 min |
 
 Release 1.1 is not signed off:
 
 - `signoff/pending` holds the mutants item as a fault of the check. The main bench catches 25 of 30 mutants against
-  a bar of 26. Mutant 16 holds chain 1's track clock gate open, which changes no output now that no gated register
-  keeps a pulse through a closed gate, and sign-off's proof, which would replace such a mutant, stays undecided on
-  this design. `make mutant-outputs` stands in for it (every output of the twelve main-bench runs is equal at every
-  core and ring edge with and without the mutant). The outcome moves between runs of the same database: in one of
-  four runs the check set survivor 26 aside by its own rule and redrew it, caught 26 of 30 and passed, and in the
-  other three it did not, and `signoff run --release` failed on the open item;
-- no `make signoff` from a clean checkout has run with this ECO (about 4 h 15 min from run r18's step times: release
-  1.0's rebuild 2 h 42 min, the ECO 1 h 12 min, then one run at the release bars, 17 min, beside the own checks and
-  views). The recipe ran once as a whole on run r18's cached build at commit 265886e, where every step up to the ECO
-  was kept by content and the rest ran (25 min, summary above);
-- the kit's extra DRC rules, which the release bars leave out at this size, have not run on this layout (about 110
-  minutes; they found no marker on run r17's layout).
+  a bar of 26. Mutant 16 holds chain 1's track clock gate open. It changes registers inside the chain while the
+  chain is stopped, but each of them is reloaded before it is read, so no output changes and no bench test can
+  catch it (run record r19 traces every register on that clock). Sign-off's proof, which would replace such a
+  mutant, stays undecided within its fixed 20 s CPU limit. `make mutant-outputs` stands in for it (every output of
+  the twelve main-bench runs is equal at every core and ring edge with and without the mutant). The outcome moves
+  between runs: in one of six runs (the sign-off part of `make signoff` on run r18's cached build) the check set
+  survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other five, run r19 among them, it did not;
+- release 1.1's database does not rebuild byte for byte: run r19's differs from run r18's (33 antenna cells fewer,
+  other wires on about 1,000 nets), because `flow/eco_patch.tcl` writes a database whose object order changes from
+  run to run on the same inputs (equal DEF files); the cause is not found;
+- the kit's extra DRC rules, which the release bars leave out at this size, have not run on this layout (a run on
+  run r18's GDS was stopped after 3 h 18 min; they found no marker on run r17's layout).
 
 The directed tests fail on release 1.0's RTL or on the previous RTL patch and pass on the patched RTL (run records
 r15 and r18).
@@ -144,36 +145,45 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
-Closed for release 1.1 (runs r15 to r18 and the tests on both RTLs):
+Closed for release 1.1 (runs r15 to r19 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails without it and
   passes with it; the main bench passes 20 of 20 items and the stress bench its six runs on the patched RTL;
 - design review rows 17, 23, 24, 26, 27, 28 and 29 closed (row 27 by the ir check at the TopVia2 points);
-- release 1.0's final database rebuilt byte for byte from its flow, last in run r18 on a fresh machine (2 h 42 min,
+- release 1.0's final database rebuilt byte for byte from its flow, last in run r19 from a clean checkout (2 h 44 min,
   `6_final.odb` ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a;
 - the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `make eco-layout`), whose
   netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every released cell in its place;
   every ECO script is in use;
 - the hand-off SDC files with the mean arrival subtracted from output budgets, and their check (`make check-sdc`,
   run by `make views`), which fails on the files of the previous `flow/views.tcl`;
-- on run r18's ECO database: every sign-off check but the mutants item passes, DRC with the kit's main rules included, and so do the project's own checks, the views with the new SDC check, the crossing report and the cone check of the final netlist (table above);
+- one `make signoff` from a clean checkout at commit 2031f08 (run r19, 4 h 37 min): every sign-off check at the
+  release bars but the mutants item passes, DRC with the kit's main rules included, and so do the project's own
+  checks, the views with the new SDC check, the crossing report and the cone check of the final netlist (table
+  above); the crossing report, pin table and layout picture are from its database;
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
 - CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s) and at 265886e (18 min 4 s); later commits
   change the README, the run record and the reason of the pending row.
 
 Open:
-- release 1.1 is not signed off (see Release 1.1 above): the mutants item of `signoff/pending`, whose verdict moves
-  between runs, no `make signoff` from a clean checkout yet, and the kit's extra DRC rules not yet run on this
-  layout;
+- release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout ends SIGNOFF FAIL on
+  the mutants item of `signoff/pending`, whose verdict moves between runs; the ECO's database does not rebuild byte
+  for byte; the kit's extra DRC rules have not run on this layout;
 - design review row 25 (mutants at the release bars) is open for the same reason;
 - a Kalman update that runs across a stop and a restart makes its steering write into the new run when its write
   pulse falls in one of the three cycles of the start slot, since the chain's reset job is pending only from the
   slot's third cycle on, while the specification says that such a write is discarded (found by reading the RTL, not
   simulated; it does not depend on a clock gate);
 - the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
-- the control-logic mutants 91, 92, 108 and 112 that the main bench misses have no test (run record r18 argues 108
-  and 112 unobservable);
+- the control-logic mutants 91, 92, 97, 108 and 112 that the main bench misses have no test (run record r18 argues
+  108 and 112 unobservable);
+- `farrow` settles a Kalman steering write against a host one a cycle later than `nco_rotator` does, so a Kalman
+  write followed in the next cycle by a host write would apply the Kalman step with the host's `FREQ` and `RATE`;
+  the register ring cannot issue the two writes that this needs in consecutive cycles, and nothing documents it
+  (found by reading the RTL);
+- a discriminator request acknowledged while its chain is stopped stays raised until `chain_en` is set again; no
+  effect was found and nothing documents it (found by reading the RTL);
 - the plan gives a hold-off of 14 to 19 cycles, and the specification's derivation allows 14 to 18 (a lane word can
   arrive two cycles after the previous one after a late synchroniser sample); the RTL uses 15;
 - the views' SDC files count from the mean clock arrival without derates, while sign-off, with its 5% derates, counts
