@@ -273,8 +273,13 @@ while {[llength $work]} {
       odb::dbNet_destroy $net
     }
   }
-  foreach net [lsort -unique $inputs] {
-    set driver [driver_of $net]
+  # by name, since handles sort by address and the order of the removals sets the database's object order
+  set by_name [dict create]
+  foreach net $inputs {
+    dict set by_name [$net getName] $net
+  }
+  foreach name [lsort [dict keys $by_name]] {
+    set driver [driver_of [dict get $by_name $name]]
     if {$driver ne "NULL"} {
       lappend work [$driver getInst]
     }
