@@ -97,11 +97,17 @@ Not repeated byte for byte
 --------------------------
 
 Run r19's ECO database differs from run r18's, though both start from the same release 1.0 database with the same
-patch, scripts and thread counts: ``6_final.odb`` is ``52da598a...`` against ``a1717fee...``, its DEF has 33 antenna
-cells fewer (499,457 instances) and other wires on about 1,000 nets. Two runs of ``flow/eco_patch.tcl`` on the same
-inputs, side by side, wrote databases that differ in their bytes while their DEF files are equal, so the patch step
-orders its objects differently from run to run, and the reroute then differs. The cause is not found. Release 1.1's
-database therefore does not yet rebuild byte for byte from its commit.
+patch, scripts and thread counts: ``6_final.odb`` is ``52da598a...`` against ``a1717fee...``, its DEF has 33 cells
+fewer (499,457 instances: 31 fill cells and 5 antenna diodes fewer, a few buffers and gates sized otherwise) and
+other wires on about 1,000 nets. Four runs of ``flow/eco_patch.tcl`` on the same inputs (two with 12 threads, two with one) wrote four different
+databases whose DEF files are equal, so the patch step orders its objects differently from run to run, and the
+reroute then differs. The cause is the removal of cells left without a load: it queued the drivers of each removed
+cell's input nets through ``lsort -unique`` of the nets' object handles, which sort by memory address, and the order
+of the removals sets the order in which the database reuses object slots. The script now sorts those nets by name
+(commit afd53a9). Two runs of the mended patch step with 12 threads then wrote equal bytes, with a DEF equal to that of
+run r19's patch step, and two runs of the reroute step on those two databases (12 threads each, 786 s and 800 s)
+wrote equal bytes as well. The three rounds and the finish were not run twice, and release 1.1's database from the
+mended script has not been built to the end or signed off.
 
 The kit's extra DRC rules
 -------------------------

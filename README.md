@@ -71,9 +71,12 @@ Release 1.1 is not signed off:
   the twelve main-bench runs is equal at every core and ring edge with and without the mutant). The outcome moves
   between runs: in one of six runs (the sign-off part of `make signoff` on run r18's cached build) the check set
   survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other five, run r19 among them, it did not;
-- release 1.1's database does not rebuild byte for byte: run r19's differs from run r18's (33 antenna cells fewer,
-  other wires on about 1,000 nets), because `flow/eco_patch.tcl` writes a database whose object order changes from
-  run to run on the same inputs (equal DEF files); the cause is not found;
+- release 1.1's database did not rebuild byte for byte: run r19's differs from run r18's (5 antenna diodes and 31
+  fill cells fewer, a few cells sized otherwise, other wires on about 1,000 nets), because `flow/eco_patch.tcl` sorted nets by their object handles, so its
+  database's object order changed from run to run on the same inputs. Commit afd53a9 sorts them by name: two runs
+  of the patch step and of the reroute after it now write equal bytes, but the rounds and the finish have not been
+  run twice, and the ECO database of the mended script has not been built to the end or signed off. The figures
+  above are run r19's, at commit 2031f08;
 - the kit's extra DRC rules, which the release bars leave out at this size, have not run on this layout (a run on
   run r18's GDS was stopped after 3 h 18 min; they found no marker on run r17's layout).
 
@@ -163,13 +166,14 @@ Closed for release 1.1 (runs r15 to r19 and the tests on both RTLs):
   above); the crossing report, pin table and layout picture are from its database;
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
-- CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s) and at 265886e (18 min 4 s); later commits
-  change the README, the run record and the reason of the pending row.
+- CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s), 265886e (18 min 4 s) and f6149f4
+  (17 min 44 s).
 
 Open:
 - release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout ends SIGNOFF FAIL on
-  the mutants item of `signoff/pending`, whose verdict moves between runs; the ECO's database does not rebuild byte
-  for byte; the kit's extra DRC rules have not run on this layout;
+  the mutants item of `signoff/pending`, whose verdict moves between runs; the ECO's database is not yet shown to
+  rebuild byte for byte, and `make signoff` has not run since the patch step was mended; the kit's extra DRC rules
+  have not run on this layout;
 - design review row 25 (mutants at the release bars) is open for the same reason;
 - a Kalman update that runs across a stop and a restart makes its steering write into the new run when its write
   pulse falls in one of the three cycles of the start slot, since the chain's reset job is pending only from the
