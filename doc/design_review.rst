@@ -1,7 +1,7 @@
 Aude-PCT design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Findings 1 to 10 come from that review and findings 11 to 16 from a second review of the plan. Findings 17, 23 and 24 are weaknesses of the design as built, and release 1.1 closes them. Findings 25 to 29 come from the review of release 1.1 given below the table. Findings 18 to 22 come from the review of the clock tree change and the corrected size, held after RTL freeze once the routed runs had shown the depth of the core tree. Each fix is part of the Aude-PCT specification. A finding is closed when the test or run that covers it exists and passes, and open otherwise. Testbench runs are named by their ``+test=`` value.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Findings 1 to 10 come from that review and findings 11 to 16 from a second review of the plan. Findings 17, 23 and 24 are weaknesses of the design as built, and release 1.1 closes them. Finding 30 is a defect of release 1.1's first RTL patch, found by reading it and confirmed in simulation, and release 1.1 closes it too. Findings 25 to 29 come from the review of release 1.1 given below the table. Findings 18 to 22 come from the review of the clock tree change and the corrected size, held after RTL freeze once the routed runs had shown the depth of the core tree. Each fix is part of the Aude-PCT specification. A finding is closed when the test or run that covers it exists and passes, and open otherwise. Testbench runs are named by their ``+test=`` value.
 
 .. list-table::
    :header-rows: 1
@@ -189,5 +189,11 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The Aude-PCT interface (Requests that meet) gives the rise at the third rising ``core_clk`` edge after ``laneN_rst_n`` falls, or the fourth after a late synchroniser sample.
      - ``+test=core_reset`` times 20 ``STATUS`` reads against lane resets of each lane, sampling 1 to 5 core edges after the fall. The bit reads 0 after edges 1 and 2 and 1 after edges 3 to 5 (4 of 4 lanes each), on both RTLs. The simulation has no wire delay and never samples late, so the fourth-edge case is accepted but not seen.
      - closed
+   * - 30
+     - A Kalman update that runs across a stop and a restart of its chain made its steering write into the new run when the write pulse fell in one of the start slot's three cycles, s to s + 2. The chain's reset job is pending only from s + 2, which suppresses writes from s + 3 on, and ``farrow`` clears a pending write only while the chain is not running, which ends with s. With ``DUMP_CFG`` 0x13800008, a stop 43 cycles into the boundary slot after dump 0 and a start in s = b + 141, the 101-cycle update wrote in s + 2, the new run applied the old run's adj and step at its first boundary and ``STEER_TIME`` changed.
+     - serious
+     - Release 1.1's RTL patch drops such a write. ``farrow`` and ``STEER_TIME`` ignore a Kalman write pulse in s or s + 1, and the engine, which sees the chain start in s + 1, makes no write pulse in s + 2 (Aude-PCT specification, Kalman update).
+     - ``+test=control`` of the main testbench stops chain 1 43 cycles into a boundary slot, so that the update runs on, and starts it again in the slot that puts the update's write in s, s + 1, s + 2, s + 3 and s − 1, with updates of 101, 108 and 169 cycles. After each restart ``STEER_TIME`` must keep its value (for s − 1 it may show the discarded write), ``KF_RATE_DELAY`` and ``DUMP_COUNT`` read 0, every replica up to boundary 2N is the start values' one, and from 2N the replica follows the new run's first update. The run fails on the previous RTL patch (``STEER_TIME`` 34103, the TIME of cycle s + 2, expected 8013) and passes on release 1.1's.
+     - closed in release 1.1
 
 Findings 25 to 29 come from a review of the plan for release 1.1 and of the two changes that release 1.0 made after the first review, the power grid without Metal5 straps over the cells and the ready handshakes at the resets. Power-up and release in any order, overlapping and short resets, stopped lane clocks, resets in scan and a frame in the first cycle after each reset were worked through the handshakes, and no other fault was found. No run checks electromigration on the Metal1 rails and the via stacks. The review's estimate from the technology LEF's current limits gives them a wide margin.

@@ -253,7 +253,7 @@ Kalman update
 
 One Kalman engine serves both chains on one 24x24-bit multiply-accumulate under an 83-word microprogram. Requests are queued and served in arrival order, chain 0 first when both arrive in the same cycle. A chain start queues a 12-cycle job that resets that chain's state, and the job runs before any queued update.
 
-The engine queues a chain's requests only while ``CTRL.track_en[c]`` is 1, and clearing ``track_en[c]`` drops a request that is still queued. An update already running when ``track_en[c]`` is cleared completes and changes the chain's state, and only its steering write depends on ``track_en``. ``track_en`` as it stands in the cycle before the steering write decides whether the write is made. A chain start drops that chain's queued request, and an update of that chain already running makes no steering write. The engine reads the chain's ``KF_*`` registers while it runs, so they are changed only while the chain is disabled (Aude-PCT interface, Host rules).
+The engine queues a chain's requests only while ``CTRL.track_en[c]`` is 1, and clearing ``track_en[c]`` drops a request that is still queued. An update already running when ``track_en[c]`` is cleared completes and changes the chain's state, and only its steering write depends on ``track_en``. ``track_en`` as it stands in the cycle before the steering write decides whether the write is made. A chain start drops that chain's queued request, and an update of that chain already running makes no steering write and leaves ``STEER_TIME`` as it is, even when its write would fall in the start slot itself. The engine reads the chain's ``KF_*`` registers while it runs, so they are changed only while the chain is disabled (Aude-PCT interface, Host rules).
 
 =====================================  ==========  ==========  ===================================================
 Quantity                               Width       Format      Unit or meaning

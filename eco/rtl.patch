@@ -1,7 +1,31 @@
 diff --git a/rtl/aude_pct.sv b/rtl/aude_pct.sv
 --- a/rtl/aude_pct.sv
 +++ b/rtl/aude_pct.sv
-@@ -602,6 +602,7 @@
+@@ -215,6 +215,7 @@
+   logic [1:0]       lag_clock_enable;
+   logic [1:0]       running;
+   logic [1:0]       chain_start;
++  logic [1:0]       chain_starting;
+   logic [1:0]       slot_run;
+   logic [1:0]       slot_first;
+   logic [1:0]       steer_apply;
+@@ -350,6 +351,7 @@
+     .group_done_event(group_done),
+     .dump_event(dump_pulse),
+     .steer_write(steer_write),
++    .chain_starting(chain_starting),
+     .position(boundary_position),
+     .active_step(active_step),
+     .active_frequency(active_frequency),
+@@ -542,6 +544,7 @@
+     .dump_pulse(dump_pulse[0]),
+     .running(running[0]),
+     .chain_start(chain_start[0]),
++    .starting(chain_starting[0]),
+     .slot_run(slot_run[0]),
+     .slot_first(slot_first[0]),
+     .steer_apply(steer_apply[0]),
+@@ -602,6 +605,7 @@
      .clk(track_clk[0]),
      .rst_n(core_rst_sync_n),
      .running(running[0]),
@@ -9,7 +33,7 @@ diff --git a/rtl/aude_pct.sv b/rtl/aude_pct.sv
      .chain_start(chain_start[0]),
      .record_valid(record_valid[0]),
      .record_pair(record_pair[0]),
-@@ -627,6 +628,7 @@
+@@ -627,6 +631,7 @@
      .clk(track_clk[0]),
      .rst_n(core_rst_sync_n),
      .start(chain_start[0]),
@@ -17,7 +41,15 @@ diff --git a/rtl/aude_pct.sv b/rtl/aude_pct.sv
      .dump(dump_pulse[0]),
      .dump_valid(dump_valid[0]),
      .early_re(early_re[0]),
-@@ -802,6 +804,7 @@
+@@ -742,6 +747,7 @@
+     .dump_pulse(dump_pulse[1]),
+     .running(running[1]),
+     .chain_start(chain_start[1]),
++    .starting(chain_starting[1]),
+     .slot_run(slot_run[1]),
+     .slot_first(slot_first[1]),
+     .steer_apply(steer_apply[1]),
+@@ -802,6 +808,7 @@
      .clk(track_clk[1]),
      .rst_n(core_rst_sync_n),
      .running(running[1]),
@@ -25,7 +57,7 @@ diff --git a/rtl/aude_pct.sv b/rtl/aude_pct.sv
      .chain_start(chain_start[1]),
      .record_valid(record_valid[1]),
      .record_pair(record_pair[1]),
-@@ -827,6 +830,7 @@
+@@ -827,6 +834,7 @@
      .clk(track_clk[1]),
      .rst_n(core_rst_sync_n),
      .start(chain_start[1]),
@@ -107,7 +139,15 @@ diff --git a/rtl/discriminator.sv b/rtl/discriminator.sv
 diff --git a/rtl/farrow.sv b/rtl/farrow.sv
 --- a/rtl/farrow.sv
 +++ b/rtl/farrow.sv
-@@ -54,6 +54,8 @@
+@@ -22,6 +22,7 @@
+ 
+   output logic        running,
+   output logic        chain_start,
++  output logic        starting,
+   output logic        slot_run,
+   output logic        slot_first,
+   output logic        steer_apply,
+@@ -54,6 +55,8 @@
    logic [3:0]  dump_log2_clamped;
    logic [11:0] dump_mask;
    logic [11:0] next_index;
@@ -116,7 +156,7 @@ diff --git a/rtl/farrow.sv b/rtl/farrow.sv
    logic        start_ready;
    logic        start_slot;
    logic        boundary;
-@@ -132,13 +134,19 @@
+@@ -132,13 +135,19 @@
      endcase
    end
  
@@ -137,7 +177,28 @@ diff --git a/rtl/farrow.sv b/rtl/farrow.sv
      end
    end
  
-@@ -320,11 +328,11 @@
+@@ -197,6 +206,11 @@
+   assign chain_start = start_pulse & running;
+   assign read_enable = read_pulse & running;
+ 
++  // a kalman write pulse in the start slot's first two cycles comes from an update
++  // that ran across the start, so it is dropped here and in STEER_TIME; kalman
++  // drops the third cycle's write itself
++  assign starting = start_slot | chain_start;
++
+   // pending steering
+   assign host_step_clamped = (host_step < {9'd0, StepMin}) ? StepMin :
+                              (host_step > {9'd0, StepMax}) ? StepMax : host_step[22:0];
+@@ -210,7 +224,7 @@
+       arrived_adj <= '0;
+       arrived_step <= '0;
+     end else begin
+-      steer_arrived <= steer_write;
++      steer_arrived <= steer_write & ~starting;
+       if (steer_write) begin
+         arrived_adj <= steer_adj[22:0];
+         arrived_step <= steer_step[22:0];
+@@ -320,11 +334,11 @@
    // bank addresses of k-1 and k, with k+1 and k+2 at the next address; the
    // start slot takes START_POS directly, because the track clock may have
    // been stopped until just before it
@@ -151,7 +212,7 @@ diff --git a/rtl/farrow.sv b/rtl/farrow.sv
        odd_first = start_h_minus_1;
      end else if (adjust) begin
        even_first = prepared_even;
-@@ -335,7 +343,7 @@
+@@ -335,7 +349,7 @@
      end
    end
  
@@ -160,7 +221,7 @@ diff --git a/rtl/farrow.sv b/rtl/farrow.sv
                           adjust ? {prepared_k, prepared_fraction} : position;
  
    // the position holds pos(n) for the first cycle of the slot only, and
-@@ -370,7 +378,9 @@
+@@ -370,7 +384,9 @@
  
    // window delay, against the write pointer of the slot's first cycle; the
    // difference is taken in the second cycle of the slot and the status pulses
@@ -171,7 +232,7 @@ diff --git a/rtl/farrow.sv b/rtl/farrow.sv
    assign delay_now = slot_write_pointer - position[31:22];
  
    always_ff @(posedge gated_clk or negedge rst_n) begin
-@@ -384,7 +394,7 @@
+@@ -384,7 +400,7 @@
        if (slot_run) begin
          slot_write_pointer <= write_pointer;
        end
@@ -180,6 +241,18 @@ diff --git a/rtl/farrow.sv b/rtl/farrow.sv
        if (run_1) begin
          window_delay <= delay_now;
        end
+diff --git a/rtl/kalman.sv b/rtl/kalman.sv
+--- a/rtl/kalman.sv
++++ b/rtl/kalman.sv
+@@ -849,7 +849,7 @@
+       steer_write <= '0;
+     end else begin
+       steer_write <= '0;
+-      if (busy && word.op == OP_WRITE && track_en[chain] && !reset_pending[chain])
++      if (busy && word.op == OP_WRITE && track_en[chain] && !reset_pending[chain] && !chain_start[chain])
+         steer_write[chain] <= 1'b1;
+ 
+       if (busy && word.op == OP_CLEAR)
 diff --git a/rtl/lag_engine.sv b/rtl/lag_engine.sv
 --- a/rtl/lag_engine.sv
 +++ b/rtl/lag_engine.sv
@@ -221,6 +294,26 @@ diff --git a/rtl/lag_engine.sv b/rtl/lag_engine.sv
        sample_first_q <= sample_first;
        sample_pair_q <= sample_pair;
        sample_i_q <= sample_i;
+diff --git a/rtl/reg_bank.sv b/rtl/reg_bank.sv
+--- a/rtl/reg_bank.sv
++++ b/rtl/reg_bank.sv
+@@ -47,6 +47,7 @@
+   input  logic [1:0]       group_done_event,
+   input  logic [1:0]       dump_event,
+   input  logic [1:0]       steer_write,
++  input  logic [1:0]       chain_starting,
+   input  logic [1:0][31:0] position,
+   input  logic [1:0][31:0] active_step,
+   input  logic [1:0][31:0] active_frequency,
+@@ -329,7 +330,7 @@
+         if (dump_event[chain]) begin
+           dump_time[chain] <= time_count;
+         end
+-        if (steer_write[chain]) begin
++        if (steer_write[chain] && !chain_starting[chain]) begin
+           steer_time[chain] <= time_count;
+         end
+       end
 diff --git a/rtl/track_correlator.sv b/rtl/track_correlator.sv
 --- a/rtl/track_correlator.sv
 +++ b/rtl/track_correlator.sv

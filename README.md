@@ -33,7 +33,9 @@ copy, and release 1.1 has its own sign-off configuration, `signoff/aude_pct_eco.
 - keeps no pulse through a closed clock gate: the lag engine takes a sample only when its enable holds the gate open
   for the next edge, so a `LAG_DATA` read or a clear of `lag_en` just before a boundary no longer starts the next
   group in mid-dump, and the edge that stops a chain's track clock clears the correlator's term steps, the Farrow
-  status stage and the discriminator's job (row 23).
+  status stage and the discriminator's job (row 23);
+- drops the steering write of a Kalman update that runs across a chain start, also when the write falls in the start
+  slot itself, and leaves `STEER_TIME` as it was (row 30).
 
 The hand-off views' SDC files give each budget against the clock edge at the block pin, with the mean clock arrival
 subtracted from an output budget and added to an input budget, and a views check holds them to the repository's
@@ -152,7 +154,7 @@ Closed for release 1.1 (runs r15 to r19 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails without it and
   passes with it; the main bench passes 20 of 20 items and the stress bench its six runs on the patched RTL;
-- design review rows 17, 23, 24, 26, 27, 28 and 29 closed (row 27 by the ir check at the TopVia2 points);
+- design review rows 17, 23, 24, 26, 27, 28, 29 and 30 closed (row 27 by the ir check at the TopVia2 points);
 - release 1.0's final database rebuilt byte for byte from its flow, last in run r19 from a clean checkout (2 h 44 min,
   `6_final.odb` ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a;
 - the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `make eco-layout`), whose
@@ -175,10 +177,6 @@ Open:
   rebuild byte for byte, and `make signoff` has not run since the patch step was mended; the kit's extra DRC rules
   have not run on this layout;
 - design review row 25 (mutants at the release bars) is open for the same reason;
-- a Kalman update that runs across a stop and a restart makes its steering write into the new run when its write
-  pulse falls in one of the three cycles of the start slot, since the chain's reset job is pending only from the
-  slot's third cycle on, while the specification says that such a write is discarded (found by reading the RTL, not
-  simulated; it does not depend on a clock gate);
 - the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
 - the control-logic mutants 91, 92, 97, 108 and 112 that the main bench misses have no test (run record r18 argues
   108 and 112 unobservable);
