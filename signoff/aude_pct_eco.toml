@@ -78,21 +78,21 @@ module = "discriminator"
 text = ["default: angle = 16'd0;"]
 reason = "the CORDIC steps only while the count is at most its last step, 13, so the angle index never reaches 14 or 15"
 
-# the ECO's own bounds, set from the cone comparison of the two syntheses before the layout was changed: 1,771 cells
-# in the new cones and 1,625 in the released cones of the 270 changed endpoints, with the 10 new flops; the bounds
+# the ECO's own bounds, set from the cone comparison of the two syntheses before the layout was changed: 1,913 cells
+# in the new cones and 1,800 in the released cones of the 338 changed endpoints, with the 10 new flops; the bounds
 # keep the ratios to the cones that the first patch's bounds had (2,500, 1,600 and 5,000 for 1,632 and 1,593
-# cells), whose margins are for the repair of the release's ECO rounds
+# cells), to the nearest 50, whose margins are for the repair of the release's ECO rounds
 [[goal]]
 figure = "cells_added"
-max = 2700
+max = 2950
 
 [[goal]]
 figure = "cells_removed"
-max = 1650
+max = 1800
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5400
+max = 5850
 
 # the block's share of the specification's 3%, as the integration notes split it with the chip
 [[goal]]
