@@ -173,8 +173,9 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 # release 1.0's final database as run r14 built it
 RELEASE_SHA256 = ba623f39fa4cebc990ba352c04783192323c5a1756d585a6323f490ca330b199
-# SHA-256 of the release 1.1 GDS on which a signoff run with the kit's extra DRC rules passed, and that run
-ECO_GDS_SHA256 = none
+# layout hash of the release 1.1 GDS on which a signoff run with the kit's extra DRC rules passed, and that run.
+# scripts/gds_hash.py zeroes the library and cell dates before hashing, since every stream-out writes its own
+ECO_GDS_LAYOUT = none
 ECO_GDS_RUN = none
 ECO_RESULTS = build/eco/layout
 ECO_FOUR_STATE = --rtl $(ECO_SRC)/rtl --start-pos 0x00200000
@@ -221,8 +222,8 @@ signoff:
 	@cat build/own_checks.log
 	@echo "hand-off views: $$(grep '^views:' build/views.log | tail -n 1)"
 	@echo "crossing report and layout picture: exit $$(cat build/reports.status)"
-	@echo "$(ECO_GDS_SHA256)  $(ECO_RESULTS)/6_final.gds" | sha256sum --check --quiet 2>/dev/null \
-	  && echo "kit's extra DRC rules: passed on this 6_final.gds in run $(ECO_GDS_RUN)" \
+	@[ "$$(python3 scripts/gds_hash.py $(ECO_RESULTS)/6_final.gds | cut -d ' ' -f 1)" = "$(ECO_GDS_LAYOUT)" ] \
+	  && echo "kit's extra DRC rules: passed on this layout in run $(ECO_GDS_RUN) (6_final.gds equal but for its dates)" \
 	  || echo "kit's extra DRC rules: not run on this 6_final.gds (last passed in run $(ECO_GDS_RUN))"
 	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/eco_check.log | grep -q "PASS" \
 	  && tail -n 1 build/own_checks.log | grep -q "PASS" && grep -q "^views: PASS" build/views.log \
