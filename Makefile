@@ -409,7 +409,7 @@ define eco_step
 	fi
 endef
 
-.PHONY: eco-synth eco-cones eco-patch eco-route eco-rounds eco-finish eco-check eco-layout
+.PHONY: eco-synth eco-cones eco-patch eco-route eco-setup eco-rounds eco-finish eco-check eco-layout
 
 # the patched sources are copied afresh each time (eco-src), so that a clean checkout has them before synthesis
 eco-synth: eco-src
@@ -488,8 +488,27 @@ ECO_LAYOUT_AGAIN_SETTINGS ?= $(ECO_AGAIN_SETTINGS)
 eco-round2: eco-round1
 	$(call eco_timed_round,round2,$(ECO_STAMPS)/round1.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_3_round1,eco_4_round2,$(ECO_LAYOUT_AGAIN_SETTINGS) $(ECO_LAYOUT_KEEP))
 
-eco-round3: eco-round2
-	$(call eco_timed_round,round3,$(ECO_STAMPS)/round2.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_round2,eco_5_round3,$(ECO_LAST_SETTINGS) $(ECO_LAYOUT_KEEP))
+# the last round starts from paths that miss setup by less than ECO_SETUP_MARGIN on the second round's extracted
+# parasitics: the ECO's own buffers on a path that misses come out again, a released driver that slews over
+# ECO_SETUP_SLEW drives its long net through a new buffer beside it (flow/eco_setup.tcl), and the nets they change are
+# routed afresh
+ECO_SETUP_SETTINGS = ECO_SETUP_MARGIN=0.1 ECO_SETUP_SLEW=1.0
+eco-setup: eco-round2
+	$(call eco_step,setup,$(ECO_STAMPS)/round2.sha256 $(ECO_RELEASED) flow/eco_setup.tcl flow/eco_route.tcl flow/route_layers.tcl constraints/func.sdc,\
+	  $(ECO_LAYOUT)/eco_4_setup.odb,\
+	  ECO_IN=$(ECO_LAYOUT)/eco_4_round2.odb ECO_SPEF=$(ECO_LAYOUT)/eco_4_round2_slow.spef ECO_KEEP_CELLS=$(ECO_RELEASED) \
+	    ECO_NETS=$(ECO_LAYOUT)/eco_4_setup_nets.txt ECO_OUT=$(ECO_LAYOUT)/eco_4_setup_placed.odb \
+	    ECO_THREADS=$(ECO_LAYOUT_THREADS) FLOW_HOME=$(FLOW_HOME) $(ECO_SETUP_SETTINGS) \
+	    $(ECO_OPENROAD) flow/eco_setup.tcl > $(ECO_LAYOUT)/eco_4_setup_placed.log 2>&1 && \
+	  if [ -s $(ECO_LAYOUT)/eco_4_setup_nets.txt ]; then \
+	    ECO_IN=$(ECO_LAYOUT)/eco_4_setup_placed.odb ECO_NETS=$(ECO_LAYOUT)/eco_4_setup_nets.txt \
+	      ECO_OUT=$(ECO_LAYOUT)/eco_4_setup.odb ECO_THREADS=$(ECO_LAYOUT_THREADS) \
+	      $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_LAYOUT)/eco_4_setup.log 2>&1; \
+	  else cp $(ECO_LAYOUT)/eco_4_round2.odb $(ECO_LAYOUT)/eco_4_setup.odb; fi,threads $(ECO_LAYOUT_THREADS) $(ECO_SETUP_SETTINGS))
+	@grep "^eco_setup:" $(ECO_LAYOUT)/eco_4_setup_placed.log
+
+eco-round3: eco-setup
+	$(call eco_timed_round,round3,$(ECO_STAMPS)/setup.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_setup,eco_5_round3,$(ECO_LAST_SETTINGS) $(ECO_LAYOUT_KEEP))
 
 eco-rounds: eco-round3
 

@@ -205,7 +205,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that very GDS; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
 | `make mutant-outputs` | every output of the main bench's twelve runs at every core and ring edge on the patched RTL and on one mutant of it (`MUTANT=`, a patch on `build/eco/src`; default `tests/mutants/track_gate_open.patch`); it stands in for sign-off's proof where that proof stays undecided |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
-| `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout`; a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
+| `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout` (`eco-setup` readies the third round: on paths near a miss after the second round it takes the ECO's own buffers out again and puts a buffer beside each released driver that slews over 1 ns); a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
 | `make eco-crossings`, `make eco-views`, `make eco-picture` | release 1.1's crossing report (`runs/crossings_eco.rst`), hand-off views and pin table, and layout picture with the ECO's cells marked (`runs/routed_eco.png`), from the ECO's final database (`ECO_LABEL=` names the run in the generated files) |
 | `make views` | the hand-off views of the routed database into `build/views`, with the Liberty, LEF and SDC checks (`RESULTS=` names another results folder) |
 | `make crossings`, `make pin-table` | the crossing report `runs/crossings.rst` from the final database, and the integration notes' pin table `doc/pin_table.rst` from the built LEF (both generated and committed) |
