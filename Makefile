@@ -175,8 +175,8 @@ SIGNOFF_ARGS ?=
 RELEASE_SHA256 = ba623f39fa4cebc990ba352c04783192323c5a1756d585a6323f490ca330b199
 # layout hash of the release 1.1 GDS on which a signoff run with the kit's extra DRC rules passed, and that run.
 # scripts/gds_hash.py zeroes the library and cell dates before hashing, since every stream-out writes its own
-ECO_GDS_LAYOUT = none
-ECO_GDS_RUN = none
+ECO_GDS_LAYOUT = 15bcca939444c061f6fc16d8a0387ff1cac22a3a2f371afebe6f4c525d5b341b
+ECO_GDS_RUN = r20
 ECO_RESULTS = build/eco/layout
 ECO_FOUR_STATE = --rtl $(ECO_SRC)/rtl --start-pos 0x00200000
 
@@ -189,7 +189,7 @@ release-check: final
 
 # Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis and cone comparison
 # (about half an hour) need only release 1.0's synthesis, so they run beside the rest of its flow; the ECO's layout
-# steps (about 70 minutes) run on ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
+# steps (about 80 minutes) run on ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
 # size runs the kit's main DRC rules and leaves out the extra ones (about 110 minutes of DRC, two decks on one core
 # each), and which compares its figures with the committed runs/signoff.csv. Beside it run the cone check of the
 # final netlist, the own checks, the views with the pin table, the crossing report and the layout picture. One

@@ -33,6 +33,7 @@ r16    release 1.1 ECO, released cells held         GDS, partial run      -0.12 
 r17    release 1.1 ECO, round 1 w/o repair_design   GDS, full sign-off    +0.16       0.00          +0.05       not kept    0            1,769,280 um2 (all)
 r18    release 1.1 ECO, no pulse kept past gates    GDS, sign-off runs    +0.14       0.00          +0.05       not kept    0            1,770,110 um2 (all)
 r19    release 1.1: make signoff, clean checkout    GDS, release bars     +0.11       0.00          +0.05       not kept    0            1,770,201 um2 (all)
+r20    release 1.1 ECO, Kalman mend, eco-setup      GDS, full sign-off    +0.11       0.00          +0.05       not kept    0            1,770,793 um2 (all)   
 =====  ===========================================  ====================  ==========  ============  ==========  ==========  ===========  =======================
 
 Overflow is that of a global route, DRC the router's count after detailed routing; neither stage has been run on
@@ -67,4 +68,6 @@ found no marker either. The r18 figures are sign-off's run with ``--record`` and
 database built in steps at commit 486f812 (``runs/r18_eco.rst``), its DRC count the router's after each round's
 reroute, its area as r16's; the kit's main DRC rules ran in the run at the release bars. The r19 figures are those of release 1.1's ``make signoff`` at commit 2031f08 from a clean
 checkout (``runs/r19_release.rst``), whose run at the release bars ran the kit's main DRC rules; its DRC count and
-area are taken as r18's are.
+area are taken as r18's are. The r20 figures are sign-off's run with ``--record`` and every check, the kit's extra DRC rules
+included, on release 1.1's ECO database with the Kalman mend built in steps at commit 15c9235 (``runs/r20_eco.rst``);
+its DRC count is the router's after each reroute and its area sign-off's cell area.

@@ -12,10 +12,10 @@ clock gating.
 middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
 upper nets in green, and the southwest keep-out hatched.*
 
-![ECO database of release 1.1, run r19](runs/routed_eco.png)
+![ECO database of release 1.1, run r20](runs/routed_eco.png)
 
-*Release 1.1's ECO database as routed in run r19 (`make signoff`, `make eco-picture`): the same layout with the ECO's
-added cells marked in red.*
+*Release 1.1's ECO database as routed in run r20 (`make eco-layout`, `make eco-picture`): the same layout with the
+ECO's added cells marked in red.*
 
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
 notes are in `doc/`; the run records are in `runs/`.
@@ -42,48 +42,48 @@ subtracted from an output budget and added to an input budget, and a views check
 constraints on the routed database. Sign-off's IR analysis feeds each rail at the TopVia2 points of an assumed chip
 TopMetal2 grid (row 27), and the documents carry the corrections of the specification and the interface manual.
 
-Figures of run r19 (`runs/r19_release.rst`): one `make signoff` at commit 2031f08 from a clean checkout with an
-empty build folder, which rebuilt release 1.0's final database byte for byte, built the ECO on it and ran
-`signoff run --release` of the ECO's configuration beside the own checks, the views, the crossing report and the
-picture (4 h 37 min):
+Figures of run r20 (`runs/r20_eco.rst`): the ECO with the Kalman mend built in steps at commit 15c9235 on release
+1.0's final database as run r18 rebuilt it, a second build of the same steps that wrote the same database, and one
+`signoff run --record` of the ECO's configuration with every check, beside the own checks, the views, the crossing
+report and the picture. `make signoff` from a clean checkout has not run on this patch:
 
-| target | limit | release 1.1, run r19 |
+| target | limit | release 1.1, run r20 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL at the release bars on the mutants item alone, which stands open in `signoff/pending` as a fault of the check; the other 30 checks pass, `record` 21 of 21 against run r18's figures |
-| setup slack, every mode and corner | at least 0 | +0.110 ns (func, slow_1p08V_125C, `u_regs.request_address[3]` to `u_regs.chain_word[17]`) |
-| hold slack, every mode and corner | at least 0 | +0.054 ns (func and shift, fast_1p32V_m40C); +0.198 ns slow |
-| DRC, LVS | no marker, 0 faults | the kit's main rules, no marker (the extra rules have not run on this layout); LVS 11 of 11 (499,457 instances, 128,020 nets, 252 ports) |
-| [frozen] | pins, order, outline, placement kept | all kept, only the 1,035 removed cone cells excepted |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (a run with every check, not at the release bars): 28 checks pass; the mutants item stands open in `signoff/pending` as a fault of the check, and `goals` fails on the nets rerouted (below) |
+| setup slack, every mode and corner | at least 0 | +0.107 ns (func, slow_1p08V_125C, `u_regs.chain_enable[1]` to `u_regs.steer_time[34]`) |
+| hold slack, every mode and corner | at least 0 | +0.053 ns (func, fast_1p32V_m40C; shift +0.053 ns); +0.204 ns slow |
+| DRC, LVS | no marker, 0 faults | the kit's main and extra rules (862 rules), no marker; LVS 11 of 11 (499,370 instances, 128,042 nets, 252 ports) |
+| [frozen] | pins, order, outline, placement kept | all kept, only the 1,190 removed cone cells excepted |
 | equivalence | proved | 10,920 registers against the resynthesised patched RTL; 11,031 against the patched RTL |
-| ECO goals | at most 2,700 added, 1,650 removed, 5,400 nets rerouted | 1,964 added, 1,035 removed, 5,182 nets rerouted (14 released cells resized in place) |
-| static IR drop per rail | block's share 1% of the 3% | VDD 1.30 mV (0.108%), VSS 1.37 mV (0.114%), fed at 408 and 374 TopVia2 points |
-| power, workload | (recorded) | 88.70 mW |
-| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.8% branches; main bench 25 of 30 (open, see below), 15 of 20 in control |
-| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.197 ns and 0.070 ns spread, clock trees and capture-mode hold at both corners; cone check of the final netlist 0 of 23,515 endpoints differ |
-| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps; SDC budgets within 0.5 ps of the constraints on 168 ports in func and 249 in shift); worst functional crossing 2.255 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
-| wall time | | release 1.0's rebuild 2 h 44 min; ECO 1 h 25 min (patch 46 s, reroute 706 s, rounds 1,425, 1,295 and 987 s, then the finish); `signoff run --release` 23 min |
+| ECO goals | at most 2,950 added, 1,800 removed, 5,850 nets rerouted | 2,141 added, 1,190 removed (11 released cells resized in place); 5,959 nets rerouted, over the bound (open, see below) |
+| static IR drop per rail | block's share 1% of the 3% | VDD 1.30 mV (0.108%), VSS 1.38 mV (0.115%), fed at 408 and 374 TopVia2 points |
+| power, workload | (recorded) | 88.77 mW |
+| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 98.1% branches; main bench 25 of 30 (open, see below), 15 of 20 in control |
+| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.252 ns and 0.118 ns spread, clock trees and capture-mode hold at both corners; cone check of the final netlist 0 of 23,515 endpoints differ |
+| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps; SDC budgets within 0.4 ps of the constraints on 168 ports in func and 249 in shift); worst functional crossing 2.244 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
+| repeatability | | a second build of the ECO's steps wrote the same `6_final.odb` (`d41dcc3c...`), DEF, netlist and SDC, a SPEF that differs only in its date line, and a GDS equal but for its dates |
+| wall time of the ECO | | patch 49 s, reroute 591 s, rounds 1,378 and 958 s, `eco-setup` 382 s, last round 873 s, finish 435 s (12 threads) |
 
 Release 1.1 is not signed off:
 
+- `make signoff` from a clean checkout, which signs a release off, has not run on this RTL patch and flow. Run r19
+  ran it on the previous patch (commit 2031f08, 4 h 37 min) and ended SIGNOFF FAIL on the mutants item alone;
 - `signoff/pending` holds the mutants item as a fault of the check. The main bench catches 25 of 30 mutants against
   a bar of 26. Mutant 16 holds chain 1's track clock gate open. It changes registers inside the chain while the
   chain is stopped, but each of them is reloaded before it is read, so no output changes and no bench test can
   catch it (run record r19 traces every register on that clock). Sign-off's proof, which would replace such a
   mutant, stays undecided within its fixed 20 s CPU limit. `make mutant-outputs` stands in for it (every output of
-  the twelve main-bench runs is equal at every core and ring edge with and without the mutant). The outcome moves
-  between runs: in one of six runs (the sign-off part of `make signoff` on run r18's cached build) the check set
-  survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other five, run r19 among them, it did not;
-- release 1.1's database did not rebuild byte for byte: run r19's differs from run r18's (5 antenna diodes and 31
-  fill cells fewer, a few cells sized otherwise, other wires on about 1,000 nets), because `flow/eco_patch.tcl` sorted nets by their object handles, so its
-  database's object order changed from run to run on the same inputs. Commit afd53a9 sorts them by name: two runs
-  of the patch step and of the reroute after it now write equal bytes, but the rounds and the finish have not been
-  run twice, and the ECO database of the mended script has not been built to the end or signed off. The figures
-  above are run r19's, at commit 2031f08;
-- the kit's extra DRC rules, which the release bars leave out at this size, have not run on this layout (a run on
-  run r18's GDS was stopped after 3 h 18 min; they found no marker on run r17's layout).
+  the twelve main-bench runs is equal at every core and ring edge with and without the mutant, also on the RTL of
+  run r20). The outcome moves between runs: in one of nine runs (the sign-off part of `make signoff` on run r18's
+  cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other eight,
+  the three runs of run r20 among them, it did not;
+- `signoff/pending` also holds the ECO goal on rerouted nets: run r20 rerouted 5,959 nets against the bound of 5,850
+  that the ratios of the first patch's bounds give for this patch's cones. The mend adds `STEER_TIME`'s 64 enables
+  in the register block, where the rounds rerouted more released nets (2,575 against 2,142 in run r19), and no change
+  of the ECO has yet been tried to stay within the bound.
 
 The directed tests fail on release 1.0's RTL or on the previous RTL patch and pass on the patched RTL (run records
-r15 and r18).
+r15, r18 and r20).
 
 ## Release 1.0
 
@@ -150,32 +150,33 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
-Closed for release 1.1 (runs r15 to r19 and the tests on both RTLs):
+Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails without it and
   passes with it; the main bench passes 20 of 20 items and the stress bench its six runs on the patched RTL;
 - design review rows 17, 23, 24, 26, 27, 28, 29 and 30 closed (row 27 by the ir check at the TopVia2 points);
 - release 1.0's final database rebuilt byte for byte from its flow, last in run r19 from a clean checkout (2 h 44 min,
   `6_final.odb` ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a;
-- the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `make eco-layout`), whose
-  netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every released cell in its place;
-  every ECO script is in use;
+- the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `flow/eco_setup.tcl`,
+  `make eco-layout`), whose netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every
+  released cell in its place; every ECO script is in use;
+- the ECO repeats: two builds of its steps at commit 15c9235 wrote the same final database, DEF, netlist and SDC,
+  and GDS files equal but for their dates (run r20);
 - the hand-off SDC files with the mean arrival subtracted from output budgets, and their check (`make check-sdc`,
   run by `make views`), which fails on the files of the previous `flow/views.tcl`;
-- one `make signoff` from a clean checkout at commit 2031f08 (run r19, 4 h 37 min): every sign-off check at the
-  release bars but the mutants item passes, DRC with the kit's main rules included, and so do the project's own
-  checks, the views with the new SDC check, the crossing report and the cone check of the final netlist (table
-  above); the crossing report, pin table and layout picture are from its database;
+- on run r20's ECO database, every sign-off check but the mutants item passes in one `signoff run --record`
+  (DRC with the kit's main and extra rules, LVS, [frozen], equivalence, setup and hold in both modes at every corner), and so do the project's own checks, the views with the SDC check, the crossing report and the cone
+  check of the final netlist (table above); the crossing report, pin table and layout picture are from that
+  database, and `runs/signoff.csv` holds its recorded figures;
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
-- CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s), 265886e (18 min 4 s) and f6149f4
-  (17 min 44 s).
+- CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s), 265886e (18 min 4 s), f6149f4
+  (17 min 44 s) and 15c9235 (22 min 24 s, beside a sign-off run).
 
 Open:
-- release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout ends SIGNOFF FAIL on
-  the mutants item of `signoff/pending`, whose verdict moves between runs; the ECO's database is not yet shown to
-  rebuild byte for byte, and `make signoff` has not run since the patch step was mended; the kit's extra DRC rules
-  have not run on this layout;
+- release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout has not run on the
+  RTL patch with the Kalman mend and the flow with `eco-setup`; the mutants item of `signoff/pending`, whose
+  verdict moves between runs, and the ECO goal on rerouted nets (5,959 against 5,850) fail the release bars;
 - design review row 25 (mutants at the release bars) is open for the same reason;
 - the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
 - the control-logic mutants 91, 92, 97, 108 and 112 that the main bench misses have no test (run record r18 argues
@@ -202,7 +203,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that very GDS; it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that layout (`scripts/gds_hash.py` hashes the GDS with its dates zeroed); it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
 | `make mutant-outputs` | every output of the main bench's twelve runs at every core and ring edge on the patched RTL and on one mutant of it (`MUTANT=`, a patch on `build/eco/src`; default `tests/mutants/track_gate_open.patch`); it stands in for sign-off's proof where that proof stays undecided |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
 | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout` (`eco-setup` readies the third round: on paths near a miss after the second round it takes the ECO's own buffers out again and puts a buffer beside each released driver that slews over 1 ns); a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
