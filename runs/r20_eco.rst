@@ -26,9 +26,16 @@ mend it fails at the first aim:
    start in cycle s = 37088 while the update of dump 0 ran with its write due in s + 2, expected 8013 as before the stop
 
 With the mend the main bench passes 20 of 20 items. Coverage rises to 98.7% of lines and 98.1% of branches. The
-mutants check catches 25 of 30 and 15 of 20 in control logic, with the same survivors as before, in three runs (on
-the previous bench, on the new one, and in the sign-off run below). ``make mutant-outputs`` passes for
+mutants check catches 25 of 30 and 15 of 20 in control logic, with the same survivors as before, in four runs (on
+the previous bench, on the new one, and in the two sign-off runs below). ``make mutant-outputs`` passes for
 mutant 16 on the new RTL (12 runs, every output equal at every core and ring edge).
+
+The test has limits. The cut-short update leaves no trace on the mended RTL, so the aims s to s + 3 rest on their
+checked stop and start cycles and on the update lengths that the run calibrates on its own updates (101 and 108
+cycles on chain 1, 169 on chain 0); an RTL that dropped the update at the stop would pass them. The s − 1 aim accepts
+a ``STEER_TIME`` that shows the discarded write, since the specification does not say whether such a write is
+recorded. The 108-cycle update comes from a negative ``KF_R_FREQ`` that makes s ≤ 0 at dump 1 only. The control run
+now reaches lane sample 13,400 of its case's 13,700.
 
 The mend adds 68 changed endpoints to the cone comparison (338 from 270): ``STEER_TIME``'s 64 enables and two flops
 each in ``farrow`` and ``kalman``. The ECO's bounds follow the new cones in the ratios of the first patch's bounds
@@ -117,6 +124,22 @@ The ECO rerouted 5,959 nets against the bound of 5,850 that the ratios of the fi
 1,913 cells of this patch's new cones. The patch step alone now routes 3,491 nets (3,141 in run r19), and the rounds
 rerouted 2,575 released nets (2,142). The item stands open in ``signoff/pending``; no change of the ECO has yet been
 tried to stay within it.
+
+At the release bars
+-------------------
+
+``signoff run --release`` on the same database (4 jobs, about 46 min), which compares its figures with the
+``runs/signoff.csv`` that the run above wrote and runs the kit's main DRC rules alone at this size:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1471 s
+   FAIL  mutants      1 of 2 items passed, 2628 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent) [open: tool: ...]
+   FAIL  goals        10 of 11 items passed, 0 s
+           fail nets_rerouted: 5959 (at most 5850) [open: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL aude_pct_eco (not signed off): 29 passed; failed: mutants, goals; not applicable: rebuilt, levels, faults
 
 Repeatability
 -------------

@@ -45,7 +45,8 @@ TopMetal2 grid (row 27), and the documents carry the corrections of the specific
 Figures of run r20 (`runs/r20_eco.rst`): the ECO with the Kalman mend built in steps at commit 15c9235 on release
 1.0's final database as run r18 rebuilt it, a second build of the same steps that wrote the same database, and one
 `signoff run --record` of the ECO's configuration with every check, beside the own checks, the views, the crossing
-report and the picture. `make signoff` from a clean checkout has not run on this patch:
+report and the picture. `signoff run --release` on the same database fails the two pending items alone (29 passed,
+`record` 21 of 21). `make signoff` from a clean checkout has not run on this patch:
 
 | target | limit | release 1.1, run r20 |
 |---|---|---|
@@ -74,9 +75,9 @@ Release 1.1 is not signed off:
   catch it (run record r19 traces every register on that clock). Sign-off's proof, which would replace such a
   mutant, stays undecided within its fixed 20 s CPU limit. `make mutant-outputs` stands in for it (every output of
   the twelve main-bench runs is equal at every core and ring edge with and without the mutant, also on the RTL of
-  run r20). The outcome moves between runs: in one of nine runs (the sign-off part of `make signoff` on run r18's
-  cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other eight,
-  the three runs of run r20 among them, it did not;
+  run r20). The outcome moves between runs: in one of ten runs (the sign-off part of `make signoff` on run r18's
+  cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other nine,
+  the four runs of run r20 among them, it did not;
 - `signoff/pending` also holds the ECO goal on rerouted nets: run r20 rerouted 5,959 nets against the bound of 5,850
   that the ratios of the first patch's bounds give for this patch's cones. The mend adds `STEER_TIME`'s 64 enables
   in the register block, where the rounds rerouted more released nets (2,575 against 2,142 in run r19), and no change
@@ -164,14 +165,15 @@ Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
   and GDS files equal but for their dates (run r20);
 - the hand-off SDC files with the mean arrival subtracted from output budgets, and their check (`make check-sdc`,
   run by `make views`), which fails on the files of the previous `flow/views.tcl`;
-- on run r20's ECO database, every sign-off check but the mutants item passes in one `signoff run --record`
-  (DRC with the kit's main and extra rules, LVS, [frozen], equivalence, setup and hold in both modes at every corner), and so do the project's own checks, the views with the SDC check, the crossing report and the cone
-  check of the final netlist (table above); the crossing report, pin table and layout picture are from that
-  database, and `runs/signoff.csv` holds its recorded figures;
+- on run r20's ECO database, every sign-off check but the mutants item and the ECO goal on rerouted nets passes in
+  one `signoff run --record` (DRC with the kit's main and extra rules, LVS, [frozen], equivalence, setup and hold in
+  both modes at every corner), and so do the project's own checks, the views with the SDC check, the crossing report
+  and the cone check of the final netlist (table above); the crossing report, pin table and layout picture are from
+  that database, and `runs/signoff.csv` holds its recorded figures;
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
 - CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s), 265886e (18 min 4 s), f6149f4
-  (17 min 44 s) and 15c9235 (22 min 24 s, beside a sign-off run).
+  (17 min 44 s), 15c9235 (22 min 24 s, beside a sign-off run) and 13c5952 (19 min 20 s).
 
 Open:
 - release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout has not run on the
@@ -179,6 +181,13 @@ Open:
   verdict moves between runs, and the ECO goal on rerouted nets (5,959 against 5,850) fail the release bars;
 - design review row 25 (mutants at the release bars) is open for the same reason;
 - the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
+- the control run's restarts across a Kalman update check the aims s to s + 3 through their stop and start cycles
+  and the update lengths that the run calibrates, since the cut-short update leaves no trace on the mended RTL: an
+  RTL that dropped the update at the stop would pass them. The s − 1 aim accepts either `STEER_TIME`, because the
+  specification does not say whether a write discarded after a stop is recorded, and the control run now reaches
+  lane sample 13,400 of its case's 13,700;
+- a Kalman write pulse in the start slot's first two cycles still loads the NCO's pending words, which the next
+  write replaces before any boundary applies them (found by reading the RTL);
 - the control-logic mutants 91, 92, 97, 108 and 112 that the main bench misses have no test (run record r18 argues
   108 and 112 unobservable);
 - `farrow` settles a Kalman steering write against a host one a cycle later than `nco_rotator` does, so a Kalman
