@@ -586,7 +586,7 @@ host write pulse in the first cycle of the boundary that applies a pending write
 Kalman steering write while an earlier steering write is still pending               The newer write replaces the pending one.
 ``track_en`` changed while a steering write is pending                               The pending write still applies at the next boundary.
 ``track_en`` cleared while a Kalman update of that chain is queued or runs           A queued request is dropped. A running update completes, and whether it makes its steering write follows the Aude-PCT specification, Kalman update.
-``chain_en`` cleared while a Kalman update of that chain is queued or runs           The update completes and its steering write is discarded. A beat or dump hand-over in the cycle after the edge that loads ``CTRL`` still leaves, and none later.
+``chain_en`` cleared while a Kalman update of that chain is queued or runs           The update completes and its steering write is discarded, but ``STEER_TIME`` takes the TIME of that write. A beat or dump hand-over in the cycle after the edge that loads ``CTRL`` still leaves, and none later.
 chain start while a Kalman update of that chain is queued or runs                    A queued request is dropped, and a running update makes no steering write. The chain's reset job runs next.
 chain start while a host steering write is pending                                   The start loads the registers directly, and the pending write is discarded.
 write of ``DUMP_CFG`` to a running chain                                             dump_log2 takes effect at the next start and lag_base at the next pass. The sweep count is read when pass 0 of a sweep closes.

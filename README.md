@@ -183,8 +183,8 @@ Open:
 - the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
 - the control run's restarts across a Kalman update check the aims s to s + 3 through their stop and start cycles
   and the update lengths that the run calibrates, since the cut-short update leaves no trace on the mended RTL: an
-  RTL that dropped the update at the stop would pass them. The s − 1 aim accepts either `STEER_TIME`, because the
-  specification does not say whether a write discarded after a stop is recorded, and the control run now reaches
+  RTL that dropped the update at the stop would pass them. The s − 1 aim accepts either `STEER_TIME`, though the
+  interface (Requests that meet) gives the TIME of the write discarded after the stop, and the control run now reaches
   lane sample 13,400 of its case's 13,700;
 - a Kalman write pulse in the start slot's first two cycles still loads the NCO's pending words, which the next
   write replaces before any boundary applies them (found by reading the RTL);
