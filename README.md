@@ -75,13 +75,17 @@ Release 1.1 is not signed off:
   catch it (run record r19 traces every register on that clock). Sign-off's proof, which would replace such a
   mutant, stays undecided within its fixed 20 s CPU limit. `make mutant-outputs` stands in for it (every output of
   the twelve main-bench runs is equal at every core and ring edge with and without the mutant, also on the RTL of
-  run r20). The outcome moves between runs: in one of ten runs (the sign-off part of `make signoff` on run r18's
-  cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other nine,
-  the four runs of run r20 among them, it did not;
+  run r20). The outcome moves between runs: in one of eleven runs (the sign-off part of `make signoff` on run r18's
+  cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other ten,
+  the four runs of run r20 and a run of the check alone on commit 68a2cba among them, it did not;
 - `signoff/pending` also holds the ECO goal on rerouted nets: run r20 rerouted 5,959 nets against the bound of 5,850
   that the ratios of the first patch's bounds give for this patch's cones. The mend adds `STEER_TIME`'s 64 enables
-  in the register block, where the rounds rerouted more released nets (2,575 against 2,142 in run r19), and no change
-  of the ECO has yet been tried to stay within the bound.
+  in the register block, where the rounds rerouted more released nets (2,575 against 2,142 in run r19). Run r21
+  (`runs/r21_reroute_trials.rst`) traced the figure to the patch and its reroute (5,655 of 5,978 by
+  `scripts/net_changes.py`, which compares the DEF files) and tried four changes of the ECO's routing: keeping or
+  holding the clock trunks' wires, antenna diodes before the detailed route, jumpers in the rounds, and every released
+  wire held. None rerouted fewer nets, and with every released wire held some 2,600 markers stayed between the new
+  cells and the released wires. The flow is run r20's; what remains untried is listed in that record.
 
 The directed tests fail on release 1.0's RTL or on the previous RTL patch and pass on the patched RTL (run records
 r15, r18 and r20).
@@ -160,7 +164,8 @@ Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
   `6_final.odb` ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a;
 - the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `flow/eco_setup.tcl`,
   `make eco-layout`), whose netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every
-  released cell in its place; every ECO script is in use;
+  released cell in its place; every ECO script is in use. The trial patches of run r21 (`runs/r21/`) apply to
+  commit 68a2cba and are outside the build and CI;
 - the ECO repeats: two builds of its steps at commit 15c9235 wrote the same final database, DEF, netlist and SDC,
   and GDS files equal but for their dates (run r20);
 - the hand-off SDC files with the mean arrival subtracted from output budgets, and their check (`make check-sdc`,
@@ -178,7 +183,8 @@ Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
 Open:
 - release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout has not run on the
   RTL patch with the Kalman mend and the flow with `eco-setup`; the mutants item of `signoff/pending`, whose
-  verdict moves between runs, and the ECO goal on rerouted nets (5,959 against 5,850) fail the release bars;
+  verdict moves between runs, and the ECO goal on rerouted nets (5,959 against 5,850; none of the changes that run
+  r21 tried reroutes fewer) fail the release bars;
 - design review row 25 (mutants at the release bars) is open for the same reason;
 - the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
 - the control run's restarts across a Kalman update check the aims s to s + 3 through their stop and start cycles
@@ -230,6 +236,8 @@ delay and the SRAMs' early offset per clock and corner) `scripts/capture_timing.
 every domain on `ring_clk`, one corner a session), `scripts/check_liberty.tcl` (each timing model against OpenSTA on
 the routed database), `scripts/check_lef.py` (the LEF against the database and the GDS), `scripts/check_sdc.tcl`
 (the port budgets of each view's SDC file against the mode's constraints, at the pins) and `scripts/mutant_outputs.py`
-(every output of the main bench with and without one mutant).
+(every output of the main bench with and without one mutant). `scripts/net_changes.py` counts the nets that one DEF
+file adds, removes and routes differently against another, to follow the ECO's steps; it stops on a file without a
+NETS section, and its sum is near sign-off's `nets_rerouted` without being it.
 
 `build/` is a scratch folder; make it a link to a cache folder before building.
