@@ -2,11 +2,12 @@ r21: trials to reroute fewer released nets
 ==========================================
 
 Run r20's ECO rerouted 5,959 nets against the ECO's own bound of 5,850 (sign-off's ``nets_rerouted``, run record
-r20). Run r21 looks for where those nets come from and tries four changes of the ECO's routing. None of them
-reroutes fewer nets, and none is taken into the flow: the flow and the ECO database stay those of run r20, and
+r20). Run r21 looks for where those nets come from and tries five changes of the ECO's placement and routing. None
+of them reroutes fewer nets, and none is taken into the flow: the flow and the ECO database stay those of run r20, and
 release 1.1 is not signed off. The trials ran at commit 68a2cba on run r20's patched database
-(``eco_1_patched.odb``, whose patch step is unchanged), with 12 threads for each router run; their changes are the
-patches in ``runs/r21/``, which apply to that commit and are not part of the build.
+(``eco_1_patched.odb``; the padding trial ran the patch step again on release 1.0's database), with 12 threads for
+each router run; their changes are the patches in ``runs/r21/``, which apply to that commit and are not part of the
+build.
 
 Where the rerouted nets come from
 ---------------------------------
@@ -60,13 +61,18 @@ round 1                                jumper pass left all 37 nets over the rat
 ``released_wires_fixed.patch``         every net that keeps its wires (124,404) is FIXED for the route step's
                                        first detailed route: markers 11,077, 3,451, 3,593, 2,847, 2,594, about six
                                        minutes an iteration once only the new nets could move. Stopped there
+``new_cell_padding.patch``             the patch legalises the new cells with a site of padding on each side (548
+                                       of them moved over 20 um, against 302): the route step ended without a
+                                       marker, with 2,389 kept nets rerouted against 2,349 (sum 5,695 against
+                                       5,655)
 =====================================  ==========================================================================
 
 With every released wire held, some 2,600 markers stay between the new cones' cells and wires and the released
-wires around them: the new cells stand under released wires, and joining them moves those wires. Holding the trunks
-or placing the diodes earlier does not change that. What has not been tried: placing the new cones' cells where the
-released wiring leaves room, fewer new cells, and keeping the wires of nets whose cells are only resized in place
-(their pins' shapes change, so each such wire would need a check that it still reaches its pin).
+wires around them, which says that the new cells cannot be joined without moving released wires. Holding the trunks,
+placing the diodes earlier or spacing the new cells apart does not change that. What has not been tried: placing the
+new cones' cells where the released wiring leaves room (the legaliser sees cells, not wires), fewer new cells, and
+keeping the wires of nets whose cells are only resized in place (their pins' shapes change, so each such wire would
+need a check that it still reaches its pin).
 
 Also in this run
 ----------------

@@ -82,10 +82,11 @@ Release 1.1 is not signed off:
   that the ratios of the first patch's bounds give for this patch's cones. The mend adds `STEER_TIME`'s 64 enables
   in the register block, where the rounds rerouted more released nets (2,575 against 2,142 in run r19). Run r21
   (`runs/r21_reroute_trials.rst`) traced the figure to the patch and its reroute (5,655 of 5,978 by
-  `scripts/net_changes.py`, which compares the DEF files) and tried four changes of the ECO's routing: keeping or
-  holding the clock trunks' wires, antenna diodes before the detailed route, jumpers in the rounds, and every released
-  wire held. None rerouted fewer nets, and with every released wire held some 2,600 markers stayed between the new
-  cells and the released wires. The flow is run r20's; what remains untried is listed in that record.
+  `scripts/net_changes.py`, which compares the DEF files) and tried five changes of the ECO's placement and routing:
+  keeping or holding the clock trunks' wires, antenna diodes before the detailed route, jumpers in the rounds, every
+  released wire held, and padding around the new cells. None rerouted fewer nets, and with every released wire held
+  some 2,600 markers stayed between the new cells and the released wires. The flow is run r20's; what remains
+  untried is listed in that record.
 
 The directed tests fail on release 1.0's RTL or on the previous RTL patch and pass on the patched RTL (run records
 r15, r18 and r20).
