@@ -161,6 +161,8 @@ Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails without it and
   passes with it; the main bench passes 20 of 20 items and the stress bench its six runs on the patched RTL;
 - design review rows 17, 23, 24, 26, 27, 28, 29 and 30 closed (row 27 by the ir check at the TopVia2 points);
+- the interface manual's row for `chain_en` cleared while a Kalman update runs gives the design's `STEER_TIME`: the
+  TIME of the steering write that the stopped chain discards;
 - release 1.0's final database rebuilt byte for byte from its flow, last in run r19 from a clean checkout (2 h 44 min,
   `6_final.odb` ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a;
 - the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `flow/eco_setup.tcl`,
