@@ -181,7 +181,8 @@ Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
 - CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s), 265886e (18 min 4 s), f6149f4
-  (17 min 44 s), 15c9235 (22 min 24 s, beside a sign-off run) and 13c5952 (19 min 20 s).
+  (17 min 44 s), 15c9235 (22 min 24 s, beside a sign-off run), 13c5952 (19 min 20 s), 22ead74 (21 min 58 s, beside a
+  router trial) and 03a0542 (16 min 59 s).
 
 Open:
 - release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout has not run on the
