@@ -187,9 +187,10 @@ release-check: final
 	@echo "$(RELEASE_SHA256)  $(RESULTS)/6_final.odb" | sha256sum --check --quiet \
 	  && echo "release-check: 6_final.odb equals run r14's ($(RELEASE_SHA256))"
 
-# Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis and cone comparison
-# (about half an hour) need only release 1.0's synthesis, so they run beside the rest of its flow; the ECO's layout
-# steps (about 80 minutes) run on ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
+# Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis needs only release
+# 1.0's synthesis, so it runs beside the rest of that flow, and the cone comparison (about 8 minutes) follows the
+# flow, since it reads the cells of release 1.0's final database; the ECO's layout steps (about 80 minutes) run on
+# ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
 # size runs the kit's main DRC rules and leaves out the extra ones (about 110 minutes of DRC, two decks on one core
 # each), and which compares its figures with the committed runs/signoff.csv. Beside it run the cone check of the
 # final netlist, the own checks, the views with the pin table, the crossing report and the layout picture. One
@@ -199,10 +200,12 @@ signoff:
 	@mkdir -p build && date -u +"%F %T start" > build/signoff_times.log
 	$(MAKE) --no-print-directory synth
 	{ $(MAKE) --no-print-directory release-check > build/release_check.log 2>&1; echo $$? > build/release_check.status; } & \
-	 { $(MAKE) --no-print-directory eco-cones > build/eco_cones.log 2>&1; echo $$? > build/eco_cones.status; \
-	   date -u +"%F %T eco cones done" >> build/signoff_times.log; } ; wait
-	@tail -n 2 build/release_check.log; tail -n 4 build/eco_cones.log
-	@[ "$$(cat build/release_check.status)" = 0 ] && [ "$$(cat build/eco_cones.status)" = 0 ]
+	 { $(MAKE) --no-print-directory eco-synth > build/eco_synth.log 2>&1; echo $$? > build/eco_synth.status; \
+	   date -u +"%F %T eco synthesis done" >> build/signoff_times.log; } ; wait
+	@tail -n 2 build/release_check.log
+	@[ "$$(cat build/release_check.status)" = 0 ] && [ "$$(cat build/eco_synth.status)" = 0 ]
+	$(MAKE) --no-print-directory eco-cones > build/eco_cones.log 2>&1 || { tail -n 4 build/eco_cones.log; exit 1; }
+	@date -u +"%F %T eco cones done" >> build/signoff_times.log && tail -n 4 build/eco_cones.log
 	$(MAKE) --no-print-directory eco-layout
 	@date -u +"%F %T eco done, signoff start" >> build/signoff_times.log
 	-{ signoff run -j $(SIGNOFF_CORES) --release $(SIGNOFF_ARGS) $(ECO_CONFIG) > build/signoff_run.log 2>&1; \
@@ -415,12 +418,14 @@ endef
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_FLOW) RTL_FILES='$(ECO_SYNTH_RTL)' NUM_CORES=$(ECO_LAYOUT_THREADS)
 
-# registers whose cones the patch changes, new registers, and the patch of new cones (scripts/eco_cones.py)
-eco-cones: eco-synth
+# registers whose cones the patch changes, new registers, and the patch of new cones (scripts/eco_cones.py); a net
+# of a new cone that a gate of the start database computes already is taken from that gate, if the gate's net comes
+# near the registers that the net serves (--released, --centres)
+eco-cones: eco-synth eco-released
 	@mkdir -p $(ECO_LAYOUT)/cones
-	$(call eco_step,cones,$(RELEASE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) scripts/eco_cones.py,$(ECO_LAYOUT)/eco.patch,\
+	$(call eco_step,cones,$(RELEASE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_RELEASED) $(ECO_CENTRES) scripts/eco_cones.py,$(ECO_LAYOUT)/eco.patch,\
 	  TMPDIR=/tmp python3 scripts/eco_cones.py $(RELEASE_RESULTS)/1_2_yosys.v $(ECO_SYNTH) --patch $(ECO_LAYOUT)/eco.patch \
-	    --report $(ECO_LAYOUT)/cones.txt --work $(ECO_LAYOUT)/cones > $(ECO_LAYOUT)/cones.log 2>&1)
+	    --released $(ECO_RELEASED) --centres $(ECO_CENTRES) --report $(ECO_LAYOUT)/cones.txt --work $(ECO_LAYOUT)/cones > $(ECO_LAYOUT)/cones.log 2>&1)
 	@grep "^eco_cones\|^changed endpoints by" $(ECO_LAYOUT)/cones.txt
 
 # the new cones, registers, scan and clock connections into a copy of the start database, placed with every
@@ -465,13 +470,14 @@ endef
 # cells ended up to 2.9 um from their places. The ECO's own cells stay free: a trial of run r16 that held them too
 # read -1.22 ns after its first round. The threads go into the settings, and so into the stamp
 ECO_RELEASED = $(ECO_LAYOUT)/released_cells.txt
+ECO_CENTRES = $(ECO_LAYOUT)/released_centres.txt
 ECO_LAYOUT_KEEP = ECO_KEEP_CELLS=$(CURDIR)/$(ECO_RELEASED) ECO_THREADS=$(ECO_LAYOUT_THREADS)
 .PHONY: eco-released
 eco-released:
 	@mkdir -p $(ECO_LAYOUT)
 	$(call eco_step,released,$(ECO_START) scripts/cell_names.py,$(ECO_RELEASED),\
 	  openroad -python -no_init -no_splash -threads 1 -exit scripts/cell_names.py $(ECO_START) $(ECO_RELEASED) \
-	    > $(ECO_LAYOUT)/released_cells.log 2>&1)
+	    $(ECO_CENTRES) > $(ECO_LAYOUT)/released_cells.log 2>&1)
 # the first round leaves repair_design out and repairs the pins over their limits on the driver's side: the start
 # database carries release 1.0's antenna diodes, which repair_design counts as fanout (flow/eco.tcl), and in run r16
 # it split the released net of wire38989 (5 loads and 5 diodes) behind a new sg13g2_buf_4, whose 0.39 to 0.49 ns

@@ -310,11 +310,60 @@ for {set number 1} {[llength $highest] && $number < [lindex $highest 0]} {incr n
 }
 puts "eco_patch: $renamed antenna diodes renamed into the names of removed ones"
 
+# the nets of a released driver's buffer tree
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      set output [[$iterm getInst] findITerm X]
+      if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] ne "CLOCK"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc tree_nets {root} {
+  set tree [buffer_tree $root]
+  if {[llength [$root getBTerms]] && [llength $tree] > 1} {
+    set tree [lrange $tree 1 end]
+  }
+  return $tree
+}
+
 # first placement
 # each new cell goes to the mean of the centres of its nets, each net's centre taken over its other pins with the
 # released ones fixed, over a few sweeps; clock nets and nets of more than 64 pins (the reset and scan enable roots)
 # are left out
 set positions [dict create]
+
+# a pin on a released net is drawn to the nearest pin of that net's buffer tree, which it joins below; the mean of a
+# long released net would draw it towards the far end of that net
+set leaf_points [dict create]
+foreach entry $leaf_pins {
+  lassign $entry iterm tree
+  if {$tree ne ""} continue
+  set points {}
+  foreach net [tree_nets [$iterm getNet]] {
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || [is_diode $other] || ![[$other getInst] isPlaced]} continue
+      lappend points [pin_point $other]
+    }
+  }
+  dict set leaf_points $iterm $points
+}
+proc nearest_point {points point} {
+  set best ""
+  foreach candidate $points {
+    set far [distance $candidate $point]
+    if {$best eq "" || $far < [lindex $best 0]} {
+      set best [list $far $candidate]
+    }
+  }
+  return [lindex $best 1]
+}
 proc net_points {net skip} {
   global positions
   set points {}
@@ -347,7 +396,7 @@ proc mean_point {points} {
 proc placement_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
-    if {[dict exists $::floating $iterm]} continue
+    if {[dict exists $::floating $iterm] || [dict exists $::leaf_points $iterm]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 64} continue
@@ -362,6 +411,14 @@ for {set sweep 0} {$sweep < 60} {incr sweep} {
       set points [net_points $net $inst]
       if {[llength $points]} {
         lappend centres [mean_point $points]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {![dict exists $leaf_points $iterm] || ![llength [dict get $leaf_points $iterm]]} continue
+      if {[dict exists $positions $inst]} {
+        lappend centres [nearest_point [dict get $leaf_points $iterm] [dict get $positions $inst]]
+      } else {
+        lappend centres [mean_point [dict get $leaf_points $iterm]]
       }
     }
     if {[llength $centres]} {
@@ -381,21 +438,9 @@ foreach inst $new_insts {
 }
 
 # leaves on the released nets
-# a register output or input port that the release has buffered offers every net of its buffer tree; each new pin
-# takes the nearest one with room under the fanout of 8, and an input port's own net only if it has no buffer
-proc buffer_tree {net} {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-      set output [[$iterm getInst] findITerm X]
-      if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] ne "CLOCK"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  return $nets
-}
+# a register output, gate output or input port that the release has buffered offers every net of its buffer tree;
+# each new pin takes the nearest one with room under the fanout of 8, and an input port's own net only if it has no
+# buffer
 proc nearest_net {nets point} {
   set best ""
   foreach net $nets {
@@ -422,10 +467,7 @@ foreach entry $leaf_pins {
   lassign $entry iterm tree
   set root [$iterm getNet]
   if {$tree eq ""} {
-    set tree [buffer_tree $root]
-    if {[llength [$root getBTerms]] && [llength $tree] > 1} {
-      set tree [lrange $tree 1 end]
-    }
+    set tree [tree_nets $root]
   }
   $iterm disconnect
   set net [nearest_net $tree [pin_point $iterm]]

@@ -411,6 +411,12 @@ def main():
     parser.add_argument("--rounds", type=int, default=8, help="rounds of random vectors")
     parser.add_argument("--width", type=int, default=1024, help="vectors a round")
     parser.add_argument("--work", default="/tmp", help="folder for the equivalence check's models")
+    parser.add_argument("--released", help="names of the cells of the start database, whose gates the new cones may "
+                                              "read")
+    parser.add_argument("--centres", help="name and centre in um of each cell of the start database (with --released)")
+    parser.add_argument("--reach", type=float, default=150.0,
+                        help="largest distance in um from a released gate's net to the registers that a new cone's "
+                             "net serves, for the net to be taken from that gate")
     parser.add_argument("--check", action="store_true",
                         help="compare a layout's netlist (new) with a synthesis (old) on every functional endpoint and "
                              "fail on a difference")
@@ -553,15 +559,111 @@ def main():
             anchors[value].append((name, key[1]))
     anchored = lambda bit: new_signature.get(bit) in anchors
 
-    # the new cones, each cell once
     roots = [key for key in changed] + [key for key in new_ends if key[0] in added and key[1] not in CLOCK_PINS]
-    cone_cells = set()
-    for key in roots:
-        cells, leaves = new.cone(new_ends[key][1], anchored)
-        cone_cells |= cells
     old_cone_cells = set()
     for key in changed:
         old_cone_cells |= old.cone(old_ends[key][1])[0]
+
+    # released gates that the new cones can read
+    # A net of a new cone whose function a gate of the start database already computes is taken from that gate's
+    # output, and the cone stops there, so that the patch adds and removes fewer cells and reroutes fewer nets.
+    # Candidates are paired on the random vectors and each pair is proved by ABC's cec. A gate serves only if its net
+    # comes within the reach of every released register that the new net feeds, since a far gate would take a long
+    # wire into a path of the new cone (run r22). Among those, gates of the old cones come first, since their nets
+    # change anyway, then the nearest.
+    reused = {}
+    if arguments.released:
+        with open(arguments.released) as stream:
+            in_database = {line.strip() for line in stream if line.strip()}
+        centre = {}
+        with open(arguments.centres) as stream:
+            for line in stream:
+                name, x, y = line.split()
+                centre[name] = (float(x), float(y))
+        searched = set()
+        served = defaultdict(list)
+        for key in roots:
+            cells = new.cone(new_ends[key][1], anchored)[0]
+            searched |= cells
+            if key[0] == "port" or key[0] in added or database_name(old_ends[key][2]) not in centre:
+                continue
+            place = centre[database_name(old_ends[key][2])]
+            for name in cells:
+                for pin, bits in new.cells[name][1].items():
+                    if pin in OUTPUT_PINS:
+                        served[new.source(bits[0])].append(place)
+        new_bits = sorted({new.source(bits[0]) for name in searched
+                           for pin, bits in new.cells[name][1].items() if pin in OUTPUT_PINS})
+        old_bits = [bit for bit in old.order if old.leaf(bit) is None and bit in old.driver
+                    and database_name(old.driver[bit][0]) in in_database]
+        old_keys = dict.fromkeys(old_bits, 0)
+        new_keys = dict.fromkeys(new_bits, 0)
+        mask = (1 << arguments.width) - 1
+        flat = set()
+        for round_index in range(arguments.rounds):
+            values = leaf_values(arguments.width, round_index)
+            old_values = old.simulate(values, mask)
+            new_values = new.simulate(values, mask)
+            for bit in old_bits:
+                old_keys[bit] = hash((old_keys[bit], old_values[bit]))
+            for bit in new_bits:
+                new_keys[bit] = hash((new_keys[bit], new_values[bit]))
+                if new_values[bit] in (0, mask):
+                    flat.add(bit)
+            del old_values, new_values
+        by_key = defaultdict(list)
+        for bit in old_bits:
+            by_key[old_keys[bit]].append(bit)
+
+        def net_points(bit):
+            names = [old.driver[bit][0]] + [load[0] for load in old.loads[bit]]
+            return [centre[database_name(name)] for name in names if database_name(name) in centre]
+
+        def choice(bit):
+            places = served.get(bit)
+            if not places:
+                return None
+            best = None
+            for old_bit in by_key[new_keys[bit]]:
+                points = net_points(old_bit)
+                if not points:
+                    continue
+                far = max(min(abs(point[0] - place[0]) + abs(point[1] - place[1]) for point in points)
+                          for place in places)
+                rank = (old.driver[old_bit][0] not in old_cone_cells, far, old_bit)
+                if far <= arguments.reach and (best is None or rank < best):
+                    best = rank
+            return best[2] if best else None
+
+        pending = {}
+        for bit in new_bits:
+            if bit not in flat and new_keys[bit] in by_key:
+                old_bit = choice(bit)
+                if old_bit is not None:
+                    pending[bit] = old_bit
+        reuse_checks = 0
+        while pending:
+            order = sorted(pending)
+            equal, counterexample = proved_equal(old, new, [(pending[bit], bit) for bit in order], arguments.work)
+            reuse_checks += 1
+            if equal:
+                reused = pending
+                break
+            old_values = old.simulate(lambda leaf: mask if counterexample.get(leaf, 0) else 0, mask)
+            new_values = new.simulate(lambda leaf: mask if counterexample.get(leaf, 0) else 0, mask)
+            found = {bit for bit in order if old_values[pending[bit]] != new_values[bit]}
+            del old_values, new_values
+            if not found:
+                raise SystemExit("eco_cones: the counterexample of ABC's cec tells no reused net apart")
+            for bit in found:
+                del pending[bit]
+    stop = lambda bit: anchored(bit) or bit in reused
+
+    # the new cones, each cell once
+    cone_cells = set()
+    for key in roots:
+        cells, leaves = new.cone(new_ends[key][1], stop)
+        cone_cells |= cells
 
     say("eco_cones: %d registers in the release, %d in the patched synthesis" % (len(old_registers), len(new_registers)))
     say("eco_cones: %d endpoints with a changed cone, on %d registers, macros or ports" %
@@ -577,6 +679,9 @@ def main():
     outside = [key for key in changed if not inside(key[0])]
     if outside:
         say("eco_cones: %d changed endpoints outside %s" % (len(outside), arguments.modules))
+    if arguments.released:
+        say("eco_cones: %d nets of the new cones taken from released gates of the same function within %.0f um, %d"
+            " equivalence checks" % (len(reused), arguments.reach, reuse_checks))
     say("eco_cones: %d cells in the new cones (buffers aside), %d in the old cones of the changed endpoints" %
         (len(cone_cells), len(old_cone_cells)))
     say("")
@@ -619,6 +724,9 @@ def main():
         if leaf is None and anchored(bit):
             used_anchors.setdefault(new_signature[bit], len(used_anchors))
             return "anchor %d" % used_anchors[new_signature[bit]]
+        if leaf is None and bit in reused:
+            name, pin, position = old.driver[reused[bit]]
+            return "output %s %s" % (database_name(name), pin)
         if leaf is None:
             driver = new.driver[bit][0]
             return "net eco_net_" + driver.strip("_")

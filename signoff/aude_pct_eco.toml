@@ -78,10 +78,11 @@ module = "discriminator"
 text = ["default: angle = 16'd0;"]
 reason = "the CORDIC steps only while the count is at most its last step, 13, so the angle index never reaches 14 or 15"
 
-# the ECO's own bounds, set from the cone comparison of the two syntheses before the layout was changed: 1,913 cells
-# in the new cones and 1,800 in the released cones of the 338 changed endpoints, with the 10 new flops; the bounds
-# keep the ratios to the cones that the first patch's bounds had (2,500, 1,600 and 5,000 for 1,632 and 1,593
-# cells), to the nearest 50, whose margins are for the repair of the release's ECO rounds
+# the ECO's own bounds, set from the cone comparison of the two syntheses before the layout was changed and before
+# the new cones took released gates of the same function: 1,913 cells in the new cones and 1,800 in the released
+# cones of the 338 changed endpoints, with the 10 new flops; the bounds keep the ratios to the cones that the first
+# patch's bounds had (2,500, 1,600 and 5,000 for 1,632 and 1,593 cells), to the nearest 50, whose margins are for
+# the repair of the release's ECO rounds
 [[goal]]
 figure = "cells_added"
 max = 2950
