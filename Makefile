@@ -175,8 +175,8 @@ SIGNOFF_ARGS ?=
 RELEASE_SHA256 = ba623f39fa4cebc990ba352c04783192323c5a1756d585a6323f490ca330b199
 # layout hash of the release 1.1 GDS on which a signoff run with the kit's extra DRC rules passed, and that run.
 # scripts/gds_hash.py zeroes the library and cell dates before hashing, since every stream-out writes its own
-ECO_GDS_LAYOUT = 15bcca939444c061f6fc16d8a0387ff1cac22a3a2f371afebe6f4c525d5b341b
-ECO_GDS_RUN = r20
+ECO_GDS_LAYOUT = 86598ff98c7baac283b36cd0f2557271cad26e70b62c1cede93783dd0f9551dd
+ECO_GDS_RUN = r22
 ECO_RESULTS = build/eco/layout
 ECO_FOUR_STATE = --rtl $(ECO_SRC)/rtl --start-pos 0x00200000
 

@@ -162,7 +162,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The main bench already has the twelve runs that sign-off allows, and every main-bench run fails on a slip, so the directed tests of release 1.1 did not fit. The stress bench does not count at a release, gate-level simulation runs only the main bench, and release 1.0's main bench caught exactly the 26 of 30 mutants that a release needs, so a surviving mutant in the new logic would fail release 1.1.
      - medium
      - The start below one sample joins the restart of ``+test=core_reset``, and the slip test is the stress run ``+test=slip`` of release 1.1's configuration. The fix of row 17 is simulated on the ECO's netlist by the gate-level runs, and the fix of row 24 rests there on the equivalence check.
-     - the mutants check on release 1.1's RTL. With the mend of row 23 the main bench alone catches 25 of 30 and 15 of 20 in control logic: mutant 16, the track clock gate of chain 1 held open, changes no output once no gated register keeps a pulse through a closed gate, and sign-off's proof stays undecided on it, so ``signoff/pending`` holds the mutants item as a fault of the check (its verdict moves between runs, since the check sets survivor 26 aside by its own rule in some runs only), with ``make mutant-outputs`` standing in (every output of the twelve main-bench runs equal at every core and ring edge with and without the mutant, run r18). Release 1.1's ``make signoff`` from a clean checkout (run r19) ends SIGNOFF FAIL on that item alone; run record r19 traces every register on the track clock and finds none whose changed value is read. With the mend of row 30 the check catches 25 of 30 again, in four runs (run r20)
+     - the mutants check on release 1.1's RTL. With the mend of row 23 the main bench alone catches 25 of 30 and 15 of 20 in control logic: mutant 16, the track clock gate of chain 1 held open, changes no output once no gated register keeps a pulse through a closed gate, and sign-off's proof stays undecided on it, so ``signoff/pending`` holds the mutants item as a fault of the check (its verdict moves between runs, since the check sets survivor 26 aside by its own rule in some runs only), with ``make mutant-outputs`` standing in (every output of the twelve main-bench runs equal at every core and ring edge with and without the mutant, run r18). Release 1.1's ``make signoff`` from a clean checkout (run r19) ends SIGNOFF FAIL on that item alone; run record r19 traces every register on the track clock and finds none whose changed value is read. With the mend of row 30 the check catches 25 of 30 again, in four runs of run r20, a run of the check alone (run r21) and the sign-off run of run r22
      - open
 
    * - 26

@@ -35,6 +35,7 @@ r18    release 1.1 ECO, no pulse kept past gates    GDS, sign-off runs    +0.14 
 r19    release 1.1: make signoff, clean checkout    GDS, release bars     +0.11       0.00          +0.05       not kept    0            1,770,201 um2 (all)
 r20    release 1.1 ECO, Kalman mend, eco-setup      GDS, full sign-off    +0.11       0.00          +0.05       not kept    0            1,770,793 um2 (all)   
 r21    trials to reroute fewer released nets        ECO route, round 1    see record  not read      not read    not kept    see record   not measured
+r22    release 1.1 ECO, cones read released gates   GDS, full sign-off    +0.10       0.00          +0.05       not kept    0            1,767,672 um2 (all)
 =====  ===========================================  ====================  ==========  ============  ==========  ==========  ===========  =======================
 
 Overflow is that of a global route, DRC the router's count after detailed routing; neither stage has been run on
@@ -74,4 +75,7 @@ included, on release 1.1's ECO database with the Kalman mend built in steps at c
 its DRC count is the router's after each reroute and its area sign-off's cell area. The r21 row
 is a set of trials on run r20's patched database (``runs/r21_reroute_trials.rst``), none taken into the flow: its
 router runs ended without a marker, stopped on pins without access points, or were stopped, and its one round read
--0.18 ns after routing.
+-0.18 ns after routing. The r22 figures are sign-off's run with ``--record`` and every check, the kit's extra DRC rules
+included, on release 1.1's ECO database built in steps at commit 616f4e8, whose new cones read released gates
+(``runs/r22_eco.rst``); its DRC count is the router's after each reroute and its area sign-off's cell area. Its three
+trials that were stopped are in that record.

@@ -12,9 +12,9 @@ clock gating.
 middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
 upper nets in green, and the southwest keep-out hatched.*
 
-![ECO database of release 1.1, run r20](runs/routed_eco.png)
+![ECO database of release 1.1, run r22](runs/routed_eco.png)
 
-*Release 1.1's ECO database as routed in run r20 (`make eco-layout`, `make eco-picture`): the same layout with the
+*Release 1.1's ECO database as routed in run r22 (`make eco-layout`, `make eco-picture`): the same layout with the
 ECO's added cells marked in red.*
 
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
@@ -42,51 +42,42 @@ subtracted from an output budget and added to an input budget, and a views check
 constraints on the routed database. Sign-off's IR analysis feeds each rail at the TopVia2 points of an assumed chip
 TopMetal2 grid (row 27), and the documents carry the corrections of the specification and the interface manual.
 
-Figures of run r20 (`runs/r20_eco.rst`): the ECO with the Kalman mend built in steps at commit 15c9235 on release
-1.0's final database as run r18 rebuilt it, a second build of the same steps that wrote the same database, and one
-`signoff run --record` of the ECO's configuration with every check, beside the own checks, the views, the crossing
-report and the picture. `signoff run --release` on the same database fails the two pending items alone (29 passed,
-`record` 21 of 21). `make signoff` from a clean checkout has not run on this patch:
+Figures of run r22 (`runs/r22_eco.rst`): the ECO built in steps at commit 616f4e8 on release 1.0's final database as
+run r18 rebuilt it, and one `signoff run --record` of the ECO's configuration with every check, beside the own
+checks, the views, the crossing report and the picture. The new cones now read released gates of the same function
+where these lie near the registers that they serve, so the patch adds 1,497 cells where run r20's added 2,116.
+`make signoff` from a clean checkout has not run on this flow:
 
-| target | limit | release 1.1, run r20 |
+| target | limit | release 1.1, run r22 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (a run with every check, not at the release bars): 28 checks pass; the mutants item stands open in `signoff/pending` as a fault of the check, and `goals` fails on the nets rerouted (below) |
-| setup slack, every mode and corner | at least 0 | +0.107 ns (func, slow_1p08V_125C, `u_regs.chain_enable[1]` to `u_regs.steer_time[34]`) |
-| hold slack, every mode and corner | at least 0 | +0.053 ns (func, fast_1p32V_m40C; shift +0.053 ns); +0.204 ns slow |
-| DRC, LVS | no marker, 0 faults | the kit's main and extra rules (862 rules), no marker; LVS 11 of 11 (499,370 instances, 128,042 nets, 252 ports) |
-| [frozen] | pins, order, outline, placement kept | all kept, only the 1,190 removed cone cells excepted |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (a run with every check, not at the release bars): 28 checks pass; the mutants item stands open in `signoff/pending` as a fault of the check, and `goals` failed only because the pending row of the ECO goal on rerouted nets had nothing left under it, a row that is now removed |
+| setup slack, every mode and corner | at least 0 | +0.102 ns (func, slow_1p08V_125C, `u_regs.chain_enable[0]` to `u_farrow0.mu_slot[5]`) |
+| hold slack, every mode and corner | at least 0 | +0.060 ns (func, fast_1p32V_m40C; shift +0.054 ns); +0.193 ns slow |
+| DRC, LVS | no marker, 0 faults | the kit's main and extra rules (862 rules), no marker; LVS 11 of 11 (499,844 instances, 127,680 nets, 252 ports) |
+| [frozen] | pins, order, outline, placement kept | all kept, only the 932 removed cone cells excepted |
 | equivalence | proved | 10,920 registers against the resynthesised patched RTL; 11,031 against the patched RTL |
-| ECO goals | at most 2,950 added, 1,800 removed, 5,850 nets rerouted | 2,141 added, 1,190 removed (11 released cells resized in place); 5,959 nets rerouted, over the bound (open, see below) |
+| ECO goals | at most 2,950 added, 1,800 removed, 5,850 nets rerouted | 1,521 added, 932 removed (19 released cells resized in place); 4,661 nets rerouted |
 | static IR drop per rail | block's share 1% of the 3% | VDD 1.30 mV (0.108%), VSS 1.38 mV (0.115%), fed at 408 and 374 TopVia2 points |
-| power, workload | (recorded) | 88.77 mW |
-| coverage, mutants | 90%; 85% and 70% | 98.7% lines, 98.1% branches; main bench 25 of 30 (open, see below), 15 of 20 in control |
-| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.252 ns and 0.118 ns spread, clock trees and capture-mode hold at both corners; cone check of the final netlist 0 of 23,515 endpoints differ |
-| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps; SDC budgets within 0.4 ps of the constraints on 168 ports in func and 249 in shift); worst functional crossing 2.244 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
-| repeatability | | a second build of the ECO's steps wrote the same `6_final.odb` (`d41dcc3c...`), DEF, netlist and SDC, a SPEF that differs only in its date line, and a GDS equal but for its dates |
-| wall time of the ECO | | patch 49 s, reroute 591 s, rounds 1,378 and 958 s, `eco-setup` 382 s, last round 873 s, finish 435 s (12 threads) |
+| power, workload | (recorded) | 88.62 mW |
+| coverage, mutants | 90%; 85% and 70% | 98.9% lines, 98.4% branches; main bench 25 of 30 (open, see below), 16 of 20 in control (3 more proved equivalent) |
+| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.248 ns and 0.118 ns spread, clock trees and capture-mode hold at both corners; cone check of the final netlist 0 of 23,515 endpoints differ |
+| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps; SDC budgets within 0.5 ps of the constraints on 168 ports in func and 249 in shift); worst functional crossing 2.247 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
+| wall time of the ECO | | cone comparison 388 s, patch 44 s, reroute 502 s, rounds 1,130 and 918 s, `eco-setup` 359 s, last round 998 s, finish 390 s (12 threads) |
 
 Release 1.1 is not signed off:
 
 - `make signoff` from a clean checkout, which signs a release off, has not run on this RTL patch and flow. Run r19
-  ran it on the previous patch (commit 2031f08, 4 h 37 min) and ended SIGNOFF FAIL on the mutants item alone;
+  ran it on an earlier patch (commit 2031f08, 4 h 37 min) and ended SIGNOFF FAIL on the mutants item alone;
 - `signoff/pending` holds the mutants item as a fault of the check. The main bench catches 25 of 30 mutants against
   a bar of 26. Mutant 16 holds chain 1's track clock gate open. It changes registers inside the chain while the
   chain is stopped, but each of them is reloaded before it is read, so no output changes and no bench test can
   catch it (run record r19 traces every register on that clock). Sign-off's proof, which would replace such a
   mutant, stays undecided within its fixed 20 s CPU limit. `make mutant-outputs` stands in for it (every output of
   the twelve main-bench runs is equal at every core and ring edge with and without the mutant, also on the RTL of
-  run r20). The outcome moves between runs: in one of eleven runs (the sign-off part of `make signoff` on run r18's
-  cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and passed; in the other ten,
-  the four runs of run r20 and a run of the check alone on commit 68a2cba among them, it did not;
-- `signoff/pending` also holds the ECO goal on rerouted nets: run r20 rerouted 5,959 nets against the bound of 5,850
-  that the ratios of the first patch's bounds give for this patch's cones. The mend adds `STEER_TIME`'s 64 enables
-  in the register block, where the rounds rerouted more released nets (2,575 against 2,142 in run r19). Run r21
-  (`runs/r21_reroute_trials.rst`) traced the figure to the patch and its reroute (5,655 of 5,978 by
-  `scripts/net_changes.py`, which compares the DEF files) and tried five changes of the ECO's placement and routing:
-  keeping or holding the clock trunks' wires, antenna diodes before the detailed route, jumpers in the rounds, every
-  released wire held, and padding around the new cells. None rerouted fewer nets, and with every released wire held
-  some 2,600 markers stayed between the new cells and the released wires. The flow is run r20's; what remains
-  untried is listed in that record.
+  run r20, which is release 1.1's). The outcome moves between runs: in one of twelve runs (the sign-off part of
+  `make signoff` on run r18's cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and
+  passed; in the other eleven, the four runs of run r20, a run of the check alone on commit 68a2cba and the sign-off
+  run of run r22 among them, it did not.
 
 The directed tests fail on release 1.0's RTL or on the previous RTL patch and pass on the patched RTL (run records
 r15, r18 and r20).
@@ -156,7 +147,7 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
-Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
+Closed for release 1.1 (runs r15 to r22 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails without it and
   passes with it; the main bench passes 20 of 20 items and the stress bench its six runs on the patched RTL;
@@ -169,12 +160,16 @@ Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
   `make eco-layout`), whose netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every
   released cell in its place; every ECO script is in use. The trial patches of run r21 (`runs/r21/`) apply to
   commit 68a2cba and are outside the build and CI;
-- the ECO repeats: two builds of its steps at commit 15c9235 wrote the same final database, DEF, netlist and SDC,
-  and GDS files equal but for their dates (run r20);
+- the ECO goal on rerouted nets: the new cones read released gates of the same function that lie within 150 um of
+  the registers that they serve (`scripts/eco_cones.py`, proved pair by pair by ABC's cec), and a new cell on a
+  released net is placed by the nearest pin of that net's buffer tree (`flow/eco_patch.tcl`), so run r22's ECO
+  reroutes 4,661 nets against the bound of 5,850 (run r20: 5,959), with 1,521 cells added and 932 removed;
+- the ECO repeats: two builds of its steps at commit 616f4e8 wrote the same patch and the same databases at every
+  step, `6_final.odb`, DEF, netlist and SDC included, and GDS files equal but for their dates (run r22; run r20 showed
+  the same for the flow of commit 15c9235);
 - the hand-off SDC files with the mean arrival subtracted from output budgets, and their check (`make check-sdc`,
   run by `make views`), which fails on the files of the previous `flow/views.tcl`;
-- on run r20's ECO database, every sign-off check but the mutants item and the ECO goal on rerouted nets passes in
-  one `signoff run --record` (DRC with the kit's main and extra rules, LVS, [frozen], equivalence, setup and hold in
+- on run r22's ECO database, every sign-off check but the mutants item passes in one `signoff run --record` (DRC with the kit's main and extra rules, LVS, [frozen], equivalence, setup and hold in
   both modes at every corner), and so do the project's own checks, the views with the SDC check, the crossing report
   and the cone check of the final netlist (table above); the crossing report, pin table and layout picture are from
   that database, and `runs/signoff.csv` holds its recorded figures;
@@ -182,13 +177,12 @@ Closed for release 1.1 (runs r15 to r20 and the tests on both RTLs):
   integration notes;
 - CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s), 265886e (18 min 4 s), f6149f4
   (17 min 44 s), 15c9235 (22 min 24 s, beside a sign-off run), 13c5952 (19 min 20 s), 22ead74 (21 min 58 s, beside a
-  router trial) and 03a0542 (16 min 59 s).
+  router trial), 03a0542 (16 min 59 s) and cdd3ecd (17 min 22 s).
 
 Open:
 - release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout has not run on the
-  RTL patch with the Kalman mend and the flow with `eco-setup`; the mutants item of `signoff/pending`, whose
-  verdict moves between runs, and the ECO goal on rerouted nets (5,959 against 5,850; none of the changes that run
-  r21 tried reroutes fewer) fail the release bars;
+  flow of run r22, and the mutants item of `signoff/pending`, whose verdict moves between runs, fails the release
+  bars;
 - design review row 25 (mutants at the release bars) is open for the same reason;
 - the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
 - the control run's restarts across a Kalman update check the aims s to s + 3 through their stop and start cycles
@@ -222,7 +216,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis and cone comparison beside it once release 1.0's synthesis is done; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that layout (`scripts/gds_hash.py` hashes the GDS with its dates zeroed); it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis beside it once release 1.0's synthesis is done; the cone comparison, which reads release 1.0's final database; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that layout (`scripts/gds_hash.py` hashes the GDS with its dates zeroed); it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
 | `make mutant-outputs` | every output of the main bench's twelve runs at every core and ring edge on the patched RTL and on one mutant of it (`MUTANT=`, a patch on `build/eco/src`; default `tests/mutants/track_gate_open.patch`); it stands in for sign-off's proof where that proof stays undecided |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
 | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout` (`eco-setup` readies the third round: on paths near a miss after the second round it takes the ECO's own buffers out again and puts a buffer beside each released driver that slews over 1 ns); a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
