@@ -193,7 +193,8 @@ release-check: final
 # ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
 # size runs the kit's main DRC rules and leaves out the extra ones (about 110 minutes of DRC, two decks on one core
 # each), and which compares its figures with the committed runs/signoff.csv. Beside it run the cone check of the
-# final netlist, the own checks, the views with the pin table, the crossing report and the layout picture. One
+# final netlist, the own checks, the views with the pin table, the crossing report, the layout picture and the
+# antenna ratios of the GDS with the metal inside the SRAMs (make eco-antenna, over half an hour). One
 # signoff run at a time: each holds 11 to 12 GB in its own process, and two at once ran the 48 GB out
 # (runs/r17_eco.rst)
 signoff:
@@ -219,18 +220,21 @@ signoff:
 	   date -u +"%F %T views done" >> build/signoff_times.log; \
 	   $(MAKE) --no-print-directory eco-crossings > build/crossings.log 2>&1 && \
 	   $(MAKE) --no-print-directory eco-picture > build/picture.log 2>&1; echo $$? > build/reports.status; \
-	   date -u +"%F %T crossing report and picture done" >> build/signoff_times.log; } ; wait
+	   date -u +"%F %T crossing report and picture done" >> build/signoff_times.log; } & \
+	 { $(MAKE) --no-print-directory eco-antenna > build/antenna.log 2>&1; echo $$? > build/antenna.status; \
+	   date -u +"%F %T antenna ratios of the GDS done" >> build/signoff_times.log; } ; wait
 	@echo "sign-off at the release bars: $$(tail -n 1 build/signoff_run.log)"
 	@echo "ECO cone check: $$(tail -n 1 build/eco_check.log)"
 	@cat build/own_checks.log
 	@echo "hand-off views: $$(grep '^views:' build/views.log | tail -n 1)"
 	@echo "crossing report and layout picture: exit $$(cat build/reports.status)"
+	@echo "antenna ratios of the GDS: $$(grep '^antenna_gds:' build/antenna.log | tail -n 1)"
 	@[ "$$(python3 scripts/gds_hash.py $(ECO_RESULTS)/6_final.gds | cut -d ' ' -f 1)" = "$(ECO_GDS_LAYOUT)" ] \
 	  && echo "kit's extra DRC rules: passed on this layout in run $(ECO_GDS_RUN) (6_final.gds equal but for its dates)" \
 	  || echo "kit's extra DRC rules: not run on this 6_final.gds (last passed in run $(ECO_GDS_RUN))"
 	@tail -n 1 build/signoff_run.log | grep -q "SIGNOFF PASS" && tail -n 1 build/eco_check.log | grep -q "PASS" \
 	  && tail -n 1 build/own_checks.log | grep -q "PASS" && grep -q "^views: PASS" build/views.log \
-	  && [ "$$(cat build/reports.status)" = 0 ]
+	  && [ "$$(cat build/reports.status)" = 0 ] && [ "$$(cat build/antenna.status)" = 0 ]
 
 # release 1.0's own sign-off, as run r14 ran it on its rebuilt database
 signoff-release-1.0: final
@@ -272,7 +276,7 @@ eco-views:
 	$(MAKE) --no-print-directory pin-table RESULTS=$(CURDIR)/$(ECO_RESULTS) PIN_TABLE_LABEL="$(ECO_LABEL)"
 
 # release 1.1's patched RTL and bench run after release 1.0's checks, on the copies that eco-src makes
-ci: model-test
+ci: model-test antenna-selftest
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
@@ -536,6 +540,20 @@ eco-check: eco-finish
 	@mkdir -p $(ECO_LAYOUT)/check
 	TMPDIR=/tmp python3 scripts/eco_cones.py $(ECO_SYNTH) $(ECO_LAYOUT)/6_final.v --check --work $(ECO_LAYOUT)/check \
 	  > $(ECO_LAYOUT)/check.log 2>&1; status=$$?; tail -n 1 $(ECO_LAYOUT)/check.log; exit $$status
+
+# antenna ratios of the GDS with the metal and gates inside the SRAMs, each diode or driver counted only from the
+# metal that joins it (scripts/antenna_gds.py, a run-time copy of the kit's antenna deck); sign-off's antenna check
+# reads the routed database, where an SRAM is its abstract. make antenna reads release 1.0's GDS, make eco-antenna
+# release 1.1's, and make antenna-selftest draws three gates on which the check must flag two
+ANTENNA_THREADS ?= 4
+.PHONY: antenna eco-antenna antenna-selftest
+antenna:
+	python3 scripts/antenna_gds.py $(RESULTS)/6_final.gds --odb $(RESULTS)/6_final.odb --work $(or $(ANTENNA_WORK),build/antenna) \
+	  --threads $(ANTENNA_THREADS)
+eco-antenna:
+	$(MAKE) --no-print-directory antenna RESULTS=$(CURDIR)/$(ECO_RESULTS) ANTENNA_WORK=build/eco/antenna
+antenna-selftest:
+	python3 scripts/antenna_gds.py --selftest --work build/antenna_selftest
 
 # the ECO's figures against the start database
 eco-layout: eco-finish

@@ -715,6 +715,66 @@ dict for {chain members} $chains {
 close $handle
 puts "eco_patch: chain lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]"
 
+# antenna diodes at the SRAMs
+# the router's antenna check sees an SRAM only through its abstract, without the gates and metal inside it, and
+# counts a driver as joined whichever metal joins it; the GDS, read with the metal and gates inside the macros and a
+# driver or diode counted only from the metal that joins it, can break the technology LEF's ratio on a net into an
+# SRAM or out of one. Every input pin of an SRAM with a net, tied pins and clocks among them, and every gate that an
+# SRAM output drives gets an sg13g2_antennanp beside it, unless a diode of its net lies within 10 um already; the
+# diodes join their nets before routing, so the changed nets below take them in, and they are legalised with the new
+# cells. An SRAM pin's diode is drawn just outside the macro's edge at the pin
+set diode_master [$db findMaster sg13g2_antennanp]
+set diode_near [expr {10 * $dbu}]
+set diode_added 0
+set diode_kept 0
+proc diode_beside {iterm point} {
+  global block diode_master diode_near diode_added diode_kept new_insts
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[is_diode $other] && [distance [pin_point $other] [pin_point $iterm]] <= $diode_near} {
+      incr diode_kept
+      return
+    }
+  }
+  set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_added]
+  [$diode findITerm A] connect $net
+  lassign $point x y
+  $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] [expr {$y - [$diode_master getHeight] / 2}]
+  $diode setPlacementStatus PLACED
+  lappend new_insts $diode
+  incr diode_added
+}
+set macro_inputs 0
+set macro_loads 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm getIoType] eq "INPUT"} {
+      # the point outside the macro's nearest edge, a diode's height away
+      lassign [pin_point $iterm] x y
+      set gap [expr {[$diode_master getHeight] / 2 + $dbu}]
+      set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+      set edge [lindex [lsort -integer -index 0 $edges] 0]
+      diode_beside $iterm [lrange $edge 1 2]
+      incr macro_inputs
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [is_diode $load] || [[[$load getInst] getMaster] isBlock]} continue
+        diode_beside $load [pin_point $load]
+        incr macro_loads
+      }
+    }
+  }
+}
+puts "eco_patch: antenna diodes: $diode_added added beside $macro_inputs SRAM inputs and $macro_loads gates that SRAM\
+  outputs drive, $diode_kept pins with a diode of their net within 10 um already"
+
 # legal placement of the new cells with every released cell locked
 set locked {}
 foreach inst [$block getInsts] {
