@@ -1,4 +1,4 @@
-# usage: python3 scripts/antenna_gds.py GDS --top CELL --work DIR [--odb ODB] [--threads N] [--timeout S]
+# usage: python3 scripts/antenna_gds.py GDS --top CELL --work DIR [--odb ODB] [--threads N] [--timeout S] [--reuse]
 #        python3 scripts/antenna_gds.py --selftest --work DIR
 # the antenna ratios of a GDS, read with the metal and gates inside its macros, and with a driver or diode counted
 # only from the metal that joins it. The kit's antenna deck counts a net as protected when a diode or driver joins it
@@ -6,8 +6,10 @@
 # diode into each layer's ratio only where the metal up to that layer joins it, and never takes the deck's protected
 # limit. The copy is written from the kit's deck by three fixed edits, and the check fails if any of them no longer
 # applies. Every marker is listed; the check fails on a metal ratio (Ant.b) above --allow (220, against the technology
-# LEF's limit of 200, for the copy's estimate) and on any marker of another rule. With --odb, each marker names the
-# cell whose outline holds it and that cell's input nets (openroad -python, the --locate mode below).
+# LEF's limit of 200, for the copy's estimate) and on any marker of another rule. The report does not name a gate's
+# net: gates in one cell with the same ratio on every layer are listed as one net, since a net's ratios are its
+# metal over all its gates. With --odb, each names the cell whose outline holds it (openroad -python, the --locate
+# mode below).
 # --selftest draws three gates, one without a diode, one with a diode joined by Metal1 and one with a diode that only
 # Metal3 joins, and passes only if the first and the third are flagged and the second is not
 import argparse
@@ -73,6 +75,18 @@ def run_deck(gds, top, work, threads, timeout):
     return report
 
 
+def finished_report(gds, work):
+    work = os.path.abspath(work)
+    report, log = os.path.join(work, "antenna.lyrdb"), os.path.join(work, "antenna.log")
+    if not os.path.exists(report) or not os.path.exists(log):
+        sys.exit("antenna_gds: FAIL, no earlier report in %s" % work)
+    with open(log) as stream:
+        text = stream.read()
+    if ("runset on %s" % gds) not in text or LAST_RULE not in text or os.path.getmtime(report) < os.path.getmtime(gds):
+        sys.exit("antenna_gds: FAIL, the report in %s is not of a finished run on %s as it is now" % (work, gds))
+    return report
+
+
 def read_markers(report):
     """one entry per marker: rule, polygon's first point (um), the ratio it is judged on, all values"""
     markers = []
@@ -107,7 +121,8 @@ def read_markers(report):
 
 
 def judge(markers, allow, limit, places, out):
-    # a gate is listed once, on the lowest layer whose metal rule it breaks, with its largest cumulative ratio
+    # a gate is taken once, with its largest cumulative ratio and the lowest layer whose metal rule it breaks; gates
+    # of one cell (with --odb) with the same ratios on every layer are listed as one net
     gates = {}
     others = []
     for marker in markers:
@@ -116,29 +131,40 @@ def judge(markers, allow, limit, places, out):
             continue
         key = (round(marker["x"], 3), round(marker["y"], 3))
         layer = marker["rule"].split("_", 1)[1]
+        ratios = tuple(sorted((name, round(value, 3)) for name, value in marker["values"].items()
+                              if name.endswith("_ratio") and name != "has_diode"))
         entry = gates.setdefault(key, {"first": layer, "worst": marker["ratio"], "worst_layer": layer,
-                                       "values": marker["values"]})
+                                       "ratios": ratios})
         if METALS.index(layer) < METALS.index(entry["first"]):
             entry["first"] = layer
         if marker["ratio"] > entry["worst"]:
             entry["worst"], entry["worst_layer"] = marker["ratio"], layer
+    nets = {}
+    for key, entry in gates.items():
+        net = nets.setdefault((places.get(key, ""), entry["ratios"]), {"gates": [], "worst": 0.0,
+                                                                      "cell": places.get(key, "")})
+        net["gates"].append(key)
+        if entry["worst"] > net["worst"]:
+            net["worst"], net["layer"], net["first"] = entry["worst"], entry["worst_layer"], entry["first"]
     over = 0
     lines = []
-    for key in sorted(gates, key=lambda key: -gates[key]["worst"]):
-        entry = gates[key]
-        verdict = "over %g" % allow if entry["worst"] > allow else "within %g" % allow
-        over += entry["worst"] > allow
-        lines.append("gate at (%.3f, %.3f): %.1f on %s, against %g (first above it on %s), %s%s" % (
-            key[0], key[1], entry["worst"], entry["worst_layer"], limit, entry["first"], verdict,
-            places.get(key, "")))
+    for name in sorted(nets, key=lambda name: (-nets[name]["worst"], min(nets[name]["gates"]))):
+        net = nets[name]
+        over += net["worst"] > allow
+        where = ", ".join("(%.3f, %.3f)" % key for key in sorted(net["gates"]))
+        lines.append("%.1f on %s against %g (first above it on %s), %s %g: %d gate%s at %s%s" % (
+            net["worst"], net["layer"], limit, net["first"], "over" if net["worst"] > allow else "within", allow,
+            len(net["gates"]), "" if len(net["gates"]) == 1 else "s", where,
+            " in " + net["cell"] if net["cell"] else ""))
     for marker in others:
-        lines.append("%s at (%.3f, %.3f): any marker fails%s" % (marker["rule"], marker["x"], marker["y"],
-                                                                  places.get((round(marker["x"], 3), round(marker["y"], 3)), "")))
-    worst = max([entry["worst"] for entry in gates.values()], default=0.0)
+        key = (round(marker["x"], 3), round(marker["y"], 3))
+        lines.append("%s at (%.3f, %.3f): any marker fails%s" % (marker["rule"], key[0], key[1],
+                                                               " in " + places[key] if key in places else ""))
+    worst = max([net["worst"] for net in nets.values()], default=0.0)
     passed = over == 0 and not others
-    summary = ("antenna_gds: %s, %d gates above the limit of %g on the metal layers (%d above %g, largest ratio %.1f), "
-               "%d markers of other rules" % ("PASS" if passed else "FAIL", len(gates), limit, over, allow, worst,
-                                              len(others)))
+    summary = ("antenna_gds: %s, %d nets (%d gates) above the limit of %g on the metal layers, %d of them above %g, "
+               "largest ratio %.1f; %d markers of other rules" % ("PASS" if passed else "FAIL", len(nets), len(gates),
+                                                                   limit, over, allow, worst, len(others)))
     with open(out, "w") as stream:
         stream.write("".join(line + "\n" for line in lines) + summary + "\n")
     for line in lines[:40]:
@@ -150,7 +176,7 @@ def judge(markers, allow, limit, places, out):
 
 
 def locate(odb_path, points_path, out_path):
-    """openroad -python mode: the cell whose outline holds each point, with its input nets"""
+    """openroad -python mode: the cell whose outline holds each point"""
     import odb
     database = odb.dbDatabase.create()
     odb.read_db(database, odb_path)
@@ -166,11 +192,9 @@ def locate(odb_path, points_path, out_path):
         box = inst.getBBox()
         for point in points:
             x, y = point[0] * dbu, point[1] * dbu
-            if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
-                nets = sorted("%s (net %s)" % (iterm.getMTerm().getName(), iterm.getNet().getName())
-                              for iterm in inst.getITerms()
-                              if iterm.isInputSignal() and iterm.getNet() is not None)
-                found[point].append("%s %s: %s" % (inst.getName(), master.getName(), ", ".join(nets)))
+            if not (box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()):
+                continue
+            found[point].append("%s (%s)" % (inst.getName(), master.getName()))
     with open(out_path, "w") as stream:
         for point in points:
             stream.write("%.3f %.3f\t%s\n" % (point[0], point[1], "; ".join(found[point]) or "no cell"))
@@ -194,7 +218,7 @@ def places_of(markers, odb_path, work):
         for line in stream:
             coordinates, cells = line.rstrip("\n").split("\t")
             x, y = (float(number) for number in coordinates.split())
-            places[(round(x, 3), round(y, 3))] = " in " + cells
+            places[(round(x, 3), round(y, 3))] = cells
     return places
 
 
@@ -262,14 +286,19 @@ def main():
     parser.add_argument("--limit", type=float, default=200.0)
     parser.add_argument("--allow", type=float, default=220.0)
     parser.add_argument("--selftest", action="store_true")
+    # reads the report of an earlier run of the deck on the same GDS in DIR again, without running the deck
+    parser.add_argument("--reuse", action="store_true")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     if arguments.selftest:
         return selftest(arguments.work)
     if not arguments.gds or not os.path.exists(arguments.gds):
         sys.exit("antenna_gds: FAIL, no GDS %s" % arguments.gds)
-    report = run_deck(os.path.abspath(arguments.gds), arguments.top, arguments.work, arguments.threads,
-                      arguments.timeout)
+    if arguments.reuse:
+        report = finished_report(os.path.abspath(arguments.gds), arguments.work)
+    else:
+        report = run_deck(os.path.abspath(arguments.gds), arguments.top, arguments.work, arguments.threads,
+                          arguments.timeout)
     markers = read_markers(report)
     places = places_of(markers, arguments.odb, arguments.work)
     passed, _ = judge(markers, arguments.allow, arguments.limit, places, os.path.join(arguments.work, "antenna.txt"))
