@@ -189,7 +189,7 @@ release-check: final
 
 # Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis needs only release
 # 1.0's synthesis, so it runs beside the rest of that flow, and the cone comparison (about 8 minutes) follows the
-# flow, since it reads the cells of release 1.0's final database; the ECO's layout steps (about 110 minutes) run on
+# flow, since it reads the cells of release 1.0's final database; the ECO's layout steps (about 80 minutes) run on
 # ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
 # size runs the kit's main DRC rules and leaves out the extra ones (about 110 minutes of DRC, two decks on one core
 # each), and which compares its figures with the committed runs/signoff.csv. Beside it run the cone check of the
@@ -416,7 +416,7 @@ define eco_step
 	fi
 endef
 
-.PHONY: eco-synth eco-cones eco-patch eco-route eco-setup eco-diodes eco-rounds eco-finish eco-check eco-layout
+.PHONY: eco-synth eco-cones eco-patch eco-route eco-setup eco-rounds eco-finish eco-check eco-layout
 
 # the patched sources are copied afresh each time (eco-src), so that a clean checkout has them before synthesis
 eco-synth: eco-src
@@ -520,26 +520,7 @@ eco-setup: eco-round2
 eco-round3: eco-setup
 	$(call eco_timed_round,round3,$(ECO_STAMPS)/setup.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_setup,eco_5_round3,$(ECO_LAST_SETTINGS) $(ECO_LAYOUT_KEEP))
 
-# the patch's antenna diodes that the rounds left away from their pins go back beside an SRAM pin or a gate that an
-# SRAM output drives, which has no diode of its net within ECO_DIODE_REACH um, and their nets are routed again
-# (flow/eco_diodes.tcl): in run r23, whose finish read the last round's database, the first round put the capture
-# flop of u_lag0.u_ram.u_mem/A_DOUT[23] behind a new buffer and left the flop's diode 317 um away on the SRAM's net,
-# which then drove 75.46 fF against its limit of 64 fF
-ECO_DIODE_SETTINGS = ECO_DIODE_REACH=50
-eco-diodes: eco-round3
-	$(call eco_step,diodes,$(ECO_STAMPS)/round3.sha256 flow/eco_diodes.tcl flow/eco_route.tcl flow/route_layers.tcl,\
-	  $(ECO_LAYOUT)/eco_6_diodes.odb,\
-	  ECO_IN=$(ECO_LAYOUT)/eco_5_round3.odb ECO_NETS=$(ECO_LAYOUT)/eco_6_diodes_nets.txt \
-	    ECO_OUT=$(ECO_LAYOUT)/eco_6_diodes_placed.odb ECO_THREADS=$(ECO_LAYOUT_THREADS) $(ECO_DIODE_SETTINGS) \
-	    $(ECO_OPENROAD) flow/eco_diodes.tcl > $(ECO_LAYOUT)/eco_6_diodes_placed.log 2>&1 && \
-	  if [ -s $(ECO_LAYOUT)/eco_6_diodes_nets.txt ]; then \
-	    ECO_IN=$(ECO_LAYOUT)/eco_6_diodes_placed.odb ECO_NETS=$(ECO_LAYOUT)/eco_6_diodes_nets.txt \
-	      ECO_OUT=$(ECO_LAYOUT)/eco_6_diodes.odb ECO_THREADS=$(ECO_LAYOUT_THREADS) \
-	      $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_LAYOUT)/eco_6_diodes.log 2>&1; \
-	  else cp $(ECO_LAYOUT)/eco_5_round3.odb $(ECO_LAYOUT)/eco_6_diodes.odb; fi,threads $(ECO_LAYOUT_THREADS) $(ECO_DIODE_SETTINGS))
-	@grep "^eco_diodes:" $(ECO_LAYOUT)/eco_6_diodes_placed.log
-
-eco-rounds: eco-diodes
+eco-rounds: eco-round3
 
 # the finish of the release (the flow's final report, netlist, parasitics and GDS) on the last round's database,
 # with the release's own constraints; the floorplan database is the release's, for the floorplan check
@@ -547,8 +528,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   WORK_HOME=$(CURDIR)/$(ECO_LAYOUT)/work RESULTS_DIR=$(CURDIR)/$(ECO_LAYOUT) LOG_DIR=$(CURDIR)/$(ECO_LAYOUT)/logs \
   REPORTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/objects NUM_CORES=$(ECO_LAYOUT_THREADS)
 eco-finish: eco-rounds
-	$(call eco_step,finish,$(ECO_STAMPS)/diodes.sha256 $(RELEASE_RESULTS)/5_route.sdc,$(ECO_LAYOUT)/6_final.gds,\
-	  rm -f $(ECO_LAYOUT)/6_* && cp $(ECO_LAYOUT)/eco_6_diodes.odb $(ECO_LAYOUT)/5_route.odb && \
+	$(call eco_step,finish,$(ECO_STAMPS)/round3.sha256 $(RELEASE_RESULTS)/5_route.sdc,$(ECO_LAYOUT)/6_final.gds,\
+	  rm -f $(ECO_LAYOUT)/6_* && cp $(ECO_LAYOUT)/eco_5_round3.odb $(ECO_LAYOUT)/5_route.odb && \
 	  cp $(RELEASE_RESULTS)/5_route.sdc $(ECO_LAYOUT)/5_route.sdc && \
 	  cp $(RELEASE_RESULTS)/2_floorplan.odb $(RELEASE_RESULTS)/clock_period.txt $(ECO_LAYOUT)/ && \
 	  $(ECO_ORFS) do-finish do-gds > $(ECO_LAYOUT)/finish.log 2>&1,threads $(ECO_LAYOUT_THREADS))
