@@ -189,7 +189,7 @@ release-check: final
 
 # Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis needs only release
 # 1.0's synthesis, so it runs beside the rest of that flow, and the cone comparison (about 8 minutes) follows the
-# flow, since it reads the cells of release 1.0's final database; the ECO's layout steps (about 80 minutes) run on
+# flow, since it reads the cells of release 1.0's final database; the ECO's layout steps (about 110 minutes) run on
 # ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
 # size runs the kit's main DRC rules and leaves out the extra ones (about 110 minutes of DRC, two decks on one core
 # each), and which compares its figures with the committed runs/signoff.csv. Beside it run the cone check of the

@@ -162,9 +162,9 @@ def judge(markers, allow, limit, places, out):
                                                                " in " + places[key] if key in places else ""))
     worst = max([net["worst"] for net in nets.values()], default=0.0)
     passed = over == 0 and not others
-    summary = ("antenna_gds: %s, %d nets (%d gates) above the limit of %g on the metal layers, %d of them above %g, "
-               "largest ratio %.1f; %d markers of other rules" % ("PASS" if passed else "FAIL", len(nets), len(gates),
-                                                                   limit, over, allow, worst, len(others)))
+    summary = ("antenna_gds: %s, %d nets (%d gates) above the limit of %g on the metal layers, %d of them above %g%s; "
+               "%d markers of other rules" % ("PASS" if passed else "FAIL", len(nets), len(gates), limit, over, allow,
+                                              ", largest ratio %.1f" % worst if nets else "", len(others)))
     with open(out, "w") as stream:
         stream.write("".join(line + "\n" for line in lines) + summary + "\n")
     for line in lines[:40]:

@@ -12,10 +12,10 @@ clock gating.
 middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
 upper nets in green, and the southwest keep-out hatched.*
 
-![ECO database of release 1.1, run r22](runs/routed_eco.png)
+![ECO database of release 1.1, run r23](runs/routed_eco.png)
 
-*Release 1.1's ECO database as routed in run r22 (`make eco-layout`, `make eco-picture`): the same layout with the
-ECO's added cells marked in red.*
+*Release 1.1's ECO database as routed in run r23 (`make eco-layout`, `make eco-picture`): the same layout with the
+ECO's added cells marked in red, the antenna diodes in rows along each SRAM's pin edge among them.*
 
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
 notes are in `doc/`; the run records are in `runs/`.
@@ -37,32 +37,38 @@ copy, and release 1.1 has its own sign-off configuration, `signoff/aude_pct_eco.
 - drops the steering write of a Kalman update that runs across a chain start, also when the write falls in the start
   slot itself, and leaves `STEER_TIME` as it was (row 30).
 
+The layout ECO also puts an antenna diode beside every SRAM input and every gate that an SRAM output drives
+(`flow/eco_patch.tcl`). Sign-off's antenna check reads an SRAM as its abstract, and the GDS of run r22, read with the
+metal and gates inside the SRAMs and a diode or driver counted only from the metal that joins it, broke the
+technology LEF's ratio on `u_window0.u_even.u_mem/A_ADDR[6]` (250 on Metal4 against 200). `make eco-antenna`
+(`scripts/antenna_gds.py`, a run-time copy of the kit's antenna deck) makes that reading, and `make signoff` runs it.
+
 The hand-off views' SDC files give each budget against the clock edge at the block pin, with the mean clock arrival
 subtracted from an output budget and added to an input budget, and a views check holds them to the repository's
 constraints on the routed database. Sign-off's IR analysis feeds each rail at the TopVia2 points of an assumed chip
 TopMetal2 grid (row 27), and the documents carry the corrections of the specification and the interface manual.
 
-Figures of run r22 (`runs/r22_eco.rst`): the ECO built in steps at commit 616f4e8 on release 1.0's final database as
-run r18 rebuilt it, and one `signoff run --record` of the ECO's configuration with every check, beside the own
-checks, the views, the crossing report and the picture. The new cones now read released gates of the same function
-where these lie near the registers that they serve, so the patch adds 1,497 cells where run r20's added 2,116.
-`make signoff` from a clean checkout has not run on this flow:
+Figures of run r23 (`runs/r23_eco.rst`): the ECO built in steps at commit 9d3a269, with the antenna diodes, on
+release 1.0's final database rebuilt byte for byte in the same run, and one `signoff run --record` of the ECO's
+configuration with every check, started beside the own checks, the views, the crossing report, the picture and the
+antenna check of the GDS. At this stop sign-off's DRC with the kit's extra rules had not ended, so the run wrote no
+verdict and no figures, `runs/signoff.csv` still holds run r22's, and the table gives each check's verdict as the run
+printed it. `make signoff` from a clean checkout has not run on this flow:
 
-| target | limit | release 1.1, run r22 |
+| target | limit | release 1.1, run r23 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (a run with every check, not at the release bars): 28 checks pass; the mutants item stands open in `signoff/pending` as a fault of the check, and `goals` failed only because the pending row of the ECO goal on rerouted nets had nothing left under it, a row that is now removed |
-| setup slack, every mode and corner | at least 0 | +0.102 ns (func, slow_1p08V_125C, `u_regs.chain_enable[0]` to `u_farrow0.mu_slot[5]`) |
-| hold slack, every mode and corner | at least 0 | +0.060 ns (func, fast_1p32V_m40C; shift +0.054 ns); +0.193 ns slow |
-| DRC, LVS | no marker, 0 faults | the kit's main and extra rules (862 rules), no marker; LVS 11 of 11 (499,844 instances, 127,680 nets, 252 ports) |
-| [frozen] | pins, order, outline, placement kept | all kept, only the 932 removed cone cells excepted |
-| equivalence | proved | 10,920 registers against the resynthesised patched RTL; 11,031 against the patched RTL |
-| ECO goals | at most 2,950 added, 1,800 removed, 5,850 nets rerouted | 1,521 added, 932 removed (19 released cells resized in place); 4,661 nets rerouted |
-| static IR drop per rail | block's share 1% of the 3% | VDD 1.30 mV (0.108%), VSS 1.38 mV (0.115%), fed at 408 and 374 TopVia2 points |
-| power, workload | (recorded) | 88.62 mW |
-| coverage, mutants | 90%; 85% and 70% | 98.9% lines, 98.4% branches; main bench 25 of 30 (open, see below), 16 of 20 in control (3 more proved equivalent) |
-| own checks | pass | floorplan 16 of 16, four-state with a start below one sample, scan shift through all eight chains, Gray buses at most 3.248 ns and 0.118 ns spread, clock trees and capture-mode hold at both corners; cone check of the final netlist 0 of 23,515 endpoints differ |
-| views, crossings, pin table | pass | views and their checks pass (largest model difference 7.8 ps; SDC budgets within 0.5 ps of the constraints on 168 ports in func and 249 in shift); worst functional crossing 2.247 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
-| wall time of the ECO | | cone comparison 388 s, patch 44 s, reroute 502 s, rounds 1,130 and 918 s, `eco-setup` 359 s, last round 998 s, finish 390 s (12 threads) |
+| sign-off | SIGNOFF PASS | not ended: 27 checks passed; `electrical` failed on one pin (below); `mutants` open (25 of 30, the tool: row of `signoff/pending`); `drc` not ended; `rebuilt` not applicable |
+| antenna ratios of the GDS, with the metal inside the SRAMs (own check) | at most 200 (the check fails above 220) | no gate above 200 (`make eco-antenna`, 29 min on 4 threads); release 1.0's GDS: 7 nets above 200, the worst 248.3 |
+| setup and hold, every mode and corner | at least 0 | `slack` passed, 36 of 36 items; the last ECO round read +0.12 ns setup and +0.05 ns hold on its own extraction |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | `electrical` failed, 15 of 19 items: `u_lag0.u_ram.u_mem/A_DOUT[23]` drives 75.46 fF at the slow corner against 64 fF (68.08 fF typical), in `func` and `shift` |
+| DRC, LVS | no marker, 0 faults | LVS 11 of 11 passed; DRC had not ended at the stop |
+| [frozen], equivalence, antenna (router) | kept, proved, none | passed; the frozen exceptions are run r22's 932 removed cells |
+| ECO goals | at most 2,950 added, 1,800 removed, 5,850 nets rerouted | not read from sign-off; `make eco-layout` counts 3,339 added (1,787 antenna diodes), 932 removed, 1,552 new nets and 4,035 released nets routed differently |
+| static IR drop, power | block's share 1% of the 3% | `ir` and `power` passed |
+| coverage, mutants | 90%; 85% and 70% | `coverage` passed; main bench 25 of 30 (open, see below) |
+| own checks | pass | all pass (floorplan, four-state with a start below one sample, scan shift, Gray buses at most 3.253 ns and 0.118 ns spread, clock trees and capture-mode hold at both corners); cone check of the final netlist 0 of 23,515 endpoints differ |
+| views, crossings, pin table | pass | views and their checks pass; worst functional crossing 2.234 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
+| wall time of the ECO | | cone comparison 551 s, patch 42 s, reroute 584 s, rounds 1,783 and 1,580 s, `eco-setup` 427 s, last round 1,056 s, finish 443 s (12 threads) |
 
 Release 1.1 is not signed off:
 
@@ -74,10 +80,10 @@ Release 1.1 is not signed off:
   catch it (run record r19 traces every register on that clock). Sign-off's proof, which would replace such a
   mutant, stays undecided within its fixed 20 s CPU limit. `make mutant-outputs` stands in for it (every output of
   the twelve main-bench runs is equal at every core and ring edge with and without the mutant, also on the RTL of
-  run r20, which is release 1.1's). The outcome moves between runs: in one of twelve runs (the sign-off part of
+  run r20, which is release 1.1's). The outcome moves between runs: in one of thirteen runs (the sign-off part of
   `make signoff` on run r18's cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and
-  passed; in the other eleven, the four runs of run r20, a run of the check alone on commit 68a2cba and the sign-off
-  run of run r22 among them, it did not.
+  passed; in the other twelve, the four runs of run r20, a run of the check alone on commit 68a2cba and the sign-off
+  runs of runs r22 and r23 among them, it did not.
 
 The directed tests fail on release 1.0's RTL or on the previous RTL patch and pass on the patched RTL (run records
 r15, r18 and r20).
@@ -147,7 +153,7 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
-Closed for release 1.1 (runs r15 to r22 and the tests on both RTLs):
+Closed for release 1.1 (runs r15 to r23 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails without it and
   passes with it; the main bench passes 20 of 20 items and the stress bench its six runs on the patched RTL;
@@ -160,19 +166,23 @@ Closed for release 1.1 (runs r15 to r22 and the tests on both RTLs):
   `make eco-layout`), whose netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every
   released cell in its place; every ECO script is in use. The trial patches of run r21 (`runs/r21/`) apply to
   commit 68a2cba and are outside the build and CI;
-- the ECO goal on rerouted nets: the new cones read released gates of the same function that lie within 150 um of
-  the registers that they serve (`scripts/eco_cones.py`, proved pair by pair by ABC's cec), and a new cell on a
-  released net is placed by the nearest pin of that net's buffer tree (`flow/eco_patch.tcl`), so run r22's ECO
-  reroutes 4,661 nets against the bound of 5,850 (run r20: 5,959), with 1,521 cells added and 932 removed;
-- the ECO repeats: two builds of its steps at commit 616f4e8 wrote the same patch and the same databases at every
-  step, `6_final.odb`, DEF, netlist and SDC included, and GDS files equal but for their dates (run r22; run r20 showed
-  the same for the flow of commit 15c9235);
+- the new cones read released gates of the same function that lie within 150 um of the registers that they serve
+  (`scripts/eco_cones.py`, proved pair by pair by ABC's cec), and a new cell on a released net is placed by the
+  nearest pin of that net's buffer tree (`flow/eco_patch.tcl`), so run r22's ECO rerouted 4,661 nets (run r20:
+  5,959) with 1,521 cells added and 932 removed, within the ECO's bounds, before the diodes below;
+- antenna diodes beside every SRAM input and every gate that an SRAM output drives (1,752 in run r23), and the antenna
+  check of the GDS with the metal inside the SRAMs (`scripts/antenna_gds.py`, `make eco-antenna`), which finds no gate
+  above the ratio of 200 on run r23's GDS and fails on release 1.0's and on its self-test;
+- the ECO repeated on the flow of run r22: two builds of its steps at commit 616f4e8 wrote the same patch and the
+  same databases at every step, `6_final.odb`, DEF, netlist and SDC included, and GDS files equal but for their dates
+  (run r20 showed the same for the flow of commit 15c9235); run r23's flow, with the diodes, was built once;
 - the hand-off SDC files with the mean arrival subtracted from output budgets, and their check (`make check-sdc`,
   run by `make views`), which fails on the files of the previous `flow/views.tcl`;
-- on run r22's ECO database, every sign-off check but the mutants item passes in one `signoff run --record` (DRC with the kit's main and extra rules, LVS, [frozen], equivalence, setup and hold in
-  both modes at every corner), and so do the project's own checks, the views with the SDC check, the crossing report
-  and the cone check of the final netlist (table above); the crossing report, pin table and layout picture are from
-  that database, and `runs/signoff.csv` holds its recorded figures;
+- on run r22's ECO database, before the diodes, every sign-off check but the mutants item passed in one `signoff run
+  --record` (DRC with the kit's main and extra rules, LVS, [frozen], equivalence, setup and hold in both modes at
+  every corner), and `runs/signoff.csv` holds its recorded figures; on run r23's, the project's own checks, the views
+  with the SDC check, the crossing report, the cone check of the final netlist and the antenna check of the GDS pass
+  (table above), and the crossing report, pin table and layout picture are from that database;
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
 - CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s), 265886e (18 min 4 s), f6149f4
@@ -181,8 +191,20 @@ Closed for release 1.1 (runs r15 to r22 and the tests on both RTLs):
 
 Open:
 - release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout has not run on the
-  flow of run r22, and the mutants item of `signoff/pending`, whose verdict moves between runs, fails the release
-  bars;
+  flow of run r23, and `signoff/pending` holds four items that fail the release bars: the
+  mutants item, whose verdict moves between runs, the ECO's bounds on added cells and rerouted nets, which the diodes
+  break, and one SRAM output over its capacitance limit in run r23;
+- `u_lag0.u_ram.u_mem/A_DOUT[23]` drives 75.46 fF against its 64 fF limit in run r23: the first ECO round buffered the
+  net and left its capture flop's antenna diode 317 um away, one of 13 diodes that the rounds left away from their
+  pins. A trial step after the rounds that put such diodes back beside their pins cut that net's wire to 12.7 fF, but
+  its reroute left one net at a ratio of 247.2 on Metal3 in the GDS, so it is not in the flow (run record r23);
+- the ECO's own bounds: run r23 adds 3,339 cells against 2,950 (1,787 antenna diodes) and changes about 6,500 nets (1,552 new, 932 removed and 4,035 released nets routed differently, by `make eco-layout`)
+  against 5,850, since every net into or out of an SRAM is routed afresh with its diode;
+- release 1.0's GDS, read with the metal inside the SRAMs (`make antenna`), has 7 nets into its SRAMs above the
+  technology LEF's ratio of 200, one of them above 220 (248.3 on Metal4 in `u_window0.u_even.u_mem`); release 1.0 is
+  frozen, and sign-off's antenna check, which reads each SRAM as its abstract, passed on it;
+- `scripts/antenna_gds.py` lists gates by cell and by their ratios, not by net, since the kit's deck does not name
+  the net of a marker;
 - design review row 25 (mutants at the release bars) is open for the same reason;
 - the correlator's first term step is cleared at the stop like the others, but no test fails without that clear;
 - the control run's restarts across a Kalman update check the aims s to s + 3 through their stop and start cycles
@@ -209,18 +231,19 @@ Open:
 ## Building and testing
 
 Tools the project needs, all on the machine's PATH: `signoff` (the project's sign-off command), OpenROAD-flow-scripts
-in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy,
+in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy and the klayout module,
 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
+| `make ci` | the test command: model self-test, the antenna check's self-test, `signoff run signoff/aude_pct.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitching and its checks, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run signoff/aude_pct_eco.toml --only lock,design,bench` on the patched copies |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage; a stage is redone when the content of its inputs changes; `make final` runs three ECO rounds on the routed database and finishes it (`ECO_LAST=0` leaves out the third, which repairs by resizing alone); `make final ECO=0` finishes the router's own database |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis beside it once release 1.0's synthesis is done; the cone comparison, which reads release 1.0's final database; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report and the layout picture of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that layout (`scripts/gds_hash.py` hashes the GDS with its dates zeroed); it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis beside it once release 1.0's synthesis is done; the cone comparison, which reads release 1.0's final database; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report, the layout picture and the antenna ratios of the GDS (`make eco-antenna`) of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that layout (`scripts/gds_hash.py` hashes the GDS with its dates zeroed); it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
 | `make mutant-outputs` | every output of the main bench's twelve runs at every core and ring edge on the patched RTL and on one mutant of it (`MUTANT=`, a patch on `build/eco/src`; default `tests/mutants/track_gate_open.patch`); it stands in for sign-off's proof where that proof stays undecided |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
 | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout` (`eco-setup` readies the third round: on paths near a miss after the second round it takes the ECO's own buffers out again and puts a buffer beside each released driver that slews over 1 ns); a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
 | `make eco-crossings`, `make eco-views`, `make eco-picture` | release 1.1's crossing report (`runs/crossings_eco.rst`), hand-off views and pin table, and layout picture with the ECO's cells marked (`runs/routed_eco.png`), from the ECO's final database (`ECO_LABEL=` names the run in the generated files) |
+| `make eco-antenna`, `make antenna`, `make antenna-selftest` | the antenna ratios of release 1.1's GDS, or of release 1.0's, with the metal and gates inside the SRAMs and each diode or driver counted only from the metal that joins it (`scripts/antenna_gds.py`, a run-time copy of the kit's antenna deck, over half an hour); it lists every net over the technology LEF's ratio of 200 and fails above 220 or on a marker of another rule; the self-test draws three gates on which it must flag two |
 | `make views` | the hand-off views of the routed database into `build/views`, with the Liberty, LEF and SDC checks (`RESULTS=` names another results folder) |
 | `make crossings`, `make pin-table` | the crossing report `runs/crossings.rst` from the final database, and the integration notes' pin table `doc/pin_table.rst` from the built LEF (both generated and committed) |
 | `make check-floorplan ODB=...` | the floorplan and scan-chain check on a database |
@@ -233,8 +256,11 @@ of a netlist), `scripts/four_state_sim.py` (no control output unknown after rese
 delay and the SRAMs' early offset per clock and corner) `scripts/capture_timing.tcl` (hold of a capture pulse with
 every domain on `ring_clk`, one corner a session), `scripts/check_liberty.tcl` (each timing model against OpenSTA on
 the routed database), `scripts/check_lef.py` (the LEF against the database and the GDS), `scripts/check_sdc.tcl`
-(the port budgets of each view's SDC file against the mode's constraints, at the pins) and `scripts/mutant_outputs.py`
-(every output of the main bench with and without one mutant). `scripts/net_changes.py` counts the nets that one DEF
+(the port budgets of each view's SDC file against the mode's constraints, at the pins), `scripts/mutant_outputs.py`
+(every output of the main bench with and without one mutant) and `scripts/antenna_gds.py` (the antenna ratios of a
+GDS with the metal inside the SRAMs; it fails on its self-test's gates and on release 1.0's GDS). Sign-off's
+`antenna` check reads each SRAM as its abstract and sign-off's DRC leaves antennas out, so `scripts/antenna_gds.py`
+stands in for the GDS's antenna rules. `scripts/net_changes.py` counts the nets that one DEF
 file adds, removes and routes differently against another, to follow the ECO's steps; it stops on a file without a
 NETS section, and its sum is near sign-off's `nets_rerouted` without being it.
 
