@@ -189,7 +189,7 @@ release-check: final
 
 # Wall time: release 1.0's flow is about 3 hours and fixed by its release; the ECO's synthesis needs only release
 # 1.0's synthesis, so it runs beside the rest of that flow, and the cone comparison (about 8 minutes) follows the
-# flow, since it reads the cells of release 1.0's final database; the ECO's layout steps (about 110 minutes) run on
+# flow, since it reads the cells of release 1.0's final database; the ECO's layout steps (about 120 minutes) run on
 # ECO_LAYOUT_THREADS. Sign-off is one signoff run at the release bars, which at this
 # size runs the kit's main DRC rules and leaves out the extra ones (about 110 minutes of DRC, two decks on one core
 # each), and which compares its figures with the committed runs/signoff.csv. Beside it run the cone check of the
@@ -416,7 +416,7 @@ define eco_step
 	fi
 endef
 
-.PHONY: eco-synth eco-cones eco-patch eco-route eco-setup eco-rounds eco-finish eco-check eco-layout
+.PHONY: eco-synth eco-cones eco-patch eco-route eco-setup eco-diodes eco-rounds eco-finish eco-check eco-layout
 
 # the patched sources are copied afresh each time (eco-src), so that a clean checkout has them before synthesis
 eco-synth: eco-src
@@ -520,16 +520,32 @@ eco-setup: eco-round2
 eco-round3: eco-setup
 	$(call eco_timed_round,round3,$(ECO_STAMPS)/setup.sha256 $(ECO_RELEASED) $(filter-out $(STAMPS)/%,$(ECO_INPUTS)),eco_4_setup,eco_5_round3,$(ECO_LAST_SETTINGS) $(ECO_LAYOUT_KEEP))
 
-eco-rounds: eco-round3
+# the rounds and the setup step put some nets of the patch's antenna diodes behind new buffers and leave the diodes
+# in place; flow/eco_diodes.tcl puts every patch diode that no longer lies within ECO_DIODE_REACH um of an SRAM pin or
+# of a gate that an SRAM output drives, on its net, beside such a pin that has no diode within that reach, removes the
+# rest, routes their nets again and runs the router's antenna repair, as every round does. The reach is 80 um: the
+# rows stop about 21 um short of an SRAM and fill up at its pins, and the patch's legalisation put diodes up to 65 um
+# from the SRAM pin that they protect, while every diode that a round had stranded lay more than 230 um from any such
+# pin of its net (run r23's last round)
+ECO_DIODE_SETTINGS = ECO_DIODE_REACH=80
+eco-diodes: eco-round3
+	$(call eco_step,diodes,$(ECO_STAMPS)/round3.sha256 flow/eco_diodes.tcl flow/route_layers.tcl,\
+	  $(ECO_LAYOUT)/eco_6_diodes.odb,\
+	  ECO_IN=$(ECO_LAYOUT)/eco_5_round3.odb ECO_OUT=$(ECO_LAYOUT)/eco_6_diodes.odb ECO_THREADS=$(ECO_LAYOUT_THREADS) \
+	    $(ECO_DIODE_SETTINGS) $(ECO_OPENROAD) flow/eco_diodes.tcl > $(ECO_LAYOUT)/eco_6_diodes.log 2>&1,\
+	  threads $(ECO_LAYOUT_THREADS) $(ECO_DIODE_SETTINGS))
+	@grep "^eco_diodes: [0-9]" $(ECO_LAYOUT)/eco_6_diodes.log
 
-# the finish of the release (the flow's final report, netlist, parasitics and GDS) on the last round's database,
+eco-rounds: eco-diodes
+
+# the finish of the release (the flow's final report, netlist, parasitics and GDS) on the diode step's database,
 # with the release's own constraints; the floorplan database is the release's, for the floorplan check
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk MATCH_CELL_FOOTPRINT=0 \
   WORK_HOME=$(CURDIR)/$(ECO_LAYOUT)/work RESULTS_DIR=$(CURDIR)/$(ECO_LAYOUT) LOG_DIR=$(CURDIR)/$(ECO_LAYOUT)/logs \
   REPORTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_LAYOUT)/objects NUM_CORES=$(ECO_LAYOUT_THREADS)
 eco-finish: eco-rounds
-	$(call eco_step,finish,$(ECO_STAMPS)/round3.sha256 $(RELEASE_RESULTS)/5_route.sdc,$(ECO_LAYOUT)/6_final.gds,\
-	  rm -f $(ECO_LAYOUT)/6_* && cp $(ECO_LAYOUT)/eco_5_round3.odb $(ECO_LAYOUT)/5_route.odb && \
+	$(call eco_step,finish,$(ECO_STAMPS)/diodes.sha256 $(RELEASE_RESULTS)/5_route.sdc,$(ECO_LAYOUT)/6_final.gds,\
+	  rm -f $(ECO_LAYOUT)/6_* && cp $(ECO_LAYOUT)/eco_6_diodes.odb $(ECO_LAYOUT)/5_route.odb && \
 	  cp $(RELEASE_RESULTS)/5_route.sdc $(ECO_LAYOUT)/5_route.sdc && \
 	  cp $(RELEASE_RESULTS)/2_floorplan.odb $(RELEASE_RESULTS)/clock_period.txt $(ECO_LAYOUT)/ && \
 	  $(ECO_ORFS) do-finish do-gds > $(ECO_LAYOUT)/finish.log 2>&1,threads $(ECO_LAYOUT_THREADS))
