@@ -175,8 +175,8 @@ SIGNOFF_ARGS ?=
 RELEASE_SHA256 = ba623f39fa4cebc990ba352c04783192323c5a1756d585a6323f490ca330b199
 # layout hash of the release 1.1 GDS on which a signoff run with the kit's extra DRC rules passed, and that run.
 # scripts/gds_hash.py zeroes the library and cell dates before hashing, since every stream-out writes its own
-ECO_GDS_LAYOUT = 86598ff98c7baac283b36cd0f2557271cad26e70b62c1cede93783dd0f9551dd
-ECO_GDS_RUN = r22
+ECO_GDS_LAYOUT = 9e90dfd915f728fdb9e247d0e6d7b84208139fdce36a258273adf9bac4d09795
+ECO_GDS_RUN = r24
 ECO_RESULTS = build/eco/layout
 ECO_FOUR_STATE = --rtl $(ECO_SRC)/rtl --start-pos 0x00200000
 

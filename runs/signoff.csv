@@ -23,17 +23,17 @@ aude_pct_eco,bench_dump_to_steering_cycles,192
 aude_pct_eco,bench_elastic_slips,0
 aude_pct_eco,bench_lane_to_core_max_ps,33082
 aude_pct_eco,bench_lane_to_core_min_ps,27717
-aude_pct_eco,cell_area_um2,1.76767e+06
+aude_pct_eco,cell_area_um2,1.77766e+06
 aude_pct_eco,core_area_um2,4.2487e+06
 aude_pct_eco,die_area_um2,4.37774e+06
 aude_pct_eco,excepted_endpoints,23522
 aude_pct_eco,exceptions,13
-aude_pct_eco,hold_slack_ns,0.053826
+aude_pct_eco,hold_slack_ns,0.053905
 aude_pct_eco,lane_to_core_spread_ps,8216
 aude_pct_eco,max_delays_ns,6
 aude_pct_eco,period_ns,8.333
-aude_pct_eco,power_mw,88.6245
-aude_pct_eco,setup_slack_ns,0.101503
+aude_pct_eco,power_mw,88.6681
+aude_pct_eco,setup_slack_ns,0.114106
 aude_pct_eco,synth_cells,231094
 aude_pct_eco,timed_endpoints,65064
-aude_pct_eco,wire_length_um,5.9253e+06
+aude_pct_eco,wire_length_um,5.95298e+06
