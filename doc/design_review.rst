@@ -1,7 +1,7 @@
 Aude-PCT design review
 ======================
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Findings 1 to 10 come from that review and findings 11 to 16 from a second review of the plan. Findings 17, 23 and 24 are weaknesses of the design as built, and release 1.1 closes them. Finding 30 is a defect of release 1.1's first RTL patch, found by reading it and confirmed in simulation, and release 1.1 closes it too. Finding 31 comes from a reading of the GDS files with a stricter copy of the kit's antenna deck. Findings 25 to 29 come from the review of release 1.1 given below the table. Findings 18 to 22 come from the review of the clock tree change and the corrected size, held after RTL freeze once the routed runs had shown the depth of the core tree. Each fix is part of the Aude-PCT specification. A finding is closed when the test or run that covers it exists and passes, and open otherwise. Testbench runs are named by their ``+test=`` value.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Findings 1 to 10 come from that review and findings 11 to 16 from a second review of the plan. Findings 17, 23 and 24 are weaknesses of the design as built, and release 1.1 closes them. Finding 30 is a defect of release 1.1's first RTL patch, found by reading it and confirmed in simulation, and release 1.1 closes it too. Finding 31 comes from a reading of the GDS files with a stricter copy of the kit's antenna deck, and release 1.1 closes it. Findings 25 to 29 come from the review of release 1.1 given below the table. Findings 18 to 22 come from the review of the clock tree change and the corrected size, held after RTL freeze once the routed runs had shown the depth of the core tree. Each fix is part of the Aude-PCT specification. A finding is closed when the test or run that covers it exists and passes, and open otherwise. Testbench runs are named by their ``+test=`` value.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - The main bench already has the twelve runs that sign-off allows, and every main-bench run fails on a slip, so the directed tests of release 1.1 did not fit. The stress bench does not count at a release, gate-level simulation runs only the main bench, and release 1.0's main bench caught exactly the 26 of 30 mutants that a release needs, so a surviving mutant in the new logic would fail release 1.1.
      - medium
      - The start below one sample joins the restart of ``+test=core_reset``, and the slip test is the stress run ``+test=slip`` of release 1.1's configuration. The fix of row 17 is simulated on the ECO's netlist by the gate-level runs, and the fix of row 24 rests there on the equivalence check.
-     - the mutants check on release 1.1's RTL. With the mend of row 23 the main bench alone catches 25 of 30 and 15 of 20 in control logic: mutant 16, the track clock gate of chain 1 held open, changes no output once no gated register keeps a pulse through a closed gate, and sign-off's proof stays undecided on it, so ``signoff/pending`` holds the mutants item as a fault of the check (its verdict moves between runs, since the check sets survivor 26 aside by its own rule in some runs only), with ``make mutant-outputs`` standing in (every output of the twelve main-bench runs equal at every core and ring edge with and without the mutant, run r18). Release 1.1's ``make signoff`` from a clean checkout (run r19) ends SIGNOFF FAIL on that item alone; run record r19 traces every register on the track clock and finds none whose changed value is read. With the mend of row 30 the check catches 25 of 30 again, in four runs of run r20, a run of the check alone (run r21) and the sign-off runs of runs r22 and r23
+     - the mutants check on release 1.1's RTL. With the mend of row 23 the main bench alone catches 25 of 30 and 15 of 20 in control logic: mutant 16, the track clock gate of chain 1 held open, changes no output once no gated register keeps a pulse through a closed gate, and sign-off's proof stays undecided on it, so ``signoff/pending`` holds the mutants item as a fault of the check (its verdict moves between runs, since the check sets survivor 26 aside by its own rule in some runs only), with ``make mutant-outputs`` standing in (every output of the twelve main-bench runs equal at every core and ring edge with and without the mutant, run r18). Release 1.1's ``make signoff`` from a clean checkout (run r19) ends SIGNOFF FAIL on that item alone; run record r19 traces every register on the track clock and finds none whose changed value is read. With the mend of row 30 the check catches 25 of 30 again, in four runs of run r20, a run of the check alone (run r21) and the sign-off runs of runs r22, r23 and r24 (two)
      - open
 
    * - 26
@@ -198,8 +198,8 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - 31
      - Sign-off's antenna check reads each SRAM as its LEF abstract, and the kit's antenna deck counts a net as protected when a diode or driver joins it through any metal, also a layer above the one judged. Read with the metal and gates inside the SRAMs and a diode or driver counted only from the metal that joins it, release 1.0's GDS breaks the technology LEF's cumulative ratio of 200 on 7 nets into the SRAMs, the worst 248.3 on Metal4 in ``u_window0.u_even.u_mem``, and the GDS of run r22 on ``u_window0.u_even.u_mem/A_ADDR[6]`` (250 on Metal4). A route that the ECO changes can move such a fault to another net.
      - medium
-     - Release 1.1's ECO puts an ``sg13g2_antennanp`` beside every SRAM input and every gate that an SRAM output drives before its reroute (1,752 diodes), and ``scripts/antenna_gds.py`` reads a GDS as above, failing above a ratio of 220 or on a marker of another rule.
-     - ``make eco-antenna`` on run r23's GDS: no gate above 200. The check fails on release 1.0's GDS and on its self-test (``make antenna-selftest``). The ECO rounds that follow the patch buffer some of these nets and leave 13 diodes more than 50 um from every other pin of their nets; one of them puts ``u_lag0.u_ram.u_mem/A_DOUT[23]`` at 75.46 fF against its 64 fF limit (run r23), and no step puts such a diode back yet.
-     - open
+     - Release 1.1's ECO puts an ``sg13g2_antennanp`` beside every SRAM input and every gate that an SRAM output drives before its reroute (1,752 diodes). The ECO rounds that follow put some of those nets behind new buffers, so after them ``flow/eco_diodes.tcl`` puts every diode that no longer lies within 80 um of such a pin of its net beside such a pin that lacks one, and routes their nets again with the router's antenna repair. ``scripts/antenna_gds.py`` reads a GDS as above, failing above a ratio of 220 or on a marker of another rule.
+     - ``make eco-antenna`` on run r24's GDS: no gate above 200, no marker of another rule. The check fails on release 1.0's GDS and on its self-test (``make antenna-selftest``). In run r24 the diode step moved the 10 diodes that the rounds had stranded, and sign-off's ``electrical`` check passes 19 of 19 items (``u_lag0.u_ram.u_mem/A_DOUT[23]``: 17.4 fF against 64 fF at the slow corner; run r23, without the step: 75.46 fF). Release 1.0's GDS keeps its 7 nets above 200, since release 1.0 is frozen.
+     - closed in release 1.1
 
 Findings 25 to 29 come from a review of the plan for release 1.1 and of the two changes that release 1.0 made after the first review, the power grid without Metal5 straps over the cells and the ready handshakes at the resets. Power-up and release in any order, overlapping and short resets, stopped lane clocks, resets in scan and a frame in the first cycle after each reset were worked through the handshakes, and no other fault was found. No run checks electromigration on the Metal1 rails and the via stacks. The review's estimate from the technology LEF's current limits gives them a wide margin.

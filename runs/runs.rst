@@ -37,6 +37,7 @@ r20    release 1.1 ECO, Kalman mend, eco-setup      GDS, full sign-off    +0.11 
 r21    trials to reroute fewer released nets        ECO route, round 1    see record  not read      not read    not kept    see record   not measured
 r22    release 1.1 ECO, cones read released gates   GDS, full sign-off    +0.10       0.00          +0.05       not kept    0            1,767,672 um2 (all)
 r23    release 1.1 ECO, diodes at the SRAMs         GDS, sign-off cut     +0.12 ECO   0.00 ECO      +0.05 ECO   not kept    not ended    not read
+r24    release 1.1 ECO, stranded diodes moved       GDS, full sign-off    +0.11       0.00          +0.05       not kept    0            1,777,658 um2 (all)
 =====  ===========================================  ====================  ==========  ============  ==========  ==========  ===========  =======================
 
 Overflow is that of a global route, DRC the router's count after detailed routing; neither stage has been run on
@@ -80,4 +81,7 @@ router runs ended without a marker, stopped on pins without access points, or we
 included, on release 1.1's ECO database built in steps at commit 616f4e8, whose new cones read released gates
 (``runs/r22_eco.rst``); its DRC count is the router's after each reroute and its area sign-off's cell area. Its three
 trials that were stopped are in that record. The r23 figures are the last ECO round's own, since its sign-off run
-with every check had not ended at the stop (``runs/r23_eco.rst``); its ``slack`` check had passed.
+with every check had not ended at the stop (``runs/r23_eco.rst``); its ``slack`` check had passed. The r24 figures are
+sign-off's run with ``--record`` and every check, the kit's extra DRC rules included, on release 1.1's ECO database
+built at commit 18c0ac8 with the diode step (``runs/r24_eco.rst``); its DRC count is the router's after each reroute
+and its area sign-off's cell area.

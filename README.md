@@ -12,9 +12,9 @@ clock gating.
 middle with the column gap between them, the two lag SRAMs on the north and south edges), the core clock tree's
 upper nets in green, and the southwest keep-out hatched.*
 
-![ECO database of release 1.1, run r23](runs/routed_eco.png)
+![ECO database of release 1.1, run r24](runs/routed_eco.png)
 
-*Release 1.1's ECO database as routed in run r23 (`make eco-layout`, `make eco-picture`): the same layout with the
+*Release 1.1's ECO database as routed in run r24 (`make eco-layout`, `make eco-picture`): the same layout with the
 ECO's added cells marked in red, the antenna diodes in rows along each SRAM's pin edge among them.*
 
 The Aude-PCT specification, the interface manual (ports and registers), the design review table and the integration
@@ -38,52 +38,59 @@ copy, and release 1.1 has its own sign-off configuration, `signoff/aude_pct_eco.
   slot itself, and leaves `STEER_TIME` as it was (row 30).
 
 The layout ECO also puts an antenna diode beside every SRAM input and every gate that an SRAM output drives
-(`flow/eco_patch.tcl`). Sign-off's antenna check reads an SRAM as its abstract, and the GDS of run r22, read with the
-metal and gates inside the SRAMs and a diode or driver counted only from the metal that joins it, broke the
-technology LEF's ratio on `u_window0.u_even.u_mem/A_ADDR[6]` (250 on Metal4 against 200). `make eco-antenna`
-(`scripts/antenna_gds.py`, a run-time copy of the kit's antenna deck) makes that reading, and `make signoff` runs it.
+(`flow/eco_patch.tcl`), and after the ECO rounds, which put some of those nets behind new buffers, `make eco-diodes`
+(`flow/eco_diodes.tcl`) puts every diode that no longer lies within 80 um of such a pin of its net beside such a pin
+that lacks one, and routes their nets again with the router's antenna repair. Sign-off's antenna check reads an
+SRAM as its abstract, and the GDS of run r22, read with the metal and gates inside the SRAMs and a diode or driver
+counted only from the metal that joins it, broke the technology LEF's ratio on `u_window0.u_even.u_mem/A_ADDR[6]`
+(250 on Metal4 against 200). `make eco-antenna` (`scripts/antenna_gds.py`, a run-time copy of the kit's antenna
+deck) makes that reading, and `make signoff` runs it.
 
 The hand-off views' SDC files give each budget against the clock edge at the block pin, with the mean clock arrival
 subtracted from an output budget and added to an input budget, and a views check holds them to the repository's
 constraints on the routed database. Sign-off's IR analysis feeds each rail at the TopVia2 points of an assumed chip
 TopMetal2 grid (row 27), and the documents carry the corrections of the specification and the interface manual.
 
-Figures of run r23 (`runs/r23_eco.rst`): the ECO built in steps at commit 9d3a269, with the antenna diodes, on
-release 1.0's final database rebuilt byte for byte in the same run, and one `signoff run --record` of the ECO's
-configuration with every check, started beside the own checks, the views, the crossing report, the picture and the
-antenna check of the GDS. At this stop sign-off's DRC with the kit's extra rules had not ended, so the run wrote no
-verdict and no figures, `runs/signoff.csv` still holds run r22's, and the table gives each check's verdict as the run
-printed it. `make signoff` from a clean checkout has not run on this flow:
+Figures of run r24 (`runs/r24_eco.rst`): the ECO database that commit 18c0ac8 built in steps in the working build
+(run r23's rebuild of release 1.0, byte for byte, and its ECO steps up to the last round, kept since their inputs
+are unchanged, then `eco-diodes` and the finish), one `signoff run --record` of the ECO's configuration with every
+check, the kit's extra DRC rules included, and one `make signoff` at commit b7eef2a from a clean checkout on that
+build folder, whose run at the release bars compared its figures with that record. A `make signoff` from an empty
+build folder (release 1.0's flow and the whole ECO, over six hours) has not run on this flow:
 
-| target | limit | release 1.1, run r23 |
+| target | limit | release 1.1, run r24 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | not ended: 27 checks passed; `electrical` failed on one pin (below); `mutants` open (25 of 30, the tool: row of `signoff/pending`); `drc` not ended; `rebuilt` not applicable |
-| antenna ratios of the GDS, with the metal inside the SRAMs (own check) | at most 200 (the check fails above 220) | no gate above 200 (`make eco-antenna`, 29 min on 4 threads); release 1.0's GDS: 7 nets above 200, the worst 248.3 |
-| setup and hold, every mode and corner | at least 0 | `slack` passed, 36 of 36 items; the last ECO round read +0.12 ns setup and +0.05 ns hold on its own extraction |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | `electrical` failed, 15 of 19 items: `u_lag0.u_ram.u_mem/A_DOUT[23]` drives 75.46 fF at the slow corner against 64 fF (68.08 fF typical), in `func` and `shift` |
-| DRC, LVS | no marker, 0 faults | LVS 11 of 11 passed; DRC had not ended at the stop |
-| [frozen], equivalence, antenna (router) | kept, proved, none | passed; the frozen exceptions are run r22's 932 removed cells |
-| ECO goals | at most 2,950 added, 1,800 removed, 5,850 nets rerouted | not read from sign-off; `make eco-layout` counts 3,339 added (1,787 antenna diodes), 932 removed, 1,552 new nets and 4,035 released nets routed differently |
-| static IR drop, power | block's share 1% of the 3% | `ir` and `power` passed |
-| coverage, mutants | 90%; 85% and 70% | `coverage` passed; main bench 25 of 30 (open, see below) |
+| sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF FAIL at the release bars, 29 checks passed; `mutants` (25 of 30, the tool: row of `signoff/pending`) and `goals` (`nets_rerouted`, listed) failed, since nothing may be open at a release; `record` passed (21 of 21 figures within 2% of the recording run's). The recording run: 28 passed, `goals` failed on the same item, `mutants` open |
+| antenna ratios of the GDS, with the metal inside the SRAMs (own check) | at most 200 (the check fails above 220) | no gate above 200, no marker of another rule (`make eco-antenna`, 32 min on 4 threads); release 1.0's GDS: 7 nets above 200, the worst 248.3 |
+| setup and hold, every mode and corner | at least 0 | setup +0.114 ns (`func`, slow corner), hold +0.054 ns (`func` and `shift`, fast corner); `slack` 36 of 36 |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | every limit met, `electrical` 19 of 19; worst capacitance `u_lag0.u_ram.u_mem/A_DOUT[12]` 57.64 fF against 64 fF (slow); `u_lag0.u_ram.u_mem/A_DOUT[23]`, 75.46 fF in run r23, drives 17.4 fF |
+| DRC, LVS | no marker, 0 faults | DRC with the kit's main and extra rules (862 rules) 3 of 3 in the recording run, the main rules in the run at the release bars; LVS 11 of 11 |
+| [frozen], equivalence, antenna (router) | kept, proved, none | passed; the frozen exceptions are the same 932 removed cells |
+| ECO goals | at most 2,950 added, 1,800 removed, 5,850 nets rerouted | 1,552 added (sign-off leaves the 1,787 antenna diodes out), 932 removed; 6,567 nets rerouted, a listed miss |
+| static IR drop, power | block's share 1% of the 3% | `ir` passed (0.115% of the block's 1%); power 88.67 mW in the workload |
+| coverage, mutants | 90%; 85% and 70% | `coverage` passed (lines 98.7%, branches 98.1%); main bench 25 of 30 (open, see below) |
 | own checks | pass | all pass (floorplan, four-state with a start below one sample, scan shift, Gray buses at most 3.253 ns and 0.118 ns spread, clock trees and capture-mode hold at both corners); cone check of the final netlist 0 of 23,515 endpoints differ |
-| views, crossings, pin table | pass | views and their checks pass; worst functional crossing 2.234 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
-| wall time of the ECO | | cone comparison 551 s, patch 42 s, reroute 584 s, rounds 1,783 and 1,580 s, `eco-setup` 427 s, last round 1,056 s, finish 443 s (12 threads) |
+| views, crossings, pin table | pass | views and their checks pass; worst functional crossing 2.235 ns (`runs/crossings_eco.rst`); pin table as release 1.0's |
+| wall time | | ECO steps of run r23: cone comparison 551 s, patch 42 s, reroute 584 s, rounds 1,783 and 1,580 s, `eco-setup` 427 s, last round 1,056 s; `eco-diodes` 447 s, finish 431 s (12 threads); recording sign-off run 2 h 6 min (its DRC with the extra rules ended 6,786 s in); `make signoff` 33 min, its sign-off run at the release bars 22 min |
 
 Release 1.1 is not signed off:
 
-- `make signoff` from a clean checkout, which signs a release off, has not run on this RTL patch and flow. Run r19
-  ran it on an earlier patch (commit 2031f08, 4 h 37 min) and ended SIGNOFF FAIL on the mutants item alone;
-- `signoff/pending` holds the mutants item as a fault of the check. The main bench catches 25 of 30 mutants against
+- `make signoff` at commit b7eef2a from a clean checkout, on the build folder that held run r24's database, ended
+  SIGNOFF FAIL at the release bars on the two items of `signoff/pending` alone, which a release counts as failures;
+  every other check, the own checks, the views, the crossing report, the cone check and the antenna check of the GDS
+  passed;
+- `signoff/pending` lists two items. The ECO's own bound of 5,850 rerouted nets was set before the antenna diodes,
+  each of which joins a released net into or out of an SRAM, so that net is routed afresh: sign-off counts 6,567.
+- The second item is the mutants item, a fault of the check. The main bench catches 25 of 30 mutants against
   a bar of 26. Mutant 16 holds chain 1's track clock gate open. It changes registers inside the chain while the
   chain is stopped, but each of them is reloaded before it is read, so no output changes and no bench test can
   catch it (run record r19 traces every register on that clock). Sign-off's proof, which would replace such a
   mutant, stays undecided within its fixed 20 s CPU limit. `make mutant-outputs` stands in for it (every output of
   the twelve main-bench runs is equal at every core and ring edge with and without the mutant, also on the RTL of
-  run r20, which is release 1.1's). The outcome moves between runs: in one of thirteen runs (the sign-off part of
+  run r20, which is release 1.1's). The outcome moves between runs: in one of fifteen runs (the sign-off part of
   `make signoff` on run r18's cached build) the check set survivor 26 aside by its own rule, caught 26 of 30 and
-  passed; in the other twelve, the four runs of run r20, a run of the check alone on commit 68a2cba and the sign-off
-  runs of runs r22 and r23 among them, it did not.
+  passed; in the other fourteen, the four runs of run r20, a run of the check alone on commit 68a2cba and the sign-off
+  runs of runs r22, r23 and r24 (two in run r24) among them, it did not.
 
 The directed tests fail on release 1.0's RTL or on the previous RTL patch and pass on the patched RTL (run records
 r15, r18 and r20).
@@ -153,53 +160,53 @@ Closed:
   `signoff run` 1 h 35 min, in which DRC with the extra rules takes 5,682 s);
 - CI (`.ci/run` -> `make ci`) green on a clean checkout with an empty HOME at commits 164a7bd (17 min 26 s) and f367b3c (16 min 7 s), and with release 1.1's bench step at a89c940 (21 min 22 s, with the ECO running beside it).
 
-Closed for release 1.1 (runs r15 to r23 and the tests on both RTLs):
+Closed for release 1.1 (runs r15 to r24 and the tests on both RTLs):
 - the specification, interface manual and reference model of release 1.1 (`make cases` still regenerates the locked
   cases unchanged), the RTL patch and the bench patch, with a directed test for each fix that fails without it and
   passes with it; the main bench passes 20 of 20 items and the stress bench its six runs on the patched RTL;
-- design review rows 17, 23, 24, 26, 27, 28, 29 and 30 closed (row 27 by the ir check at the TopVia2 points);
+- design review rows 17, 23, 24, 26, 27, 28, 29, 30 and 31 closed (row 27 by the ir check at the TopVia2 points);
 - the interface manual's row for `chain_en` cleared while a Kalman update runs gives the design's `STEER_TIME`: the
   TIME of the steering write that the stopped chain discards;
 - release 1.0's final database rebuilt byte for byte from its flow, last in run r19 from a clean checkout (2 h 44 min,
   `6_final.odb` ba623f39...); `flow/eco.tcl` and every other release 1.0 flow file are unchanged since 1b5ff2a;
 - the ECO scripts (`scripts/eco_cones.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `flow/eco_setup.tcl`,
-  `make eco-layout`), whose netlist sign-off proves equivalent to the patched RTL, and the rounds that keep every
-  released cell in its place; every ECO script is in use. The trial patches of run r21 (`runs/r21/`) apply to
+  `flow/eco_diodes.tcl`, `make eco-layout`), whose netlist sign-off proves equivalent to the patched RTL, and the
+  rounds that keep every released cell in its place; every ECO script is in use. The trial patches of run r21 (`runs/r21/`) apply to
   commit 68a2cba and are outside the build and CI;
 - the new cones read released gates of the same function that lie within 150 um of the registers that they serve
   (`scripts/eco_cones.py`, proved pair by pair by ABC's cec), and a new cell on a released net is placed by the
   nearest pin of that net's buffer tree (`flow/eco_patch.tcl`), so run r22's ECO rerouted 4,661 nets (run r20:
   5,959) with 1,521 cells added and 932 removed, within the ECO's bounds, before the diodes below;
-- antenna diodes beside every SRAM input and every gate that an SRAM output drives (1,752 in run r23), and the antenna
-  check of the GDS with the metal inside the SRAMs (`scripts/antenna_gds.py`, `make eco-antenna`), which finds no gate
-  above the ratio of 200 on run r23's GDS and fails on release 1.0's and on its self-test;
+- antenna diodes beside every SRAM input and every gate that an SRAM output drives (1,752), on that pin's net also
+  where an ECO round put the pin behind a new buffer: `flow/eco_diodes.tcl` moved the 10 diodes that the rounds had
+  stranded in run r24, and every diode then lies within 65 um of such a pin of its net; the antenna check of the GDS
+  with the metal inside the SRAMs (`scripts/antenna_gds.py`, `make eco-antenna`) finds no gate above the ratio of 200
+  on run r24's GDS and fails on release 1.0's and on its self-test;
 - the ECO repeated on the flow of run r22: two builds of its steps at commit 616f4e8 wrote the same patch and the
   same databases at every step, `6_final.odb`, DEF, netlist and SDC included, and GDS files equal but for their dates
-  (run r20 showed the same for the flow of commit 15c9235); run r23's flow, with the diodes, was built once;
+  (run r20 showed the same for the flow of commit 15c9235); the flow with the diodes was built once (its steps up
+  to the last round in run r23, the diode step and the finish in run r24);
 - the hand-off SDC files with the mean arrival subtracted from output budgets, and their check (`make check-sdc`,
   run by `make views`), which fails on the files of the previous `flow/views.tcl`;
-- on run r22's ECO database, before the diodes, every sign-off check but the mutants item passed in one `signoff run
-  --record` (DRC with the kit's main and extra rules, LVS, [frozen], equivalence, setup and hold in both modes at
-  every corner), and `runs/signoff.csv` holds its recorded figures; on run r23's, the project's own checks, the views
-  with the SDC check, the crossing report, the cone check of the final netlist and the antenna check of the GDS pass
-  (table above), and the crossing report, pin table and layout picture are from that database;
+- on run r24's ECO database every sign-off check but the mutants item and the ECO's bound on rerouted nets passed in
+  one `signoff run --record` (DRC with the kit's main and extra rules, LVS, electrical with every SRAM pin within its
+  capacitance limit, [frozen], equivalence, setup and hold in both modes at every corner), and `runs/signoff.csv`
+  holds its recorded figures; the project's own checks, the views with the SDC check, the crossing report, the cone
+  check of the final netlist and the antenna check of the GDS pass on it (table above), and the crossing report, pin
+  table and layout picture are from that database;
 - the IR feed points (`scripts/power_sources.py`) and the split of the 3% between the block and the chip in the
   integration notes;
 - CI green on a clean clone with an empty HOME at 486f812 (17 min 47 s), 265886e (18 min 4 s), f6149f4
   (17 min 44 s), 15c9235 (22 min 24 s, beside a sign-off run), 13c5952 (19 min 20 s), 22ead74 (21 min 58 s, beside a
-  router trial), 03a0542 (16 min 59 s) and cdd3ecd (17 min 22 s).
+  router trial), 03a0542 (16 min 59 s), cdd3ecd (17 min 22 s) and 195d877 (20 min 53 s).
 
 Open:
-- release 1.1 is not signed off (see Release 1.1 above): `make signoff` from a clean checkout has not run on the
-  flow of run r23, and `signoff/pending` holds four items that fail the release bars: the
-  mutants item, whose verdict moves between runs, the ECO's bounds on added cells and rerouted nets, which the diodes
-  break, and one SRAM output over its capacitance limit in run r23;
-- `u_lag0.u_ram.u_mem/A_DOUT[23]` drives 75.46 fF against its 64 fF limit in run r23: the first ECO round buffered the
-  net and left its capture flop's antenna diode 317 um away, one of 13 diodes that the rounds left away from their
-  pins. A trial step after the rounds that put such diodes back beside their pins cut that net's wire to 12.7 fF, but
-  its reroute left one net at a ratio of 247.2 on Metal3 in the GDS, so it is not in the flow (run record r23);
-- the ECO's own bounds: run r23 adds 3,339 cells against 2,950 (1,787 antenna diodes) and changes about 6,500 nets (1,552 new, 932 removed and 4,035 released nets routed differently, by `make eco-layout`)
-  against 5,850, since every net into or out of an SRAM is routed afresh with its diode;
+- release 1.1 is not signed off (see Release 1.1 above): `signoff/pending` holds two items that fail the release
+  bars, the mutants item, whose verdict moves between runs, and the ECO's bound on rerouted nets; a `make signoff`
+  from an empty build folder has not run on the flow of run r24;
+- the ECO's own bound on rerouted nets: sign-off counts 6,567 against 5,850 in run r24 (`make eco-layout`: 1,552 new
+  nets, 932 removed and 4,038 released nets routed differently), since every net into or out of an SRAM is routed
+  afresh with its diode;
 - release 1.0's GDS, read with the metal inside the SRAMs (`make antenna`), has 7 nets into its SRAMs above the
   technology LEF's ratio of 200, one of them above 220 (248.3 on Metal4 in `u_window0.u_even.u_mem`); release 1.0 is
   frozen, and sign-off's antenna check, which reads each SRAM as its abstract, passed on it;
@@ -241,7 +248,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, checked against run r14's database (`make release-check`), with the ECO's synthesis beside it once release 1.0's synthesis is done; the cone comparison, which reads release 1.0's final database; the ECO (`make eco-layout`); one `signoff run --release` of `signoff/aude_pct_eco.toml`, which compares its figures with `runs/signoff.csv`, with the cone check of the final netlist (`make eco-check`), the project's own checks (`scripts/own_checks.sh`), the hand-off views with the pin table, the crossing report, the layout picture and the antenna ratios of the GDS (`make eco-antenna`) of the ECO's database beside it; each step's end time in `build/signoff_times.log`, and one summary, which also says whether the kit's extra DRC rules have passed on that layout (`scripts/gds_hash.py` hashes the GDS with its dates zeroed); it runs outside CI. `make signoff-release-1.0` signs off release 1.0 as run r14 did (`SIGNOFF_ARGS=--record` records its figures) |
 | `make mutant-outputs` | every output of the main bench's twelve runs at every core and ring edge on the patched RTL and on one mutant of it (`MUTANT=`, a patch on `build/eco/src`; default `tests/mutants/track_gate_open.patch`); it stands in for sign-off's proof where that proof stays undecided |
 | `make eco-src` | the patched RTL and bench under `build/eco/src` (`ECO_RTL=0`: the patched bench on release 1.0's RTL) |
-| `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout` (`eco-setup` readies the third round: on paths near a miss after the second round it takes the ECO's own buffers out again and puts a buffer beside each released driver that slews over 1 ns); a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
+| `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-released`, `eco-rounds`, `eco-diodes`, `eco-finish`, `eco-layout` | release 1.1's ECO step by step on release 1.0's final database, into `build/eco/layout` (`eco-setup` readies the third round: on paths near a miss after the second round it takes the ECO's own buffers out again and puts a buffer beside each released driver that slews over 1 ns; `eco-diodes` follows the third round and puts the antenna diodes that the rounds stranded beside the SRAM pins and SRAM-driven gates that lack one); a step is redone when its inputs' content changes (its thread count included), and `make eco-layout` prints the ECO's figures and each step's wall time; `make eco-check` compares the final netlist with the patched synthesis endpoint by endpoint |
 | `make eco-crossings`, `make eco-views`, `make eco-picture` | release 1.1's crossing report (`runs/crossings_eco.rst`), hand-off views and pin table, and layout picture with the ECO's cells marked (`runs/routed_eco.png`), from the ECO's final database (`ECO_LABEL=` names the run in the generated files) |
 | `make eco-antenna`, `make antenna`, `make antenna-selftest` | the antenna ratios of release 1.1's GDS, or of release 1.0's, with the metal and gates inside the SRAMs and each diode or driver counted only from the metal that joins it (`scripts/antenna_gds.py`, a run-time copy of the kit's antenna deck, over half an hour); it lists every net over the technology LEF's ratio of 200 and fails above 220 or on a marker of another rule; the self-test draws three gates on which it must flag two |
 | `make views` | the hand-off views of the routed database into `build/views`, with the Liberty, LEF and SDC checks (`RESULTS=` names another results folder) |
